@@ -1,0 +1,177 @@
+==========================
+Lovebird-LRO design review
+==========================
+
+Before design work the architecture was checked against the requirements by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across the partition boundary and the corners, the clock and power
+plans, and the design's own hazards. Each row below is a case that failed on the
+architecture as first planned, and each fix is part of *Lovebird-LRO
+specification* and *Lovebird-LRO interface*. Rows DR-1 to DR-11 come from the
+first check and rows SR-1 to SR-5 from a second reading. A change to the
+architecture is checked the same way before it is made.
+
+Runs of the testbench are named by their argument (``+test=NAME``). The model in
+the testbench checks all records of all runs, so the runs named here are the
+ones that set up each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A slice whose gate is shut when ``rst_core_n`` falls gets no clock edge,
+       so its synchronous reset and its sweep never act, and at power-on its
+       ``status_busy`` and gate enable are unknown. After a wake-up the gate shut
+       one edge early, so a lone closing header waited in the slice for the next
+       tick, up to 1,000 cycles.
+     - high
+     - The gate enable ORs the synchronized reset, initialization not done, each
+       event waiting at the slice pins and ``status_busy``, which resets to 1 and
+       is set by the edge that captures any input valid. The gate's test enable
+       is ``scan_en``.
+     - ``+test=resets`` (core reset while slices are gated, lone closing headers
+       into gated slices within 14 cycles), the four-state Icarus run, the shift
+       simulation through the slice chains
+   * - DR-2
+     - Tenants on VLAN 10 and VLAN 20 send the same UDP five-tuple. Index, slice
+       and digest agree, so the second tenant's payload joins the first tenant's
+       descriptor.
+     - high
+     - The digest also covers the VLAN ID, the tagged flag and the IP version.
+       Steering stays on the five-tuple.
+     - ``+test=close_rules`` (equal five-tuples on two VLANs and tagged against
+       untagged give collision closes)
+   * - DR-3
+     - At partial load on slices 0 and 1, round-robin refill over rings that are
+       not full moves returned buffers into the six idle rings. The active rings
+       run dry, queues and steering buffers fill, ``ingress_tready`` falls and
+       nothing moves again.
+     - high
+     - Refill beats go to the slice that holds the fewest pointers. The first
+       fix, by coarse ring levels, was replaced by exact counts (SR-4).
+     - ``+test=backpressure`` (two slices with 64 recycled buffers, checked for
+       no stall), ``+test=power`` (partial window)
+   * - DR-4
+     - With a limit of 65,535 and 1,472-byte payloads, segment 45 takes the count
+       from 64,768 past the limit, the 16-bit add wraps and the descriptor
+       reports 704 bytes. Any limit below 65,536 is passed by up to one payload.
+     - high
+     - Close without the segment when count plus length would exceed the limit,
+       and add and close on equality. A segment longer than the limit leaves
+       alone.
+     - ``+test=close_rules`` (limits 65,535, 64,000 and 1, lengths on, one under
+       and one over the limit, a segment longer than the limit)
+   * - DR-5
+     - With 14-bit time, a flow reopened at 11,990 us with a timeout of 12,000 us
+       was judged expired 10 us later. An engine held back by a stalled egress
+       judged a late deadline to be 16 ms ahead. A shorter timeout did not reach
+       a flow that was still linked.
+     - medium
+     - Time and deadlines are 15 bits, compared by the sign of their difference.
+       The engine's backlog must stay below 16,384 us. The shorter-timeout rule
+       is stated in the specification.
+     - ``+test=directed`` (reopen near the old deadline), ``+test=backpressure``
+       (``descriptor_ready`` low through an expiry), ``+test=config`` (timeout
+       written in traffic), ``+test=random`` (time set near the wrap)
+   * - DR-6
+     - The engine reads flow 5 for a relink, an insert writes flow 5's new count,
+       and the engine then writes flow 5 from its old copy. The word has no write
+       mask, so the insert's bytes, segments and RTP state are lost. A push into a
+       bucket between the engine's read and write of its head is lost too, and
+       that flow never expires.
+     - high
+     - Each change to a flow word is a read and a write inside one slot. A relink
+       learns the bucket, reads the head, and then reads and writes the flow
+       again in a later slot. Inserts push through the push-head register and do
+       not touch the wheel SRAMs.
+     - ``+test=directed`` (relink into the push bucket, all flows must expire),
+       ``+test=random`` (short and level-1 timeouts against the model)
+   * - DR-7
+     - Nine sources need four 2:1 merge levels, and a header that reaches its
+       slice in the second cycle of a slot waits one more cycle, so the planned 13
+       cycles became 15.
+     - high
+     - The egress register is the last merge level and takes the configuration
+       responses as a third input. Latency counts from the accepting edge to the
+       transferring edge, 13 in the worse slot phase.
+     - ``+test=latency`` (``FIGURE close_latency_cycles`` at most 14, all slices,
+       both slot phases, a response in the same cycle)
+   * - DR-8
+     - With a registered ready through two spine stages, the top sees a slice's
+       ready four cycles late and sends one insert every three or four cycles,
+       250 to 333 per thousand cycles.
+     - high
+     - Each stage on the insert, refill and descriptor paths is a two-entry skid
+       buffer with registered valid and ready.
+     - ``+test=single_slice`` (``FIGURE slice_inserts_per_kcycle`` at least 500)
+   * - DR-9
+     - A registered ``descriptor_ready`` lets the egress register advance only
+       every other cycle, so back-to-back bypass traffic and an expiry drain at
+       half rate, and ingress falls to about 500 headers per thousand cycles.
+     - high
+     - ``descriptor_ready`` drives the egress register's load enable directly,
+       within its input budget of 480 ps.
+     - ``+test=workload`` (``FIGURE ingress_headers_per_kcycle`` at least 1,000),
+       ``+test=directed`` (64 back-to-back bypass packets)
+   * - DR-10
+     - Bank read to bank write through the 16-bit add, the compare of the sum with
+       the limit, the close priority and the 123-bit select takes about 940 ps at
+       SS with RVT cells, against 675 ps left after the SRAM's derated
+       clock-to-output and setup.
+     - medium
+     - The input stage computes ``limit - length``, so the compare runs on the
+       stored count beside the add. SLVT cells are allowed on this loop.
+     - placed timing of the bank loop at SS, trial run record
+   * - DR-11
+     - One header per cycle is 1.68 times the header rate of 400 Gb/s, so an idle
+       ratio of 15% measured against it is 22.9% against line rate.
+     - medium
+     - Full load is 0.595 headers per cycle and partial load 0.149. One header
+       per cycle is used only in the workload run, for throughput and the IR peak.
+     - ``+test=power`` (full, partial and idle windows), the power-ratio script
+       on the routed netlists
+   * - SR-1
+     - The payload handles of appended segments were stored nowhere, so a
+       coalesced descriptor lost or mixed payload.
+     - high
+     - Handle records carry the flow and handle of each appended segment, ahead
+       of their descriptor.
+     - ``+test=directed`` (interleaved flows with known handles),
+       ``+test=close_rules``, ``+test=random``
+   * - SR-2
+     - The timer relink and the insert push-head register overwrote each other
+       when the relink target was the push bucket, so a flow was flagged linked
+       but was in no bucket and never expired.
+     - high
+     - A relink into the push bucket goes through the register, which is written
+       back and reloaded whenever its bucket changes.
+     - ``+test=directed`` (relink into the push bucket), ``+test=random``
+   * - SR-3
+     - Inserts at full rate to one flow bank left the engine no bank slot, which
+       stopped expiry and flush for the whole slice.
+     - high
+     - The last-flow register frees the read cycle of back-to-back inserts to one
+       flow, and after 8 slots of waiting the engine takes one slot of the bank.
+     - ``+test=directed`` (one even flow at full rate while other flows expire
+       and a flush runs), ``+test=single_slice`` (one flow hammered)
+   * - SR-4
+     - Coarse ring levels let idle slices take the whole host pool and hang the
+       engine.
+     - high
+     - The top keeps an exact pointer count per slice and sends each beat to the
+       lowest count, so an idle slice holds at most its share. A pool of 8
+       buffers cannot hang.
+     - ``+test=backpressure`` (one slice and two slices with 64 recycled
+       buffers), ``+test=power`` (partial window)
+   * - SR-5
+     - Bypass descriptors had no defined byte count.
+     - medium
+     - Byte count 0 means the whole stored packet, as stated in the interface.
+     - ``+test=close_rules`` (bypass kinds), ``+test=directed`` (back-to-back
+       bypass packets)

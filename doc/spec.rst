@@ -1,0 +1,994 @@
+==========================
+Lovebird-LRO specification
+==========================
+
+Lovebird-LRO coalesces the payloads of UDP flows into host descriptors for one
+400 Gb/s receive path of the NIC. It takes one packet header per cycle from the
+header parser, hashes the header's five-tuple, steers it to one of eight slices
+and merges the slices' descriptors onto one stream toward the DMA queue manager.
+Each slice owns 512 direct-mapped flows and closes a descriptor on size, an RTP
+sequence gap, a key collision, timer expiry or a flush. The block is built in
+ASAP7 for 1.0 GHz at the slow corner.
+
+The ports, registers, record formats and the outcome of colliding requests are
+given in *Lovebird-LRO interface*. The faults that the design review found, and
+the runs that cover them, are listed in *Lovebird-LRO design review*.
+
+
+Design
+======
+
+The design has two levels. ``lro_slice`` is hardened once and placed eight
+times. ``lro_top`` holds the slices and everything they share. The slice count
+is the parameter ``SLICES`` of ``lro_top``. It is 8, and 6 is accepted if the
+trial synthesis runs large. Steering, merging and refill work for either value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ingress and parser
+     - Registers the beat at the west edge and decodes Ethernet, one VLAN tag,
+       IPv4, IPv6, UDP and RTP. Configuration packets are taken out here.
+   * - top
+     - hash and steering
+     - Two Toeplitz networks over the five-tuple give the flow hash and the key
+       digest in two pipeline stages. A steering buffer of four entries per
+       slice follows.
+   * - top
+     - spine
+     - Two-entry skid stages with registered valid and ready on the insert,
+       refill and descriptor path, and the eight whole-slice clock gates.
+   * - top
+     - merge and egress
+     - Three levels of registered round-robin 2:1 merges. The last level is the
+       egress register, which takes the configuration responses as a third
+       input.
+   * - top
+     - configuration
+     - Registers, counters, responses and flush markers.
+   * - top
+     - time base
+     - Fractional divider on ``clk_ref``, tick synchronizer and the 15-bit
+       microsecond count.
+   * - top
+     - refill distributor
+     - Exact pointer count per slice, and the choice of slice for each refill
+       beat.
+   * - slice
+     - insert pipeline
+     - Input stage, two flow-state banks, last-flow register and the close rules.
+   * - slice
+     - timer engine
+     - Two-level timer wheel, push-head register, tick walk, cascade and flush
+       walk.
+   * - slice
+     - output
+     - Handle pack, descriptor queue, free ring and the output register.
+
+A header is accepted on the west edge, parsed and hashed, and placed in the
+steering buffer of its slice. It crosses the spine in one skid stage and enters
+the slice as an insert record, which carries the flow index, the key digest and
+the size limit and timeout in force when the header was parsed. The slice adds
+the payload to the flow's open descriptor or closes it. A closed descriptor
+takes a host buffer pointer from the slice's free ring and leaves through the
+merge tree to the east edge. Refill beats enter on the east edge and are sent to
+the slices by the refill distributor.
+
+Slice inputs are registered at the pin, and slice outputs come straight from a
+register. The same holds at the top, except for ``descriptor_ready``, which
+drives the egress register's load enable directly. Registering it would halve
+the egress rate.
+
+
+Floorplan
+=========
+
+The first sizes below assume 0.13 um² a cell. They are derived again from the
+trial synthesis count with the same steps, and the outline is fixed at RTL
+freeze. Utilization is standard-cell area (taps included, fill and decap
+excluded) over the core area less the macro area.
+
+Slice
+-----
+
+The slice holds five SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 14 22
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Area (um²)
+     - Placement
+   * - flow-state bank 0 (even flows)
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1,404.5
+     - west edge, MY
+   * - flow-state bank 1 (odd flows)
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1,404.5
+     - east edge, R0
+   * - free ring
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 702.2
+     - south centre
+   * - level-0 wheel
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 351.1
+     - south centre
+   * - level-1 wheel
+     - ``fakeram7_64x28``
+     - 14.63 x 6
+     - 87.8
+     - south centre
+   * - total
+     -
+     -
+     - 3,950.1
+     -
+
+The estimate of 25,000 cells is 3,250 um² of cells. At 53% they need 6,132 um²,
+so the core needs at least 10,082 um². The core is 100 x 104 um (10,400 um²),
+which leaves 6,450 um² beside the macros and holds 26,300 cells at 53%. The 3%
+of headroom covers the halos of the macros.
+
+The width is set by the banks. Both banks stand on the east and west edges with
+their pin columns facing inward, which leaves 66.6 um between them for the
+insert datapath, the timer engine and the ring and wheel SRAMs. The height is
+the 84 um of a bank plus a 20 um band along the pin edge. The band holds the
+port registers, the input stage and the descriptor queue (16 entries of 64 bits,
+since the pointer is added at the head), about 1,000 um² of cells, which is half
+of its area.
+
+In the R0 view the signal pins are on M5 along the north edge. There are 357 of
+them, which take 51 um at a pitch of three tracks (0.144 um). The insert pins
+lie on the west half, the descriptor pins on the east half, and ``clk_core``,
+the refill, time, status, reset and scan pins near the middle. Mirroring about
+the x axis keeps this order, so both rows of the top see the same pin order
+along the spine. Routing ends at M6.
+
+The sign-off configuration plans for up to 50,000 cells in a slice and 28,000 at
+the top. A trial count above the estimate enlarges the core by 245 um² for each
+thousand cells, which is 2.5 um of height at the same width.
+
+Top
+---
+
+The top is a 2:1 rectangle of 512 x 256 um with the slices in two rows of four.
+The height is two slices (104 um each), the spine (40 um) and a plain channel of
+4 um on the north and south edges. The width is twice the height. The centre
+line carries a plain channel of 8 um, and each half then holds an end column of
+44 um, two slices and a plain channel of 8 um between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 27 27
+
+   * - Slice
+     - Row
+     - Orientation
+     - x (um)
+     - y (um)
+   * - 0, 1, 2, 3
+     - north
+     - MX, pins south
+     - 44, 152, 260, 368 to +100
+     - 148 to 252
+   * - 4, 5, 6, 7
+     - south
+     - R0, pins north
+     - 44, 152, 260, 368 to +100
+     - 4 to 108
+
+The spine spans y = 108 to 148. Its height is set by routing. At its busiest
+section, east of the centre, it carries the insert record to the steering
+buffers (146 wires with the per-slice valid and ready), up to three descriptor
+buses of the merge tree (390), the refill bus (80) and the time and status
+signals (about 32), about 650 wires. M4 and M6 give 36.5 horizontal tracks per
+micrometre. With half of them usable beside the straps and the slices' pin
+escapes, 650 wires need 36 um, which is rounded to 40 um. The spine's registers
+and merges fill about a third of its area.
+
+The keep-out for the die's thermal and process monitor is the 40 x 40 um square
+at the northeast corner (x = 472 to 512, y = 216 to 256). It is a placement
+blockage and a routing blockage on M1 to M7, and slice 3 ends 4 um west of it.
+It takes 16% of the east edge, and the descriptor and refill pins lie well below
+it.
+
+The west end column holds the ingress register, the parser and the hash. The
+east end column below the keep-out holds the egress register, the refill
+distributor and the configuration registers. The divider, the tick synchronizer
+and the microsecond count sit in the spine at the centre line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 58
+
+   * - Pins
+     - Count
+     - Edge
+     - Placement
+   * - ``ingress_*``
+     - 602
+     - west
+     - M4 at 0.144 um, 87 um centred on the spine (y = 85 to 171)
+   * - ``descriptor_*``
+     - 130
+     - east
+     - M4 at 0.144 um, 19 um centred on the spine
+   * - ``refill_*``
+     - 66
+     - east
+     - M4 at 0.144 um, 10 um directly below the descriptor pins
+   * - clocks, resets, ``scan_*``, ``test_mode``
+     - 14
+     - south
+     - M5, in the centre channel at x = 256
+
+Top routing ends at M7. Only M7 crosses the slices.
+
+Power grid and IR drop
+----------------------
+
+Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The M5 straps cross the SRAMs' M4 supply pins. The top repeats that grid in the
+spine and the end columns, adds M7 straps that land on the slices' M6 pins, and
+adds meshes on M8 and M9. M7 stops at the keep-out, and M8 and M9 pass over it.
+Bumps sit on a 50 um grid over the whole die in a VDD and VSS checkerboard, 50
+bumps in all, and each feeds the M9 strap below it.
+
+The requirement is a static drop of at most 3% per rail at 1.25 times the peak
+workload's power. Static drop scales with current, so this is 2.4% at peak
+power. The slice gets 0.6% (4.2 mV at the typical 0.7 V) for the path from its
+M6 pins to its rails, which carries its own current only. The top gets 1.8%
+(12.6 mV) for the path from the bumps through M9, M8 and M7 to the slice pins,
+which carries the current of all the slices under a bump. The drops of the two
+levels add, so together they meet the limit.
+
+The SRAMs carry the estimates for full activity in the analysis, which are 2.4
+mW for each bank, 1.4 mW for the ring, 0.8 mW for the level-0 wheel and 0.4 mW
+for the level-1 wheel, 7.4 mW a slice. The activity comes from the workload run,
+one header per cycle over all slices during a mass expiry, which is above the
+line-rate peak. The hand-off map at 1.25 times peak is the same analysis with
+the power scaled by 1.25, against 3%.
+
+Clock distribution
+------------------
+
+``clk_core`` enters on the south edge at the centre line, rises 104 um in the
+centre channel to the middle of the spine, and spreads along the spine in a
+balanced tree to the port registers at both ends, the spine registers and the
+eight slice gates. Each slice's gate stands in the spine beside the slice's
+clock pin.
+
+The top's tree is balanced against the slices' insertion delay as their timing
+views give it. The spine registers beside a slice's pins therefore clock at the
+same mean time as the slice's own registers, and the slice's gate receives the
+clock earlier by the gate delay and the slice's insertion delay. The slice's
+tree must keep its insertion delay within 350 ps at SS, because the status
+budget below counts on it.
+
+``clk_ref`` enters beside ``clk_core`` and reaches only the divider and the
+synchronizer's source register. The project's scripts report skew and insertion
+delay at both levels and flat.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - func
+     - shift
+     - Use
+   * - ``clk_core``
+     - 1.000 ns
+     - 10.0 ns
+     - every data path at both levels
+   * - ``clk_ref``
+     - 6.400 ns (156.25 MHz)
+     - 10.0 ns
+     - the tick divider, asynchronous to ``clk_core``
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are
+1 and both clocks run at 100 MHz. Uncertainty and corners are listed in Sign-off
+targets. On-chip variation is 5% early and late on cells and nets, and 10% on
+the SRAMs, which have only a typical view.
+
+``rst_core_n`` and ``rst_ref_n`` are asserted low. Each passes through its own
+synchronizer (``lro_reset_sync``) in its domain, which asserts at once and
+releases after two edges. These are the only flip-flops with an asynchronous
+reset. All other flip-flops take a synchronous reset from the synchronized
+reset, because ASAP7 has no scan flop with an asynchronous reset. The slices'
+``rst_core_n`` pins are driven by the top's synchronized core reset. In
+``test_mode`` the synchronizers are bypassed and the pins drive the resets
+directly.
+
+**Core reset alone.** All core registers clear. The configuration registers
+return to their reset values, the time restarts at 0, and each slice runs its
+initialization sweep, which writes all words of its five SRAMs to zero in 256
+cycles. ``ingress_tready`` and ``refill_ready`` are low, and
+``descriptor_valid`` is low, from the assertion until all slices report
+``status_init_done``. Open descriptors are lost, and so are the pointers in the
+rings and in descriptors not yet transferred. The host must treat any pointer
+that has not come back on a transferred descriptor as free again. The reference
+domain keeps running. Its tick toggle may differ from the cleared synchronizer,
+so one tick can follow within three cycles of the release. Ticks during the
+sweep advance the time but start no walk.
+
+**Reference reset alone.** The divider and the tick toggle clear, so ticks stop,
+the time holds and nothing expires. The core domain keeps running and accepting
+traffic. If the toggle was 1 when the reset began, clearing it gives the core
+one extra tick at once. When the reset ends, the divider starts from 0, so the
+first tick comes 157 ``clk_ref`` cycles (1.005 us) after the release, however
+much of a microsecond had passed before the reset.
+
+No port accepts a transfer while the logic behind it is in reset. What a port
+does in the first cycle after each reset is given in *Lovebird-LRO interface*,
+section First access after a reset.
+
+
+Slice port budgets
+==================
+
+The slice's ports are timed against the top's clock plan. Each slice input comes
+from a spine register next to the slice pin, and each slice output goes to a
+spine register next to the pin, except ``status_busy`` and ``status_init_done``,
+which feed the slice's clock gate. Budgets count from the mean clock arrival at
+the slice's registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs
+carry 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14
+
+   * - Ports
+     - Direction
+     - Max (ps)
+     - Min (ps)
+   * - ``insert_valid``, ``insert_data``, ``refill_valid``, ``refill_data``,
+       ``descriptor_ready``, ``time_now``, ``time_tick``, ``config_slice_id``,
+       ``rst_core_n``, ``scan_in``
+     - input
+     - 400
+     - 0
+   * - ``insert_ready``, ``refill_ready``, ``descriptor_valid``,
+       ``descriptor_data``, ``scan_out``
+     - output
+     - 400
+     - 0
+   * - ``status_busy``, ``status_init_done``
+     - output
+     - 700
+     - 0
+
+**Inputs.** A spine register clocks within 30 ps of the slice's registers. Its
+clock-to-output at SS with the 5% derate is about 100 ps, and its buffer and up
+to 20 um of wire to the pin take about 60 ps. With the skew that makes 190 ps,
+and the budget of 400 ps keeps 210 ps for the top. The slice has the remaining
+570 ps (after the 30 ps uncertainty) from the pin to its input register, which
+needs little more than a buffer and the register's setup.
+
+**Outputs.** The spine side needs about 60 ps of wire and buffer, 45 ps of setup
+and 30 ps of skew, 135 ps in all. The budget of 400 ps keeps 265 ps for the top
+and leaves the slice 570 ps for its register's clock-to-output and its path to
+the pin, which need about 160 ps. The margins are split so that either side can
+grow without a new budget.
+
+**Clock gate enable.** The gate is clocked ahead of the slice's registers by the
+gate's delay (35 ps at SS) and the slice's insertion delay (at most 350 ps),
+with 20 ps of derate on that path. The enable then crosses the wire and the OR
+of the enable terms (120 ps) and meets the gate's enable setup (65 ps). That is
+590 ps, and the budget of 700 ps keeps 110 ps for the top. The slice has 270 ps,
+which covers a register next to the pin and its wire, and nothing more. Both
+status outputs must therefore come straight from a register placed at the pin.
+
+The minimum of 0 ps makes the slice hold its outputs past the capturing edge and
+accept inputs that change right after it. In ``shift`` mode ``scan_in`` and
+``scan_out`` have 3,000 ps and the other ports keep their functional budgets in
+picoseconds.
+
+
+Insert pipeline
+===============
+
+Normal operation
+----------------
+
+The slice's input stage registers the insert at the pin. It selects the bank
+from ``flow[0]`` and the address from ``flow[8:1]``, and it computes ``limit -
+length`` (17 bits, so that a length above the limit shows), the deadline
+``time_now + timeout`` and the level and bucket that the deadline would need.
+
+Each bank is used in slots of two cycles. An insert reads its bank in the first
+cycle of a slot and writes the new flow word in the second. Slots have a fixed
+phase, so an insert waits zero or one cycle in the input stage, and a slice
+accepts one insert in each slot. The next insert to the same flow therefore sees
+the word written by the previous one, with no bypass.
+
+The flow word holds these fields (123 bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Field
+     - Bits
+     - Meaning
+   * - open
+     - 1
+     - a descriptor is open
+   * - linked
+     - 1
+     - the flow is in a wheel bucket
+   * - digest
+     - 32
+     - key digest of the open descriptor
+   * - first handle
+     - 24
+     - payload handle of the first segment
+   * - bytes
+     - 16
+     - payload bytes so far
+   * - segments
+     - 8
+     - segments so far
+   * - RTP expected, valid
+     - 17
+     - next expected RTP sequence number and its valid flag
+   * - deadline
+     - 15
+     - microsecond at which the descriptor expires
+   * - link
+     - 9
+     - next flow in the bucket list (the flow's own index ends the list)
+
+The slice keeps the flow word that it last wrote, for an insert or for the timer
+engine, in the last-flow register. An insert to that flow takes its word from
+the register and leaves its bank's read cycle to the engine. Because the
+engine's writes update the register too, the next insert sees the engine's
+change.
+
+Close rules
+-----------
+
+The update applies the first rule that matches, in this order, to each insert
+whose bypass flag is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Rule
+     - Condition
+     - Result
+   * - 1
+     - flow open and digest differs
+     - close the open descriptor (collision), open a new one with this segment
+   * - 2
+     - flow open, ``rtp_valid`` set, stored RTP valid and ``rtp_seq`` differs from
+       the expected number
+     - close the open descriptor (gap), open a new one with this segment
+   * - 3
+     - flow open and bytes + length > limit
+     - close the open descriptor (size) without this segment, open a new one with
+       it
+   * - 4
+     - any other case
+     - add the segment to the open descriptor, or open one if the flow is closed
+
+After the rule, the new or extended descriptor closes (size) when its byte count
+reaches the limit or its segment count reaches 255. A byte count therefore does
+not exceed the limit or wrap. The one exception is a segment longer than the
+limit. It closes any open descriptor by rules 1 to 3 and then leaves alone in a
+descriptor with reason size, whose byte count is the segment's length.
+
+A new descriptor takes the insert's digest and handle, the byte count of its
+length and one segment, and the deadline ``time_now + timeout``. After each
+accepted segment with ``rtp_valid`` set, the expected RTP number is ``rtp_seq +
+1`` (16-bit wrap) and marked valid. A segment without ``rtp_valid`` clears the
+stored valid flag. The limit and the timeout come with the insert, so each
+header uses the values in force when it was parsed.
+
+One insert can add up to three records to the queue, which are a handle record,
+the old descriptor and the descriptor of an oversize segment.
+
+An insert with the bypass flag set sends a bypass descriptor and touches no flow
+state. It keeps its place in the slice's order. An insert with the flush flag
+set starts the flush walk described below.
+
+Bank loop timing
+----------------
+
+The loop from the bank's read data through the update to the bank's write data
+must complete in one cycle. Adding the length and then comparing the sum with
+the limit took about 940 ps at SS with RVT cells. The input stage therefore
+supplies ``limit - length``, so the stored byte count is compared with a
+register while the add runs beside it. SLVT cells are allowed on this loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - clock period
+     - 1,000
+   * - setup uncertainty
+     - -30
+   * - SRAM clock to read data, 218 ps with the 10% derate
+     - -240
+   * - SRAM write-data setup, 50 ps with the 10% derate
+     - -55
+   * - **window for logic and wire**
+     - **675**
+   * - wire from the read-data pins into the datapath
+     - 40
+   * - select between read data and the last-flow register
+     - 25
+   * - byte count against ``limit - length``, with the add and the digest and
+       RTP compares beside it
+     - 240
+   * - close priority and next-state decode
+     - 90
+   * - 123-bit select, buffered to its loads
+     - 150
+   * - wire to the write-data pins
+     - 40
+   * - kept for the step from placement to routing (5% of the period)
+     - 50
+   * - spare
+     - 40
+
+The bank-loop target in Sign-off targets is the margin kept for routing, checked
+on placed timing at SS. The bank enables and addresses come from the input stage
+register through the decode and the arbitration between insert and engine, and
+have 815 ps after the register's clock-to-output and the macro's setup.
+
+
+Timer engine
+============
+
+Time and deadlines are 15 bits of microseconds and wrap at 32,768. A deadline is
+reached when the 15-bit difference ``time_now - deadline`` has its sign bit
+clear. Each compare uses ``time_now`` at the moment of the visit, not the time
+of the bucket being walked. The difference covers the largest timeout of 16,383
+us plus the engine's backlog, which must stay below 16,384 us.
+
+Wheel and push
+--------------
+
+Level 0 holds 256 buckets of 1 us (bucket ``deadline[7:0]``) and level 1 holds
+64 buckets of 256 us (bucket ``deadline[13:8]``). Each bucket word holds a valid
+flag and the head flow index. A flow is linked into at most one bucket.
+
+An insert that opens a descriptor on an unlinked flow pushes the flow at the
+head of the bucket of its deadline, in level 0 when the timeout is below 256 and
+in level 1 otherwise. A flow that is already linked stays in its earlier bucket.
+
+All inserts in one microsecond with one timeout push to the same bucket, so the
+slice keeps that bucket's head in the push-head register. A push writes the
+register's value into the flow's link and the flow's index into the register.
+Inserts do not access the wheel SRAMs. When the push bucket changes, the
+register is written back to its bucket and reloaded from the new one before the
+next push. After a tick the slice does this at once for the timeout of the last
+push. An insert that needs a bucket that is not loaded, because the tick has
+just moved it or because the timeout has changed, waits for the reload, at most
+four slots. While the register holds a bucket, the SRAM copy of that bucket's
+head is stale and is not used.
+
+Walk and cascade
+----------------
+
+On each tick the engine walks the level-0 bucket of the new microsecond. When
+the new microsecond's low eight bits are 0, it first moves the level-1 bucket
+``time_now[13:8]`` into level 0 in the same way. The engine takes the whole list
+of a bucket and marks the bucket empty before it visits the first flow, taking
+the head from the push-head register when the register holds that bucket. A flow
+pushed or relinked into the bucket after that waits for the bucket's next turn,
+which is no later than its deadline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Visited flow
+     - Action
+   * - open, deadline reached
+     - close the descriptor (timer) and unlink the flow
+   * - open, deadline ahead
+     - relink it into level 0 if the deadline is less than 256 us ahead, else
+       into level 1
+   * - closed
+     - unlink it
+
+A descriptor that opens on an unlinked flow at time *t* with timeout *T*
+therefore closes (timer) in the walk of the tick to *t + T*.
+
+Changing a flow word
+--------------------
+
+The flow SRAMs have no write mask. Each change to a flow word, by an insert or
+by the engine, is a read and a write of that word inside one slot, and not a
+write from an older copy. A relink first reads the flow word to learn the target
+bucket, then reads that bucket's head, and then reads and writes the flow word
+again in a later slot, linking it in front of the head. If that last read shows
+a different state, the engine acts on the word it has just read. When the target
+bucket is the one in the push-head register, the relink goes through the
+register and not through the SRAM copy. The register does not load or write back
+a bucket whose head the engine has read and not yet written. If an insert and
+the engine change the register in the same cycle, the insert goes first and the
+engine follows in the next cycle.
+
+Sharing the banks
+-----------------
+
+The engine uses the other bank's slot, any slot without an insert, and the read
+cycle that the last-flow register frees. Inserts do not wait for the engine,
+with one exception. When the engine has waited 8 slots for a bank, the next
+insert that needs that bank waits one slot. This keeps expiry and flush moving
+when all inserts use one bank.
+
+Flush walk
+----------
+
+A flush marker that reaches a slice starts the flush walk, which visits all 512
+flows in index order and closes every open descriptor (flush). A visited flow
+stays linked, and its bucket's walk unlinks it later. The flush walk shares the
+engine with the tick walks, and the tick walks go first. A marker that arrives
+while a flush walk runs restarts its count, so the walk goes on until it has
+visited all 512 flows after the later marker.
+
+Special cases
+-------------
+
+**Shorter timeout.** A descriptor that opens on a flow that is still linked
+stays in the flow's earlier bucket. When that bucket comes round, the engine
+relinks the flow by its new deadline or closes it if the deadline has passed.
+With the same or a longer timeout the earlier bucket comes first, so the close
+still comes at the deadline. After the timeout is shortened, a descriptor on a
+flow that is still linked closes at the later of its deadline and the turn of
+the earlier bucket.
+
+**Backlog.** A host that holds ``descriptor_ready`` low, or leaves a slice
+without pointers, fills the slice's queue and so delays the walks. The walks
+that are due are all made once the queue drains. If the backlog reaches 16,384
+us, deadlines can be judged ahead, and timer closes are no longer specified. A
+flush still closes all open descriptors.
+
+
+Descriptor queue, handle pack and free ring
+===========================================
+
+Closed descriptors and handle records enter the slice's descriptor queue of 16
+entries in the order they are made, and the contents of up to eight handle
+records are kept beside it. The timer engine may fill the queue only to three
+entries short of full, so an insert's own records do not wait for expiry
+traffic. An insert waits in the input stage until the queue has room for the
+records that it can make.
+
+Each segment that is added to an open descriptor (segment 2 onward) puts its
+flow index and handle into the slice's handle pack, in arrival order. The pack
+holds up to three entries. It leaves as one handle record when it holds three,
+and before any descriptor of a flow that has an entry in it, whatever closes
+that descriptor.
+
+At the head of the queue, each descriptor (reasons size to bypass) takes the
+next host buffer pointer, which the slice prefetches from its free ring into a
+register. Handle records take no pointer. With the ring empty the queue waits.
+The ring is a circular buffer in the 256x64 SRAM, first in, first out, and holds
+up to 256 pointers beside the one in the prefetch register. ``refill_ready`` is
+low while the ring is full. The ring port reads when the prefetch register is
+empty or being used, and otherwise takes a waiting refill beat.
+
+The slice's records leave in queue order, and the merge tree keeps the order of
+each slice.
+
+
+Refill distributor and host pool
+================================
+
+The top keeps an exact count of pointers for each slice. The count rises when
+the distributor sends a refill beat to the slice and falls when a descriptor of
+that slice (reasons size to bypass) is transferred at egress. It therefore
+covers the pointers on the refill path, in the ring and prefetch register, and
+in descriptors not yet transferred. A slice can take a beat when its refill path
+is ready and its count is below 256, the size of its ring, so a beat does not
+wait in front of a full ring. Each beat goes to the slice with the lowest count
+among those that can take it, and ties go to the lowest slice number.
+``refill_ready`` is low while no slice can take a beat.
+
+**Idle slices hold at most their share.** A slice receives a beat only when its
+count is the lowest among the slices that can take one, so after the beat it
+holds at most one more than that lowest count. The beat in flight is not yet
+counted, so with a pool of *N* pointers the counted total is at most *N* - 1.
+When all slices can take the beat, the lowest count is at most (*N* - 1)/*S*,
+and the slice then holds at most ceil(*N*/*S*) pointers. A slice whose path
+cannot take a beat holds at least the two beats waiting in its first stage, so
+the bound also holds while some paths are busy, as long as *N* is at most 2*S* +
+1. A slice that has gone idle receives no more beats while any active slice has
+a lower count, so it keeps its share and no more.
+
+**Smallest pool that cannot hang.** A slice that waits for a pointer reaches a
+count of 0 once its descriptors in flight have been transferred, and its refill
+path is then empty, so it can take the next beat. Only a slice that also has a
+count of 0 and a lower number can take that beat first, and it takes one beat
+only. With *N* = *S*, the *S* - 1 other slices hold at most one pointer each, so
+at least one pointer is always with the host, on its way, or in a slice that
+uses it, and it comes back to the waiting slice. The smallest pool that cannot
+hang is therefore *S* pointers, 8 with eight slices. With 7, the first seven
+beats after reset go to slices 0 to 6, and a slice 7 that carries all the
+traffic never receives one.
+
+**Smallest pool for line rate.** A pointer spends *L* = 11 cycles in the block
+when its ring is empty: pin register, distributor, spine stage, slice input
+stage, ring write, ring read, prefetch register, slice output register, two
+merge levels and the egress register, then the transfer. The host round trip *R*
+runs from the transfer of a descriptor to the acceptance of its pointer on
+refill. At line rate each slice may close up to 0.595/8 = 0.0744 descriptors a
+cycle, when each header closes one. The partial-load window gives the same rate
+on each of its two slices. Because each active slice can count only on its share
+*N*/*S*, the pool must be
+
+   *N* = *S* x ceil(0.0744 x (*R* + 11)).
+
+For a host round trip of 2 us (*R* = 2,000 cycles) that is 8 x 150 = 1,200
+buffers. A pool of 64 sustains line rate for round trips up to 96 cycles. A
+smaller pool still runs, at *N*/(*R* + 11) descriptors a cycle. If the traffic
+falls on fewer slices, use the highest rate of any one slice in place of 0.0744.
+A slice is given at most 256 pointers at a time, so one slice sustains its full
+rate of 0.5 descriptors a cycle only while *R* + 11 is at most 512 cycles.
+
+
+Clock gating and power
+======================
+
+Whole-slice clock gates
+-----------------------
+
+Each slice's clock pin is driven by a ``lro_clock_gate`` (``ICGx1_ASAP7_75t_R``)
+in the spine beside that pin, with its test enable on ``scan_en``. The enable is
+the OR of these terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Term
+     - Reason
+   * - synchronized core reset asserted
+     - the slice's synchronous reset needs clock edges
+   * - ``status_init_done`` low
+     - the initialization sweep needs clock edges
+   * - an insert, refill beat, flush marker or tick for the slice in the spine
+       register that feeds its pins
+     - the edge that captures it reaches the slice
+   * - ``status_busy``
+     - the slice still has work
+
+``status_busy`` resets to 1. The edge that captures any valid at the slice's
+inputs (``insert_valid``, ``refill_valid``, ``time_tick``) sets it, and it stays
+1 while anything is in the insert pipeline, the tick walk, the flush walk, the
+descriptor queue, the handle pack or an output register. A slice therefore sees
+clock edges through reset and its sweep, and does not lose the edge after a
+wake-up. At power-on the reset term holds the gate open while ``status_busy`` is
+still unknown.
+
+Power windows
+-------------
+
+Line rate is 400 Gb/s of minimum-size frames, 595.2 Mpps, which is 0.595 headers
+per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Window
+     - Offered headers
+     - Condition
+   * - full load
+     - 0.595 per cycle
+     - spread over all slices, no mass expiry
+   * - partial load
+     - 0.149 per cycle
+     - on flows that hash to two slices, six slices idle
+   * - idle
+     - none
+     - traffic stopped with the wheel ticking, after all descriptors have
+       drained
+
+The idle and partial-load limits of Sign-off targets apply to standard-cell
+power from the routed netlists at TT, with the activity of each window's run.
+The workload run offers one header per cycle, 1.68 times line rate, and is used
+only for throughput and the IR peak.
+
+Power plan
+----------
+
+All registers are clock-gated in synthesis (Yosys ``clockgate`` with
+``ICGx1_ASAP7_75t_R``, its test enable joined to ``scan_en`` in the scan step).
+The whole-slice gates stop a slice that has no work. At idle a slice is clocked
+for the tick and the walk of an empty bucket, a few cycles in each thousand, so
+idle power is mostly the top's clock tree, time base and leakage. SLVT cells are
+limited to 25% of the cells at each level and are placed on the bank loop first.
+
+
+Latency and rates
+=================
+
+Close latency
+-------------
+
+A header that closes a descriptor, with nothing ahead of it, is transferred 12
+or 13 edges after the edge that accepts it, depending on the slot phase. The
+count runs from the accepting edge E0 to the transferring edge with
+``descriptor_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Step
+   * - E0
+     - ingress register accepts the header
+   * - E1, E2
+     - parse and hash
+   * - E3
+     - steering buffer
+   * - E4
+     - spine stage beside the slice pins
+   * - E5
+     - slice input stage
+   * - E6 or E7
+     - bank read, in the better or the worse slot phase
+   * - E7 or E8
+     - update, bank write and queue write
+   * - E8 or E9
+     - pointer from the prefetch register, slice output register
+   * - E9 to E11, or E10 to E12
+     - merge levels 1 and 2, egress register
+   * - E12 or E13
+     - transfer
+
+A configuration response that reaches the egress register in the same cycle can
+take the egress first, which adds one edge. The requirement of 14 cycles holds
+in that case too. A handle record of the same flow sent just ahead of the
+descriptor is a record ahead of it, not part of this count.
+
+Insert rate
+-----------
+
+The top accepts one header per cycle. Each slice takes one insert per slot of
+two cycles, so eight slices take up to four inserts a cycle and six slices
+three, which covers uneven hashing. A run of headers to one slice fills that
+slice's steering buffer and skid stages by half a header a cycle, and
+``ingress_tready`` falls once they are full, after about 16 headers.
+
+A slice sustains one insert every two cycles while it expires and flushes, as
+long as its inserts use both banks. The reload of the push-head register can
+hold one insert after a tick that moves the push bucket, which is every
+microsecond for timeouts below 256 us and every 256 us otherwise. When all
+inserts use one bank and the engine waits for that bank, the bounded wait gives
+the engine one slot in nine, so the slice then sustains 8 inserts in 18 cycles
+(444 per thousand cycles). In that case the engine changes at most one flow word
+in 18 cycles, which walks a bucket of 512 flows in 9.2 us.
+
+Egress rate
+-----------
+
+The egress carries at most one record a cycle. A coalescing header costs one
+third of a handle record and its share of a descriptor. At the default limit,
+1,472-byte payloads fill a descriptor with 44 segments, 15.3 records for 44
+headers, so one header a cycle uses 0.35 of the egress and leaves 0.65 for timer
+closes. Headers that each close a descriptor, such as bypass traffic, use the
+whole egress at one header a cycle.
+
+
+Design for test
+===============
+
+All flip-flops are scanned except the four of the two reset synchronizers. Scan
+flip-flops have a synchronous reset, so the reset does not disturb shifting. The
+gates' test enables are on ``scan_en``, so all registers receive the shift
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Chains
+     - Contents
+   * - slice
+     - 2 (``scan_in[1:0]`` to ``scan_out[1:0]``)
+     - the slice's flip-flops, split evenly, all on its gated ``clk_core``
+   * - top
+     - 0 to 2
+     - the top's ``clk_core`` flip-flops and the sixteen slice chains, divided so
+       that the three chains differ in length by less than one slice chain
+   * - top
+     - 3
+     - the ``clk_ref`` flip-flops alone (the divider and the tick toggle)
+
+No chain mixes the two clock domains. No chain ends on the first stage of the
+tick synchronizer. A lockup latch (``DLLx1_ASAP7_75t_R``) is placed wherever a
+chain passes between a slice and the top's registers or another slice, because a
+slice's clock runs behind the spine's by its gate and insertion delay. A shift
+simulation flushes a pattern through each chain at both levels.
+
+
+Sign-off targets
+================
+
+The table holds targets only. Measured results are not part of this
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Target
+   * - core clock
+     - 1.000 ns at SS (0.63 V, 100 C) in ``func``, 10 ns in ``shift``
+   * - reference clock
+     - 6.400 ns in ``func``, 10 ns in ``shift``, asynchronous
+   * - uncertainty
+     - 30 ps setup, 8 ps hold, in both modes
+   * - corners
+     - setup at SS, hold at SS and FF, power and IR at TT
+   * - ingress ports (west)
+     - input 400 ps, output 400 ps
+   * - descriptor ports (east)
+     - output 520 ps, input 480 ps
+   * - refill ports (east)
+     - input 480 ps, output 520 ps
+   * - slice ports
+     - as in Slice port budgets
+   * - slice core and utilization
+     - 100 x 104 um to start, 53% on the routed slice
+   * - top outline
+     - 512 x 256 um (2:1), slices in two rows of four, pins facing the spine
+   * - plain channels
+     - at most 12 um
+   * - keep-out
+     - 40 x 40 um at the northeast corner, no cells and no signal wires
+   * - routing layers
+     - slices M1 to M6, top M1 to M7, power on M8 and M9
+   * - SLVT share
+     - at most 25% of cells at each level
+   * - synthesized cells
+     - at most 1.5 times the planned 50,000 (slice) and 28,000 (top)
+   * - idle power
+     - standard-cell power at most 15% of full load
+   * - partial-load power
+     - at most 40% of full load
+   * - static IR drop
+     - 3% per rail at 1.25 times peak, shared as 0.6% (slice) and 1.8% (top) at
+       peak
+   * - ingress throughput
+     - at least 1,000 headers per thousand cycles, workload run
+   * - slice throughput
+     - at least 500 inserts per thousand cycles, one slice expiring and flushing
+   * - close latency
+     - at most 14 cycles
+   * - bank loop
+     - at least 50 ps of setup slack at SS after placement
+   * - scan
+     - full scan except the reset synchronizers, chains do not mix clocks
