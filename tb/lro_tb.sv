@@ -1,0 +1,1397 @@
+// Lovebird-LRO testbench
+`timescale 1ns / 1ps
+
+module lro_tb;
+  import lro_pkg::*;
+  import lro_model_pkg::*;
+  import lro_packet_pkg::*;
+
+  typedef struct {
+    beat_t       beat;
+    logic [23:0] handle;
+    logic        probe;
+    logic        idle;
+  } item_t;
+
+  // read run options
+  string  test_name;
+  real    period_ns;
+  int     ref_ps;
+  int     seed;
+
+  // drive clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_ref = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ref_n = 1'b0;
+
+  // connect the top
+  logic [3:0]   scan_out;
+  logic [511:0] ingress_tdata = '0;
+  logic [63:0]  ingress_tkeep = '0;
+  logic [23:0]  ingress_tuser = '0;
+  logic         ingress_tvalid = 1'b0;
+  logic         ingress_tready;
+  logic [127:0] descriptor_data;
+  logic         descriptor_valid;
+  logic         descriptor_ready = 1'b0;
+  logic [63:0]  refill_data = '0;
+  logic         refill_valid = 1'b0;
+  logic         refill_ready;
+
+  lro_top dut (
+    .clk_core        (clk_core),
+    .clk_ref         (clk_ref),
+    .rst_core_n      (rst_core_n),
+    .rst_ref_n       (rst_ref_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (4'd0),
+    .scan_out        (scan_out),
+    .ingress_tdata   (ingress_tdata),
+    .ingress_tkeep   (ingress_tkeep),
+    .ingress_tuser   (ingress_tuser),
+    .ingress_tvalid  (ingress_tvalid),
+    .ingress_tready  (ingress_tready),
+    .descriptor_data (descriptor_data),
+    .descriptor_valid(descriptor_valid),
+    .descriptor_ready(descriptor_ready),
+    .refill_data     (refill_data),
+    .refill_valid    (refill_valid),
+    .refill_ready    (refill_ready)
+  );
+
+  lro_model  model;
+  flow_table table4;
+  flow_table table6;
+
+  // track bench progress
+  longint cycle = 0;
+  longint progress = 0;
+  longint max_cycles = 400000;
+  item_t  ingress_queue[$];
+  int     ingress_rate = 1000;
+  int     ingress_credit = 0;
+  int     next_handle = 24'h1000;
+  int     next_tag = 1;
+  longint accepted_total = 0;
+  longint accepted_slice[SLICES];
+  longint records_total = 0;
+  longint timer_records = 0;
+  longint first_timer_cycle = -1;
+  longint last_timer_cycle = -1;
+  longint last_record_cycle = 0;
+  longint last_accept_cycle = 0;
+  longint latency_worst = -1;
+  int     latency_count = 0;
+  longint bypass_first_cycle = -1;
+  longint bypass_last_cycle = -1;
+
+  // hold the refill pool
+  logic [63:0] pool[$];
+  longint      given_pointers[logic [63:0]];
+  longint      refill_serial = 0;
+  longint      last_refill_serial[SLICES];
+
+  // steer the descriptor sink
+  int           ready_percent = 100;
+  logic         ready_force_low = 1'b0;
+  logic         held_valid = 1'b0;
+  logic [127:0] held_data;
+
+  // track resets
+  logic   core_in_reset = 1'b1;
+  logic   core_in_reset_edge = 1'b0;
+  logic   waiting_ready = 1'b1;
+  longint release_cycle = 0;
+  longint first_ready_cycle = -1;
+  longint first_refill_cycle = -1;
+  logic   audit_enable = 1'b0;
+
+  // replay the time base
+  longint ref_ticks = 0;
+  longint ticks_since_ref_reset = 0;
+  int     divider = 0;
+  logic   ref_soon = 1'b0;
+  logic [1:0] ref_release = 2'b00;
+  longint ticks_history[64];
+  longint time_offset_low = 0;
+  longint time_offset_high = 0;
+  longint last_tick_cycle = 0;
+  longint seen_ticks = 0;
+  logic   time_fix_pending = 1'b0;
+  longint time_fix_cycle = 0;
+  longint time_fix_value = 0;
+
+  // Generate clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("ref_ps=%d", ref_ps)) ref_ps = 6400;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    foreach (ticks_history[i]) ticks_history[i] = 0;
+    foreach (accepted_slice[i]) accepted_slice[i] = 0;
+    foreach (last_refill_serial[i]) last_refill_serial[i] = -1;
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      forever #(ref_ps / 2000.0) clk_ref = ~clk_ref;
+    join_none
+  end
+
+  // Replay the reference divider
+  always @(posedge clk_ref or negedge rst_ref_n) begin
+    if (!rst_ref_n) begin
+      ref_release = 2'b00;
+      divider = 0;
+      ref_soon = 1'b0;
+    end else begin
+      if (ref_release[1]) begin
+        if (divider + 4 >= 625) begin
+          divider = divider + 4 - 625;
+          ref_ticks++;
+          ticks_since_ref_reset++;
+        end else begin
+          divider = divider + 4;
+        end
+      end
+      ref_release = {ref_release[0], 1'b1};
+      ref_soon = ref_release[1] && (divider + 8 >= 625);
+    end
+  end
+
+  // A reset that clears a toggle of 1 gives one more tick.
+  always @(negedge rst_ref_n) begin
+    if (ticks_since_ref_reset[0]) begin
+      ref_ticks++;
+      $display("[%0t] reference reset clears an odd toggle, one extra tick expected", $time);
+    end
+    ticks_since_ref_reset = 0;
+  end
+
+  function automatic longint time_low();
+    return time_offset_low + ticks_history[(cycle-24)&63];
+  endfunction
+
+  function automatic longint time_high();
+    return time_offset_high + ref_ticks + (ref_soon ? 1 : 0);
+  endfunction
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // Drive and check every cycle
+  always @(posedge clk_core) begin
+    item_t  item;
+    parsed_t header;
+    logic [127:0] record;
+    longint latency;
+    cycle++;
+    ticks_history[cycle&63] = ref_ticks;
+    if (ref_ticks != seen_ticks) begin
+      seen_ticks = ref_ticks;
+      last_tick_cycle = cycle;
+    end
+    if (time_fix_pending && cycle >= time_fix_cycle) begin
+      time_fix_pending = 1'b0;
+      time_offset_low = time_fix_value - ref_ticks - (ref_soon ? 1 : 0);
+    end
+    if (rst_core_n && descriptor_ready) progress++;
+    if (!core_in_reset) model.note_time(time_low(), progress);
+
+    // check reset and initialization
+    if (!rst_core_n && !core_in_reset_edge) begin
+      core_in_reset_edge = 1'b1;
+    end else if (!rst_core_n) begin
+      if (cycle > 4 && (ingress_tready || refill_ready || descriptor_valid)) begin
+        fail($sformatf("ready or valid high in reset: tready %0d refill_ready %0d descriptor_valid %0d",
+                       ingress_tready, refill_ready, descriptor_valid));
+      end
+    end else if (waiting_ready) begin
+      if ((ingress_tready || refill_ready) && cycle - release_cycle < 256) begin
+        fail($sformatf("ready %0d cycles after reset release, before the initialization sweep",
+                       cycle - release_cycle));
+      end
+      if (descriptor_valid) fail("descriptor_valid before initialization finished");
+      if (ingress_tready && first_ready_cycle < 0) first_ready_cycle = cycle;
+      if (refill_ready && first_refill_cycle < 0) first_refill_cycle = cycle;
+      if (first_ready_cycle >= 0 && first_refill_cycle >= 0) begin
+        waiting_ready = 1'b0;
+        $display("[%0t] ready %0d cycles after reset release", $time, first_ready_cycle - release_cycle);
+      end
+      if (cycle - release_cycle > 2000) begin
+        fail("ingress_tready or refill_ready not high 2000 cycles after reset release");
+        waiting_ready = 1'b0;
+      end
+    end
+
+    // accept ingress headers
+    if (ingress_tvalid && ingress_tready && rst_core_n) begin
+      item = ingress_queue.pop_front();
+      header = model.accept(item.beat.data, item.beat.keep, item.handle, cycle, progress, time_low(), time_high(),
+                            item.probe);
+      accepted_total++;
+      last_accept_cycle = cycle;
+      if (header.kind != KIND_CONFIG && (header.kind == KIND_DATA || header.steer_known)) begin
+        accepted_slice[header.slice]++;
+      end
+      if (model.time_written) begin
+        time_offset_high = model.time_value - ticks_history[(cycle-24)&63];
+        time_offset_low = model.time_value - ref_ticks - 8;
+        time_fix_pending = 1'b1;
+        time_fix_cycle = cycle + 40;
+        time_fix_value = model.time_value;
+        model.progress_at_time.delete();
+      end
+    end
+    if (!(ingress_tvalid && !ingress_tready)) begin
+      ingress_tvalid <= 1'b0;
+      if (ingress_credit < 2000) ingress_credit += ingress_rate;
+      if (ingress_queue.size() > 0 && ingress_queue[0].idle) begin
+        void'(ingress_queue.pop_front());
+      end else if (ingress_queue.size() > 0 && ingress_credit >= 1000) begin
+        ingress_credit -= 1000;
+        ingress_tvalid <= 1'b1;
+        ingress_tdata <= ingress_queue[0].beat.data;
+        ingress_tkeep <= ingress_queue[0].beat.keep;
+        ingress_tuser <= ingress_queue[0].handle;
+      end
+    end
+
+    // give refill beats
+    if (refill_valid && refill_ready && rst_core_n) begin
+      given_pointers[refill_data] = refill_serial;
+      refill_serial++;
+      void'(pool.pop_front());
+    end
+    if (!(refill_valid && !refill_ready)) begin
+      refill_valid <= 1'b0;
+      if (pool.size() > 0) begin
+        refill_valid <= 1'b1;
+        refill_data <= pool[0];
+      end
+    end
+
+    // hold a stalled record
+    if (held_valid && rst_core_n && !core_in_reset_edge && (!descriptor_valid || descriptor_data != held_data)) begin
+      fail($sformatf("descriptor record changed while stalled: %h became %h (valid %0d)", held_data,
+                     descriptor_data, descriptor_valid));
+    end
+    held_valid = descriptor_valid && !descriptor_ready && rst_core_n;
+    held_data = descriptor_data;
+
+    // check descriptor records
+    if (descriptor_valid && descriptor_ready && rst_core_n) begin
+      record = descriptor_data;
+      records_total++;
+      last_record_cycle = cycle;
+      if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] inside {[1:6]}) begin
+        check_pointer(record);
+      end
+      model.check_record(record, cycle, progress, time_high());
+      if (model.time_read && ref_ps > 1000 && cycle - last_tick_cycle > 100 && divider + 100 < 625) begin
+        settle_time(model.time_read_value);
+      end
+      if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] == REASON_TIMER) begin
+        timer_records++;
+        if (first_timer_cycle < 0) first_timer_cycle = cycle;
+        last_timer_cycle = cycle;
+      end
+      if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] == REASON_BYPASS) begin
+        if (bypass_first_cycle < 0) bypass_first_cycle = cycle;
+        bypass_last_cycle = cycle;
+      end
+      if (model.last_probe) begin
+        latency = cycle - model.last_cause_cycle;
+        latency_count++;
+        if (latency > latency_worst) latency_worst = latency;
+        $display("[%0t] close latency %0d cycles (reason %0d, slice %0d)", $time, latency, model.last_reason,
+                 record[RECORD_SLICE_LSB+:3]);
+        if (latency > 14) begin
+          fail($sformatf("close latency %0d cycles, more than 14", latency));
+        end
+      end
+    end
+    if (ready_force_low) begin
+      descriptor_ready <= 1'b0;
+    end else if (ready_percent >= 100) begin
+      descriptor_ready <= 1'b1;
+    end else begin
+      descriptor_ready <= ($urandom_range(99) < ready_percent);
+    end
+
+    // audit and watch for stalls
+    if (audit_enable && rst_core_n && (cycle & 4095) == 0) begin
+      model.audit(progress, time_low(), 1'b0);
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", cycle));
+      finish_now();
+    end
+    if (rst_core_n && !waiting_ready && cycle - last_accept_cycle > 60000 && cycle - last_record_cycle > 60000 &&
+        (ingress_queue.size() > 0 || !model.drained())) begin
+      fail($sformatf("no transfer for 60000 cycles: %0d headers waiting, %0d flows open",
+                     ingress_queue.size(), model.open_flows()));
+      finish_now();
+    end
+    if (model.errors >= model.error_limit) finish_now();
+  end
+
+  // Narrow the time bounds to a read taken far from any tick
+  function automatic void settle_time(logic [14:0] value);
+    if (time_high() != time_low()) begin
+      if (value == 15'(time_low())) time_offset_high = time_offset_low;
+      if (value == 15'(time_high())) time_offset_low = time_offset_high;
+    end
+  endfunction
+
+  // Check pointer use, once each and in ring order per slice
+  function automatic void check_pointer(logic [127:0] record);
+    logic [63:0] pointer;
+    int slice;
+    pointer = record[RECORD_POINTER_LSB+:64];
+    slice = int'(record[RECORD_SLICE_LSB+:3]);
+    if (!given_pointers.exists(pointer)) begin
+      fail($sformatf("descriptor pointer %h was not given by refill or was used before", pointer));
+      return;
+    end
+    if (given_pointers[pointer] <= last_refill_serial[slice]) begin
+      fail($sformatf("slice %0d pointer %h out of ring order", slice, pointer));
+    end
+    last_refill_serial[slice] = given_pointers[pointer];
+    given_pointers.delete(pointer);
+    pool.push_back(pointer);
+  endfunction
+
+  function automatic void finish_now();
+    $display("[%0t] %s: %0d headers, %0d records, %0d descriptors checked, %0d errors", $time, test_name,
+             accepted_total, records_total, model.descriptors_checked, model.errors);
+    $display("[%0t] %s: closes by size %0d, gap %0d, collision %0d, timer %0d, flush %0d, bypass %0d", $time,
+             test_name, model.closes_sent[1], model.closes_sent[2], model.closes_sent[3], model.closes_sent[4],
+             model.closes_sent[5], model.bypasses_sent);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
+    end
+    $finish;
+  endfunction
+
+  // Sequence traffic
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic void send(beat_t beat, logic probe = 1'b0, int handle = -1);
+    item_t item;
+    item.beat = beat;
+    item.probe = probe;
+    item.idle = 1'b0;
+    if (handle < 0) begin
+      item.handle = 24'(next_handle);
+      next_handle++;
+    end else begin
+      item.handle = 24'(handle);
+    end
+    ingress_queue.push_back(item);
+  endfunction
+
+  function automatic void send_idle(int count);
+    item_t item;
+    item.idle = 1'b1;
+    item.probe = 1'b0;
+    item.handle = '0;
+    item.beat = '{data: '0, keep: '0};
+    repeat (count) ingress_queue.push_back(item);
+  endfunction
+
+  task automatic drain_queue(int depth = 0);
+    while (ingress_queue.size() > depth) @(posedge clk_core);
+  endtask
+
+  function automatic beat_t flow_beat(int slice, int flow, int length, int which = 0, logic rtp = 1'b0,
+                                      logic [15:0] serial = 16'd0);
+    return packet::udp(table4.key(slice, flow, which), length, rtp, serial);
+  endfunction
+
+  function automatic void config_write(logic [15:0] address, logic [31:0] data);
+    send(packet::config_packet(8'd1, address, data, 16'(next_tag)));
+    next_tag++;
+  endfunction
+
+  function automatic void config_read(logic [15:0] address);
+    send(packet::config_packet(8'd0, address, 32'd0, 16'(next_tag)));
+    next_tag++;
+  endfunction
+
+  task automatic wait_time(longint target);
+    while (time_low() < target) @(posedge clk_core);
+  endtask
+
+  // Wait until no tick is near, so time and gates are settled
+  task automatic wait_quiet();
+    if (ref_ps > 1000) begin
+      while (cycle - last_tick_cycle < 60 || divider + 60 >= 625) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_drained(longint limit);
+    longint start = cycle;
+    while (cycle - start < limit) begin
+      cycles(32);
+      if (model.drained()) break;
+    end
+  endtask
+
+  function automatic void fill_pool(int count, int salt);
+    pool.delete();
+    for (int i = 0; i < count; i++) begin
+      pool.push_back({16'hB0F0, 16'(salt), 32'(i * 64)});
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endfunction
+
+  // Reset both domains and wait for the sweep
+  task automatic startup(int pool_size);
+    fill_pool(pool_size, seed);
+    rst_core_n = 1'b0;
+    rst_ref_n = 1'b0;
+    cycles(12);
+    @(negedge clk_core) rst_ref_n = 1'b1;
+    cycles(4);
+    release_core();
+    wait_ready();
+  endtask
+
+  task automatic release_core();
+    wait_quiet();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_in_reset_edge = 1'b0;
+    waiting_ready = 1'b1;
+    release_cycle = cycle;
+    first_ready_cycle = -1;
+    first_refill_cycle = -1;
+    time_offset_low = -ref_ticks;
+    time_offset_high = -ref_ticks + (ticks_since_ref_reset[0] ? 1 : 0);
+    model.progress_at_time.delete();
+  endtask
+
+  task automatic wait_ready();
+    while (waiting_ready) @(posedge clk_core);
+    audit_enable = 1'b1;
+  endtask
+
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    audit_enable = 1'b0;
+    model.reset();
+    foreach (given_pointers[pointer]) pool.push_back(pointer);
+    given_pointers.delete();
+    foreach (last_refill_serial[i]) last_refill_serial[i] = -1;
+  endtask
+
+  // Drain everything open, then give the verdict
+  task automatic finish_run(longint limit);
+    drain_queue();
+    note($sformatf("draining, %0d flows open", model.open_flows()));
+    wait_drained(limit);
+    cycles(200);
+    if (!model.drained()) begin
+      fail($sformatf("not drained at the end, %0d flows open", model.open_flows()));
+      model.report_open(8);
+    end
+    model.audit(progress, time_low(), 1'b1);
+    if (given_pointers.size() + pool.size() == 0) fail("every pointer lost");
+    finish_now();
+  endtask
+
+  // Build traffic
+  logic [15:0] serials[SLICES*FLOWS];
+
+  function automatic void feed_flows(int slice_low, int slice_high, int flow_low, int flow_step, int flow_count,
+                                     int length_low, int length_high, logic rtp, int depth = 4);
+    while (ingress_queue.size() < depth) begin
+      int slice = $urandom_range(slice_high, slice_low);
+      int flow = flow_low + flow_step * $urandom_range(flow_count - 1);
+      int length = $urandom_range(length_high, length_low);
+      send(flow_beat(slice, flow, length, 0, rtp, serials[slice*FLOWS+flow]));
+      serials[slice*FLOWS+flow]++;
+    end
+  endfunction
+
+  function automatic void figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  task automatic flush_and_wait(string what);
+    config_write(REG_CONTROL, 32'h7);
+    drain_queue();
+    wait_drained(60000);
+    if (!model.drained()) begin
+      fail($sformatf("%s: not drained after a flush, %0d flows open", what, model.open_flows()));
+    end
+    note($sformatf("%s done", what));
+  endtask
+
+  // Offer one header per cycle during a mass expiry
+  task automatic run_workload();
+    longint open_start;
+    longint window_accepts;
+    longint window_timers;
+    longint window_start;
+    max_cycles = 120000;
+    startup(4096);
+    config_write(REG_TIMEOUT, 10);
+    drain_queue();
+
+    note("opening every even flow");
+    ingress_rate = 500;
+    open_start = time_low();
+    for (int f = 0; f < FLOWS / 2; f++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        send(flow_beat(s, 2 * f, 64 + f));
+      end
+      drain_queue(8);
+    end
+    drain_queue();
+
+    note("one header per cycle to the odd flows");
+    ingress_rate = 1000;
+    while (first_timer_cycle < 0 && time_low() < open_start + 40) begin
+      feed_flows(0, SLICES - 1, 1, 2, FLOWS / 2, 16, 1472, 1'b0);
+      @(posedge clk_core);
+    end
+    if (first_timer_cycle < 0) fail("no timer expiry seen");
+    repeat (256) begin
+      feed_flows(0, SLICES - 1, 1, 2, FLOWS / 2, 16, 1472, 1'b0);
+      @(posedge clk_core);
+    end
+    window_accepts = accepted_total;
+    window_timers = timer_records;
+    window_start = cycle;
+    note($sformatf("window starts, %0d flows open", model.open_flows()));
+    repeat (4096) begin
+      feed_flows(0, SLICES - 1, 1, 2, FLOWS / 2, 16, 1472, 1'b0);
+      @(posedge clk_core);
+    end
+    window_accepts = accepted_total - window_accepts;
+    window_timers = timer_records - window_timers;
+    note($sformatf("window: %0d headers accepted, %0d timer closes, expiry from cycle %0d to %0d", window_accepts,
+                   window_timers, first_timer_cycle, last_timer_cycle));
+    if (last_timer_cycle < cycle - 64 || first_timer_cycle > window_start) begin
+      note("the expiry did not span the whole window");
+    end
+    figure("ingress_headers_per_kcycle", window_accepts * 1000 / 4096);
+    finish_run(60000);
+  endtask
+
+  // Send every header to one slice while it expires and flushes
+  task automatic run_single_slice();
+    longint start_time;
+    longint window_inserts;
+    int slice = 5;
+    max_cycles = 120000;
+    startup(4096);
+    config_write(REG_TIMEOUT, 8);
+    drain_queue();
+
+    note("opening 256 flows of one slice on both banks");
+    start_time = time_low();
+    for (int f = 0; f < 256; f++) begin
+      send(flow_beat(slice, f, 200));
+      drain_queue(4);
+    end
+    drain_queue();
+    wait_time(start_time + 7);
+
+    note("full rate to the slice while its flows expire");
+    while (first_timer_cycle < 0 && time_low() < start_time + 30) begin
+      feed_flows(slice, slice, 256, 1, 256, 16, 1472, 1'b0);
+      @(posedge clk_core);
+    end
+    if (first_timer_cycle < 0) fail("no timer expiry seen");
+    window_inserts = accepted_slice[slice];
+    for (int i = 0; i < 4096; i++) begin
+      if (i == 600) config_write(REG_CONTROL, 32'h7);
+      feed_flows(slice, slice, 256, 1, 256, 16, 1472, 1'b0);
+      @(posedge clk_core);
+    end
+    window_inserts = accepted_slice[slice] - window_inserts;
+    note($sformatf("window: %0d inserts, %0d timer closes so far, %0d flush closes", window_inserts,
+                   timer_records, model.closes_sent[REASON_FLUSH]));
+    if (model.closes_sent[REASON_FLUSH] == 0) fail("no flush close during the window");
+    figure("slice_inserts_per_kcycle", window_inserts * 1000 / 4096);
+
+    note("hammering one flow");
+    drain_queue();
+    for (int i = 0; i < 1200; i++) begin
+      if (i == 700) serials[slice*FLOWS+300] += 16'd3;
+      send(flow_beat(slice, 300, 1000, 0, 1'b1, serials[slice*FLOWS+300]));
+      serials[slice*FLOWS+300]++;
+      drain_queue(4);
+    end
+    finish_run(60000);
+  endtask
+
+  // Time closing headers with nothing else in flight
+  task automatic run_latency();
+    int index = 0;
+    max_cycles = 100000;
+    startup(4096);
+    config_write(REG_SIZE_LIMIT, 1000);
+    drain_queue();
+    cycles(600);
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int flow = 64 + 16 * kind + 2 * phase + (s & 1);
+          int offset = (index % 11) - 5;
+          if (kind != 1) begin
+            send(flow_beat(s, flow, (kind == 2) ? 600 : 100));
+            drain_queue();
+            cycles(60);
+          end
+          wait_quiet();
+          send_idle(phase);
+          if (offset < 0) begin
+            config_read(REG_ID);
+            send_idle(-offset - 1);
+          end
+          case (kind)
+            0: send(flow_beat(s, flow, 100, 1), 1'b1);
+            1: send(flow_beat(s, flow, 1200), 1'b1);
+            default: send(flow_beat(s, flow, 600), 1'b1);
+          endcase
+          if (offset >= 0) begin
+            send_idle(offset);
+            config_read(REG_ID);
+          end
+          drain_queue();
+          cycles(60);
+          index++;
+        end
+      end
+      note($sformatf("slice %0d done, worst latency so far %0d", s, latency_worst));
+    end
+    if (latency_count != 3 * 2 * SLICES) begin
+      fail($sformatf("%0d latency probes seen, expected %0d", latency_count, 3 * 2 * SLICES));
+    end
+    figure("close_latency_cycles", latency_worst);
+    flush_and_wait("latency");
+    finish_run(40000);
+  endtask
+
+  // Mark full, partial and idle windows for power
+  task automatic run_power();
+    max_cycles = 120000;
+    startup(4096);
+    config_write(REG_TIMEOUT, 8);
+    drain_queue();
+
+    note("full load, 0.595 headers per cycle over every slice");
+    ingress_rate = 595;
+    repeat (3000) begin
+      feed_flows(0, SLICES - 1, 0, 16, 32, 1472, 1472, 1'b1, 2);
+      @(posedge clk_core);
+    end
+    figure("power_full_start_ns", longint'($realtime));
+    repeat (5000) begin
+      feed_flows(0, SLICES - 1, 0, 16, 32, 1472, 1472, 1'b1, 2);
+      @(posedge clk_core);
+    end
+    figure("power_full_end_ns", longint'($realtime));
+
+    note("partial load, 0.149 headers per cycle on two slices");
+    ingress_rate = 149;
+    repeat (12000) begin
+      feed_flows(2, 2, 0, 16, 32, 1472, 1472, 1'b1, 1);
+      feed_flows(6, 6, 0, 16, 32, 1472, 1472, 1'b1, 2);
+      @(posedge clk_core);
+    end
+    figure("power_partial_start_ns", longint'($realtime));
+    repeat (5000) begin
+      feed_flows(2, 2, 0, 16, 32, 1472, 1472, 1'b1, 1);
+      feed_flows(6, 6, 0, 16, 32, 1472, 1472, 1'b1, 2);
+      @(posedge clk_core);
+    end
+    figure("power_partial_end_ns", longint'($realtime));
+
+    note("traffic stopped, draining");
+    drain_queue();
+    wait_drained(40000);
+    if (!model.drained()) begin
+      fail("not drained before the idle window");
+      model.report_open(8);
+    end
+    cycles(500);
+    figure("power_idle_start_ns", longint'($realtime));
+    cycles(5000);
+    figure("power_idle_end_ns", longint'($realtime));
+    finish_run(20000);
+  endtask
+
+  // Check size, gap, collision and bypass rules
+  task automatic run_close_rules();
+    flow_key_t key;
+    flow_key_t other;
+    max_cycles = 200000;
+    startup(4096);
+
+    note("size limit 65535");
+    for (int i = 0; i < 44; i++) begin
+      send(flow_beat(1, 10, 1472));
+      send(flow_beat(1, 12, 1472));
+      send(flow_beat(1, 14, 1472));
+      send(flow_beat(1, 16, 1472));
+      drain_queue(8);
+    end
+    send(flow_beat(1, 10, 767));
+    send(flow_beat(1, 12, 766));
+    send(flow_beat(1, 14, 768));
+    send(flow_beat(1, 16, 1472));
+    send(flow_beat(1, 16, 1472));
+    send(flow_beat(1, 18, 65527));
+    send(flow_beat(1, 18, 8));
+    flush_and_wait("size limit 65535");
+
+    note("size limit 64000");
+    config_write(REG_SIZE_LIMIT, 64000);
+    for (int i = 0; i < 43; i++) begin
+      send(flow_beat(2, 10, 1472));
+      send(flow_beat(2, 12, 1472));
+      send(flow_beat(2, 14, 1472));
+      drain_queue(8);
+    end
+    send(flow_beat(2, 10, 704));
+    send(flow_beat(2, 12, 703));
+    send(flow_beat(2, 14, 705));
+    send(flow_beat(2, 20, 64000));
+    send(flow_beat(2, 22, 63999));
+    send(flow_beat(2, 22, 1));
+    send(flow_beat(2, 24, 64001));
+    send(flow_beat(2, 26, 65527));
+    flush_and_wait("size limit 64000");
+
+    note("size limit 1");
+    config_write(REG_SIZE_LIMIT, 1);
+    send(flow_beat(3, 10, 1));
+    send(flow_beat(3, 12, 0));
+    send(flow_beat(3, 12, 0));
+    send(flow_beat(3, 12, 1));
+    send(flow_beat(3, 14, 2));
+    send(flow_beat(3, 16, 0));
+    send(flow_beat(3, 16, 2));
+    send(flow_beat(3, 18, 0));
+    flush_and_wait("size limit 1");
+
+    note("segment longer than the limit");
+    config_write(REG_SIZE_LIMIT, 1000);
+    send(flow_beat(4, 20, 500));
+    send(flow_beat(4, 20, 1500));
+    send(flow_beat(4, 20, 999));
+    send(flow_beat(4, 20, 1));
+    send(flow_beat(4, 22, 1000));
+    config_write(REG_SIZE_LIMIT, 65535);
+    flush_and_wait("long segment");
+
+    note("sequence gaps");
+    for (int n = 10; n <= 14; n++) if (n != 12) send(flow_beat(2, 30, 100, 0, 1'b1, 16'(n)));
+    send(flow_beat(2, 32, 100, 0, 1'b1, 16'd65534));
+    send(flow_beat(2, 32, 100, 0, 1'b1, 16'd65535));
+    send(flow_beat(2, 32, 100, 0, 1'b1, 16'd0));
+    send(flow_beat(2, 32, 100, 0, 1'b1, 16'd1));
+    send(flow_beat(2, 34, 100, 0, 1'b1, 16'd500));
+    send(flow_beat(2, 34, 100, 0, 1'b0));
+    send(flow_beat(2, 34, 100, 0, 1'b1, 16'd700));
+    send(flow_beat(2, 34, 100, 0, 1'b1, 16'd701));
+    send(flow_beat(2, 34, 100, 0, 1'b1, 16'd800));
+    config_write(REG_CONTROL, 32'h1);
+    send(flow_beat(2, 36, 100, 0, 1'b1, 16'd5));
+    send(flow_beat(2, 36, 100, 0, 1'b1, 16'd9));
+    send(flow_beat(2, 36, 100, 0, 1'b1, 16'd100));
+    config_write(REG_CONTROL, 32'h3);
+    send(flow_beat(2, 36, 100, 0, 1'b1, 16'd7));
+    send(flow_beat(2, 36, 100, 0, 1'b1, 16'd9));
+    flush_and_wait("sequence gaps");
+
+    note("collisions, VLANs and tagging");
+    send(flow_beat(3, 40, 100, 0));
+    send(flow_beat(3, 40, 100, 1));
+    send(flow_beat(3, 40, 100, 0));
+    send(flow_beat(3, 40, 100, 0));
+    key = table4.key(3, 44);
+    other = key;
+    other.vlan_tagged = 1'b1;
+    other.vlan = 12'd10;
+    send(packet::udp(other, 300));
+    other.vlan = 12'd20;
+    send(packet::udp(other, 300));
+    send(packet::udp(other, 300));
+    send(packet::udp(key, 300));
+    send(packet::udp(key, 300));
+    other.vlan = 12'd0;
+    send(packet::udp(other, 300));
+    send(packet::udp(table6.key(4, 50), 700));
+    send(packet::udp(table6.key(4, 50), 700));
+    send(packet::udp(table6.key(4, 50), 700));
+    send(packet::udp(table6.key(4, 50, 1), 700));
+    send(packet::udp(table6.key(4, 52), 700, 1'b1, 16'd5));
+    send(packet::udp(table6.key(4, 52), 700, 1'b1, 16'd9));
+    send(packet::udp(table6.key(4, 52), 700, 1'b1, 16'd100));
+    flush_and_wait("collisions");
+
+    note("255 segments");
+    for (int i = 0; i < 257; i++) begin
+      send(flow_beat(6, 60, 10));
+      drain_queue(8);
+    end
+    flush_and_wait("segment count");
+
+    note("bypass kinds");
+    key = table4.key(5, 70);
+    send(packet::tcp(key));
+    send(packet::fragment(key, 1'b1, 0));
+    send(packet::fragment(key, 1'b0, 100));
+    send(packet::icmp(key));
+    send(packet::options(key));
+    send(packet::extension(table6.key(1, 5)));
+    send(packet::non_ip(16'h0806, 1'b0));
+    send(packet::non_ip(CONFIG_ETHERTYPE, 1'b1));
+    send(packet::double_tag(key));
+    send(packet::truncated(key));
+    send(packet::udp_short(key));
+    config_write(REG_CONTROL, 32'h2);
+    send(flow_beat(5, 72, 300));
+    send(flow_beat(5, 72, 300));
+    config_write(REG_CONTROL, 32'h3);
+    send(flow_beat(5, 74, 0));
+    send(flow_beat(5, 74, 0));
+    send(flow_beat(5, 74, 5));
+    flush_and_wait("bypass kinds");
+    finish_run(40000);
+  endtask
+
+  // Access every register, then change the timeout in traffic and flush
+  task automatic run_config();
+    longint start_time;
+    max_cycles = 200000;
+    startup(1024);
+
+    note("reset values");
+    config_read(REG_ID);
+    config_read(REG_CONTROL);
+    config_read(REG_SIZE_LIMIT);
+    config_read(REG_TIMEOUT);
+    config_read(REG_TIME);
+    config_read(REG_HEADERS);
+    config_read(REG_BYPASSES);
+    config_read(REG_CLOSES_SIZE);
+    config_read(REG_CLOSES_GAP);
+    config_read(REG_CLOSES_COLLISION);
+    config_read(REG_CLOSES_TIMER);
+    config_read(REG_CLOSES_FLUSH);
+    drain_queue();
+
+    note("writes and read-back");
+    config_write(REG_SIZE_LIMIT, 32'h0001_2345);
+    config_read(REG_SIZE_LIMIT);
+    config_write(REG_SIZE_LIMIT, 32'd0);
+    config_read(REG_SIZE_LIMIT);
+    config_write(REG_SIZE_LIMIT, 32'd65535);
+    config_read(REG_SIZE_LIMIT);
+    config_write(REG_TIMEOUT, 32'd0);
+    config_read(REG_TIMEOUT);
+    config_write(REG_TIMEOUT, 32'd16383);
+    config_read(REG_TIMEOUT);
+    config_write(REG_TIMEOUT, 32'h0000_4005);
+    config_read(REG_TIMEOUT);
+    config_write(REG_CONTROL, 32'h0);
+    config_read(REG_CONTROL);
+    config_write(REG_CONTROL, 32'h2);
+    config_read(REG_CONTROL);
+    config_write(REG_CONTROL, 32'h3);
+    config_read(REG_CONTROL);
+    config_read(16'hF00C);
+    drain_queue();
+    wait_quiet();
+    config_write(REG_TIME, 32'd1234);
+    config_read(REG_TIME);
+    drain_queue();
+    cycles(2500);
+    config_read(REG_TIME);
+
+    note("unknown addresses, read-only registers and opcodes");
+    config_read(16'h0014);
+    config_read(16'h0028);
+    config_read(16'h0044);
+    config_read(16'h0FFC);
+    config_read(16'h0002);
+    config_write(16'h0014, 32'h1);
+    config_write(REG_ID, 32'h0);
+    config_read(REG_ID);
+    config_write(REG_HEADERS, 32'h55);
+    config_read(REG_HEADERS);
+    send(packet::config_packet(8'd2, REG_TIMEOUT, 32'd9, 16'(next_tag)));
+    next_tag++;
+    send(packet::config_packet(8'hFF, REG_CONTROL, 32'd0, 16'(next_tag)));
+    next_tag++;
+    config_read(REG_TIMEOUT);
+    config_read(REG_CONTROL);
+    send(packet::config_packet(8'd1, REG_TIMEOUT, 32'd3, 16'(next_tag), 1'b1));
+    next_tag++;
+    config_read(REG_TIMEOUT);
+    drain_queue();
+
+    note("timeout written in traffic");
+    config_write(REG_TIMEOUT, 30);
+    drain_queue();
+    start_time = time_low();
+    for (int i = 0; i < 64; i++) begin
+      send(flow_beat(i % SLICES, 100 + i, 100));
+      drain_queue(4);
+    end
+    config_read(REG_HEADERS);
+    config_read(REG_CLOSES_SIZE);
+    wait_time(start_time + 3);
+    for (int i = 0; i < 64; i++) begin
+      send(flow_beat(i % SLICES, 100 + i, 100));
+      if (i == 32) config_write(REG_TIMEOUT, 5);
+      send(flow_beat(i % SLICES, 300 + i, 100));
+      drain_queue(4);
+    end
+    config_read(REG_TIMEOUT);
+    wait_time(start_time + 12);
+    config_read(REG_CLOSES_TIMER);
+    config_read(REG_HEADERS);
+    wait_drained(60000);
+
+    note("flush with headers behind it");
+    for (int i = 0; i < 100; i++) begin
+      send(flow_beat(i % SLICES, 200 + i, 100));
+      drain_queue(4);
+    end
+    config_write(REG_CONTROL, 32'h7);
+    for (int i = 0; i < 50; i++) send(flow_beat(i % SLICES, 200 + 2 * i, 50));
+    config_read(REG_CONTROL);
+    config_write(REG_CONTROL, 32'h7);
+    config_write(REG_CONTROL, 32'h7);
+    for (int i = 0; i < 50; i++) send(flow_beat(i % SLICES, 201 + 2 * i, 50));
+    drain_queue();
+    wait_drained(60000);
+    cycles(200);
+
+    note("counters at rest");
+    config_read(REG_HEADERS);
+    config_read(REG_BYPASSES);
+    config_read(REG_CLOSES_SIZE);
+    config_read(REG_CLOSES_GAP);
+    config_read(REG_CLOSES_COLLISION);
+    config_read(REG_CLOSES_TIMER);
+    config_read(REG_CLOSES_FLUSH);
+    finish_run(40000);
+  endtask
+
+  // Recycle a small pool and stall the descriptor stream
+  task automatic check_moving(longint mark, string what);
+    if (accepted_total == mark) fail($sformatf("%s: ingress stalled", what));
+  endtask
+
+  task automatic run_backpressure();
+    longint mark;
+    longint start_time;
+    longint timers_before;
+    max_cycles = 150000;
+    startup(64);
+    config_write(REG_SIZE_LIMIT, 3000);
+    config_write(REG_TIMEOUT, 5);
+    drain_queue();
+
+    note("two slices, 64 recycled buffers, random ready");
+    ready_percent = 70;
+    ingress_rate = 500;
+    for (int i = 0; i < 20000; i++) begin
+      if (i % 2000 == 0) mark = accepted_total;
+      feed_flows(0, 1, 0, 1, 32, 900, 1100, 1'b0, 2);
+      @(posedge clk_core);
+      if (i % 2000 == 1999) check_moving(mark, "two slices");
+    end
+
+    note("one slice, 64 recycled buffers");
+    for (int i = 0; i < 10000; i++) begin
+      if (i % 2000 == 0) mark = accepted_total;
+      feed_flows(3, 3, 0, 1, 64, 200, 1400, 1'b0, 2);
+      @(posedge clk_core);
+      if (i % 2000 == 1999) check_moving(mark, "one slice");
+    end
+    drain_queue();
+    ready_percent = 100;
+    wait_drained(60000);
+    if (!model.drained()) begin
+      fail("not drained after the small pool phases");
+      model.report_open(8);
+    end
+
+    note("descriptor_ready low through an expiry");
+    ingress_rate = 1000;
+    start_time = time_low();
+    for (int i = 0; i < 256; i++) begin
+      send(flow_beat(i % SLICES, 2 * i, 100 + i));
+      drain_queue(4);
+    end
+    drain_queue();
+    wait_time(start_time + 3);
+    timers_before = timer_records;
+    ready_force_low = 1'b1;
+    cycles(6000);
+    if (timer_records != timers_before) fail("timer records moved while descriptor_ready was low");
+    ready_force_low = 1'b0;
+    finish_run(60000);
+  endtask
+
+  // Reset each domain alone
+  task automatic run_resets();
+    longint start_time;
+    longint held_time;
+    longint timers_before;
+    longint accepted_before;
+    max_cycles = 150000;
+    startup(4096);
+    config_write(REG_TIMEOUT, 20);
+    drain_queue();
+
+    note("traffic on two slices, the other slices gated");
+    ingress_rate = 300;
+    repeat (3000) begin
+      feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+      @(posedge clk_core);
+    end
+    wait_quiet();
+    feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+    note("core reset alone in traffic");
+    assert_core_reset();
+    accepted_before = accepted_total;
+    repeat (20) begin
+      feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+      @(posedge clk_core);
+    end
+    if (accepted_total != accepted_before) fail("header accepted in reset");
+    release_core();
+    while (waiting_ready) begin
+      feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+      @(posedge clk_core);
+    end
+    audit_enable = 1'b1;
+    cycles(2);
+    if (last_accept_cycle != first_ready_cycle) begin
+      fail($sformatf("first header after reset accepted at cycle %0d, tready rose at %0d", last_accept_cycle,
+                     first_ready_cycle));
+    end
+    if (refill_serial == 0) fail("no refill beat after reset");
+    ingress_rate = 1000;
+    config_write(REG_TIMEOUT, 6);
+    repeat (2000) begin
+      feed_flows(0, SLICES - 1, 0, 1, 512, 100, 1400, 1'b0);
+      @(posedge clk_core);
+    end
+    flush_and_wait("core reset");
+    if (!model.drained()) begin
+      fail("not drained after the core reset");
+      model.report_open(8);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("reference reset alone, toggle %0s", round == 0 ? "odd" : "even"));
+      start_time = time_low();
+      for (int i = 0; i < 32; i++) begin
+        send(flow_beat(i % 4, 400 + i, 100));
+      end
+      drain_queue();
+      wait_time(start_time + 2);
+      while (ticks_since_ref_reset[0] != (round == 0)) @(posedge clk_core);
+      cycles(100);
+      timers_before = timer_records;
+      @(negedge clk_ref) rst_ref_n = 1'b0;
+      held_time = time_high();
+      cycles(3000);
+      config_read(REG_TIME);
+      send(flow_beat(4, 450, 100));
+      cycles(5000);
+      if (timer_records != timers_before) fail("timer close while the reference domain was in reset");
+      config_read(REG_TIME);
+      @(negedge clk_ref) rst_ref_n = 1'b1;
+      cycles(2500);
+      wait_quiet();
+      config_read(REG_TIME);
+      drain_queue();
+      wait_drained(40000);
+      if (!model.drained()) begin
+      fail("not drained after the reference reset");
+      model.report_open(8);
+    end
+    end
+
+    note("lone closing headers into gated slices");
+    config_write(REG_SIZE_LIMIT, 1000);
+    send(flow_beat(6, 78, 100));
+    drain_queue();
+    cycles(300);
+    while (cycle - last_tick_cycle < 200 || divider + 100 >= 625) @(posedge clk_core);
+    send(flow_beat(4, 77, 1500), 1'b1);
+    drain_queue();
+    cycles(300);
+    while (cycle - last_tick_cycle < 200 || divider + 100 >= 625) @(posedge clk_core);
+    send(flow_beat(6, 78, 100, 1), 1'b1);
+    drain_queue();
+    cycles(100);
+    if (latency_count != 2) fail($sformatf("%0d latency probes seen, expected 2", latency_count));
+    note($sformatf("worst latency into a gated slice %0d cycles", latency_worst));
+    flush_and_wait("resets");
+    finish_run(40000);
+  endtask
+
+  // Mix seeded traffic with level-1 timeouts
+  flow_key_t random_keys[$];
+  flow_key_t colliding_keys[$];
+
+  function automatic beat_t random_bypass(flow_key_t key);
+    case ($urandom_range(6))
+      0: return packet::tcp(key);
+      1: return packet::fragment(key, 1'b1, 0);
+      2: return packet::icmp(key);
+      3: return packet::options(key);
+      4: return packet::non_ip(16'h0806, 1'b0);
+      5: return packet::udp_short(key);
+      default: return packet::fragment(key, 1'b0, 64);
+    endcase
+  endfunction
+
+  function automatic void random_step();
+    int choice = $urandom_range(999);
+    int pick = $urandom_range(random_keys.size() - 1);
+    flow_key_t key = random_keys[pick];
+    if ($urandom_range(19) == 0) begin
+      pick = random_keys.size() + $urandom_range(colliding_keys.size() - 1);
+      key = colliding_keys[pick-random_keys.size()];
+    end
+    if (choice < 30) begin
+      send(random_bypass(key));
+    end else if (choice < 40) begin
+      config_read(16'($urandom_range(16) * 4));
+    end else if (choice < 42) begin
+      config_write(REG_TIMEOUT, $urandom_range(700, 257));
+    end else if (choice < 43) begin
+      config_write(REG_SIZE_LIMIT, $urandom_range(65535, 3000));
+    end else if (choice < 44) begin
+      config_write(REG_TIMEOUT, ($urandom_range(3) == 0) ? $urandom_range(1500, 701) : $urandom_range(60, 20));
+    end else if (choice < 45) begin
+      config_write(REG_CONTROL, $urandom_range(3, 1));
+    end else if (choice < 47) begin
+      config_write(REG_CONTROL, 32'h3);
+    end else begin
+      int length = $urandom_range(1472, 1);
+      logic rtp = (pick % 3) != 0 && !key.v6;
+      if ($urandom_range(99) == 0) length = $urandom_range(65527, 8000);
+      if ($urandom_range(99) == 0) serials[pick] += 16'($urandom_range(9, 2));
+      send(packet::udp(key, length, rtp, serials[pick]));
+      serials[pick]++;
+    end
+  endfunction
+
+  task automatic run_random(logic wrap);
+    flow_key_t key;
+    flow_key_t cascade[$];
+    longint start_time;
+    longint move_time;
+    max_cycles = 400000;
+    startup(512);
+    for (int i = 0; i < 40; i++) begin
+      key = table4.key($urandom_range(SLICES - 1), $urandom_range(FLOWS - 1));
+      random_keys.push_back(key);
+      if (i % 5 == 0) begin
+        colliding_keys.push_back(table4.key(hash_slice(key_hash(key)), int'(key_hash(key) & 511), 1));
+      end
+      if (i % 8 == 3) begin
+        key.vlan_tagged = 1'b1;
+        key.vlan = 12'(i + 100);
+        colliding_keys.push_back(key);
+      end
+    end
+    for (int i = 0; i < 6; i++) random_keys.push_back(table6.key($urandom_range(SLICES - 1), $urandom_range(FLOWS - 1)));
+
+    note("level-1 flows hammered across their move into level 0");
+    if (wrap) begin
+      note("time set to 32600, nothing linked");
+      config_write(REG_TIME, 32600);
+    end
+    config_write(REG_TIMEOUT, 300);
+    drain_queue();
+    cycles(40);
+    config_read(REG_TIME);
+    start_time = time_low();
+    move_time = (start_time + 256) / 256 * 256;
+    for (int i = 0; i < 16; i++) begin
+      cascade.push_back(table4.key(i % SLICES, 480 + i / SLICES));
+      send(packet::udp(cascade[i], 100));
+    end
+    drain_queue();
+    wait_time(move_time - 2);
+    for (int i = 0; i < 300; i++) begin
+      if (i % 4 < 2) begin
+        send(packet::udp(cascade[(i%2)*SLICES], 10));
+      end else begin
+        send(packet::udp(cascade[$urandom_range(15)], 10));
+      end
+      drain_queue(2);
+    end
+    drain_queue();
+    wait_time(start_time + 330);
+    config_read(REG_TIME);
+    foreach (cascade[i]) begin
+      flow_entry entry = model.flows[(i%SLICES)*FLOWS+480+i/SLICES];
+      int closes;
+      longint oldest;
+      if (entry.state.open || entry.pending.size() != 0) begin
+        fail($sformatf("slice %0d flow %0d not expired at time %0d after its level-1 move at %0d, %s", i % SLICES,
+                       480 + i / SLICES, time_low(), move_time, model.final_state(entry, closes, oldest).text()));
+      end
+    end
+
+    note("random mix");
+    ready_percent = 85;
+    for (int block = 0; block < (wrap ? 8 : 16); block++) begin
+      ingress_rate = $urandom_range(900, 200);
+      if (block == 5) config_write(REG_CONTROL, 32'h7);
+      repeat (2000) begin
+        if (ingress_queue.size() < 3) random_step();
+        @(posedge clk_core);
+      end
+      note($sformatf("block %0d, time %0d, %0d headers, %0d records", block, time_low(), accepted_total,
+                     records_total));
+    end
+    ready_percent = 100;
+    finish_run(200000);
+  endtask
+
+  // Run the design review cases
+  task automatic run_directed();
+    longint start_time;
+    longint first_accept;
+    longint flushes_before;
+    max_cycles = 250000;
+    startup(4096);
+
+    note("back-to-back bypass packets");
+    for (int i = 0; i < 64; i++) send(packet::tcp(table4.key(i % SLICES, 200 + i)));
+    while (ingress_queue.size() == 64) @(posedge clk_core);
+    first_accept = last_accept_cycle;
+    drain_queue();
+    if (last_accept_cycle - first_accept > 66) begin
+      fail($sformatf("64 bypass headers took %0d cycles to enter", last_accept_cycle - first_accept + 1));
+    end
+    wait_drained(2000);
+    note($sformatf("64 bypass headers entered in %0d cycles and left in %0d", last_accept_cycle - first_accept + 1,
+                   bypass_last_cycle - bypass_first_cycle + 1));
+    if (bypass_last_cycle - bypass_first_cycle > 70) begin
+      fail($sformatf("64 bypass records took %0d cycles to leave", bypass_last_cycle - bypass_first_cycle + 1));
+    end
+
+    note("interleaved flows with handles 0x10, 0x11, 0x12");
+    send(flow_beat(2, 8, 100), 1'b0, 24'h10);
+    send(flow_beat(2, 9, 100), 1'b0, 24'h11);
+    send(flow_beat(2, 8, 100), 1'b0, 24'h12);
+    send(flow_beat(3, 8, 100, 0), 1'b0, 24'h20);
+    send(flow_beat(3, 8, 100, 1), 1'b0, 24'h21);
+    send(flow_beat(3, 8, 100, 0), 1'b0, 24'h22);
+    flush_and_wait("interleaved flows");
+
+    note("relink into the push bucket, reopen near the old deadline");
+    config_write(REG_SIZE_LIMIT, 2000);
+    config_write(REG_TIMEOUT, 20);
+    drain_queue();
+    wait_quiet();
+    start_time = time_low();
+    send(flow_beat(2, 40, 1500));
+    send(flow_beat(2, 42, 1500));
+    wait_time(start_time + 10);
+    send(flow_beat(2, 40, 1000));
+    wait_time(start_time + 19);
+    send(flow_beat(2, 42, 1000));
+    while (cycle - last_tick_cycle < 850) @(posedge clk_core);
+    config_write(REG_TIMEOUT, 10);
+    for (int i = 0; i < 100; i++) begin
+      send(flow_beat(2, 100 + i, 100));
+      if (i < 50) send(flow_beat(2, 40, 10));
+      send_idle(1);
+    end
+    drain_queue();
+    wait_drained(60000);
+    if (!model.drained()) begin
+      fail("relinked flows did not expire");
+      model.report_open(8);
+    end
+
+    note("one even flow at full rate while others expire and a flush runs");
+    config_write(REG_SIZE_LIMIT, 65535);
+    config_write(REG_TIMEOUT, 5);
+    drain_queue();
+    start_time = time_low();
+    for (int i = 0; i < 100; i++) begin
+      send(flow_beat(3, 200 + i, 100));
+      drain_queue(4);
+    end
+    drain_queue();
+    flushes_before = 0;
+    for (int i = 0; i < 14000; i++) begin
+      if (ingress_queue.size() < 4) begin
+        send(flow_beat(3, 400, 10));
+      end
+      if (i == 9000) begin
+        for (int f = 0; f < 100; f++) begin
+          if (model.flows[3*FLOWS+200+f].state.open || model.flows[3*FLOWS+200+f].pending.size() != 0) begin
+            fail($sformatf("slice 3 flow %0d did not expire under a hammered flow", 200 + f));
+          end
+        end
+        flushes_before = model.closes_sent[REASON_FLUSH];
+        config_write(REG_CONTROL, 32'h7);
+      end
+      @(posedge clk_core);
+    end
+    if (model.closes_sent[REASON_FLUSH] == flushes_before) fail("the flush did not close the hammered flow");
+    finish_run(40000);
+  endtask
+
+  initial begin
+    model = new();
+    table4 = new(1'b0, 32'h0000_0011);
+    table6 = new(1'b1, 32'h0000_0021);
+    void'($urandom(seed));
+    $display("[%0t] %s: seed %0d, core period %0.3f ns, reference period %0d ps", $time, test_name, seed,
+             period_ns, ref_ps);
+    case (test_name)
+      "workload": run_workload();
+      "single_slice": run_single_slice();
+      "latency": run_latency();
+      "power": run_power();
+      "close_rules": run_close_rules();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "resets": run_resets();
+      "random": run_random(1'b0);
+      "wrap": run_random(1'b1);
+      "directed": run_directed();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_now();
+      end
+    endcase
+  end
+
+endmodule
