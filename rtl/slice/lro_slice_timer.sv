@@ -1,0 +1,591 @@
+// Timer engine
+module lro_slice_timer
+  import lro_pkg::*;
+  import lro_slice_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          init_active,
+  input  logic [7:0]    init_address,
+  input  logic [14:0]   time_now,
+
+  output logic [14:0]   push_time,
+  output logic          push_loaded,
+  output bucket_t       push_bucket,
+  output logic [8:0]    push_head,
+  output logic          push_head_valid,
+  output logic          push_detach,
+  input  logic          swap_request,
+  input  bucket_t       swap_request_bucket,
+  input  logic [13:0]   swap_request_timeout,
+  input  logic          flush_start,
+
+  input  logic          insert_push,
+  input  logic [8:0]    insert_flow,
+
+  output logic          engine_request,
+  output logic [8:0]    engine_flow,
+  input  logic          engine_launch,
+  input  logic          engine_probe,
+  output logic          engine_active,
+  output logic          engine_active_probe,
+  output logic [8:0]    engine_active_flow,
+  output flow_word_t    engine_word,
+  input  flow_word_t    engine_read_word,
+
+  input  logic [5:0]    main_free,
+  input  logic [4:0]    handle_free,
+  output logic          close_valid,
+  output queue_entry_t  close_entry,
+  output logic          busy
+);
+
+  typedef enum logic [3:0] {
+    STATE_IDLE,
+    STATE_SWAP_READ,
+    STATE_SWAP_SWITCH,
+    STATE_SWAP_WRITE,
+    STATE_DETACH_READ,
+    STATE_DETACH_WRITE,
+    STATE_DETACH_REGISTER,
+    STATE_WALK,
+    STATE_HEAD_READ,
+    STATE_HEAD_WAIT,
+    STATE_RELINK,
+    STATE_HEAD_WRITE,
+    STATE_FLUSH
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+
+  // times
+  logic [14:0] push_time_q;
+  logic [14:0] walk_time;
+  logic [14:0] push_time_next;
+  logic [14:0] walk_time_next;
+
+  // push register
+  logic        push_loaded_q;
+  bucket_t     push_bucket_q;
+  logic [8:0]  push_head_q;
+  logic        push_head_valid_q;
+  logic [13:0] push_timeout;
+
+  // swap and write-back
+  bucket_t     swap_bucket;
+  logic [14:0] swap_time;
+  logic [13:0] swap_timeout;
+  bucket_t     swap_bucket_next;
+  logic [14:0] swap_time_next;
+  logic [13:0] swap_timeout_next;
+  logic        back_valid;
+  bucket_t     back_bucket;
+  logic [8:0]  back_head;
+  logic        back_head_valid;
+
+  // bucket walk
+  logic        walking;
+  logic [8:0]  walk_flow;
+  logic        level0_pending;
+  bucket_t     detach_bucket;
+  logic        walking_next;
+  logic [8:0]  walk_flow_next;
+  logic        level0_pending_next;
+  bucket_t     detach_bucket_next;
+
+  // relink plan
+  bucket_t     plan_bucket;
+  logic [8:0]  plan_head;
+  logic        plan_head_valid;
+  logic [8:0]  relink_flow;
+  bucket_t     plan_bucket_next;
+  logic [8:0]  relink_flow_next;
+
+  // flush walk
+  logic [9:0]  flush_remaining;
+  logic [8:0]  flush_index;
+  logic [9:0]  flush_remaining_next;
+  logic [8:0]  flush_index_next;
+
+  // An insert swap is not taken twice in a row while other work waits, so
+  // headers that alternate timeouts cannot starve the walks.
+  logic        swap_last;
+  logic        swap_last_next;
+  logic        other_work;
+
+  // flow operation in its write cycle
+  logic        operation_valid;
+  logic        operation_probe;
+  logic        operation_taken;
+  logic        operation_write;
+  logic [1:0]  operation_kind;
+  logic [8:0]  operation_flow;
+  logic [1:0]  request_kind;
+
+  // wheel read data
+  logic [31:0] wheel0_read_data;
+  logic [27:0] wheel1_read_data;
+  logic [8:0]  wheel_head;
+  logic        wheel_head_valid;
+
+  // visit results
+  logic        visit_close;
+  logic        visit_unlink;
+  logic [2:0]  visit_reason;
+  logic        visit_push_relink;
+  logic        visit_plan_relink;
+  logic        visit_defer;
+  bucket_t     visit_target;
+  logic        visit_walk_end;
+
+  // input stage view of the push register
+  assign push_time = (state == STATE_SWAP_SWITCH) ? swap_time : push_time_q;
+  assign push_loaded = (state == STATE_SWAP_SWITCH) || push_loaded_q;
+  assign push_bucket = (state == STATE_SWAP_SWITCH) ? swap_bucket : push_bucket_q;
+  assign push_head = push_head_q;
+  assign push_head_valid = push_head_valid_q;
+  assign push_detach = state == STATE_DETACH_REGISTER;
+
+  // flow operation request
+  logic room;
+
+  assign room = (main_free >= 6'd3) && (handle_free >= 5'd2);
+
+  always_comb begin
+    engine_flow = flush_index;
+    request_kind = OP_FLUSH;
+    if (state == STATE_WALK) begin
+      engine_flow = walk_flow;
+      request_kind = OP_VISIT;
+    end else if (state == STATE_RELINK) begin
+      engine_flow = relink_flow;
+      request_kind = OP_RELINK;
+    end
+  end
+
+  assign engine_request = !init_active && !operation_valid && room && ((state == STATE_WALK) || (state == STATE_RELINK) || (state == STATE_FLUSH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_valid <= 1'b0;
+    end else begin
+      operation_valid <= engine_launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_launch) begin
+      operation_kind <= request_kind;
+      operation_flow <= engine_flow;
+      operation_probe <= engine_probe;
+    end
+  end
+
+  assign engine_active = operation_valid;
+  assign engine_active_probe = operation_probe;
+  assign engine_active_flow = operation_flow;
+
+  // visit the flow
+  lro_slice_visit u_visit (
+    .word            (engine_read_word),
+    .flow            (operation_flow),
+    .operation       (operation_kind),
+    .walk_time       (walk_time),
+    .push_loaded     (push_loaded_q),
+    .push_bucket     (push_bucket_q),
+    .push_head       (push_head_q),
+    .push_head_valid (push_head_valid_q),
+    .insert_push     (insert_push),
+    .insert_flow     (insert_flow),
+    .plan_bucket     (plan_bucket),
+    .plan_head       (plan_head),
+    .plan_head_valid (plan_head_valid),
+    .next_word       (engine_word),
+    .close           (visit_close),
+    .unlink          (visit_unlink),
+    .close_reason    (visit_reason),
+    .push_relink     (visit_push_relink),
+    .plan_relink     (visit_plan_relink),
+    .defer           (visit_defer),
+    .target          (visit_target),
+    .walk_end        (visit_walk_end)
+  );
+
+  // A read-only operation counts only when its flow needs no write, otherwise
+  // it is dropped and asked again.
+  assign operation_write = operation_valid && !operation_probe;
+  assign operation_taken = operation_write || (operation_valid && !visit_close && !visit_unlink && !visit_push_relink && !visit_plan_relink);
+
+  // close record
+  assign close_valid = operation_write && visit_close;
+  assign close_entry.kind = KIND_DESCRIPTOR;
+  assign close_entry.reason = visit_reason;
+  assign close_entry.flow = operation_flow;
+  assign close_entry.handle = engine_read_word.handle;
+  assign close_entry.bytes = engine_read_word.bytes;
+  assign close_entry.segments = engine_read_word.segments;
+
+  // next push bucket after a tick
+  logic [13:0] tick_deadline;
+  bucket_t     tick_bucket;
+  logic        time_moved;
+  logic        time_swap;
+  logic [14:0] walk_step;
+
+  assign tick_deadline = time_now[13:0] + push_timeout;
+  assign tick_bucket.level = push_timeout[13:8] != 6'd0;
+  assign tick_bucket.index = tick_bucket.level ? {2'b00, tick_deadline[13:8]} : tick_deadline[7:0];
+  assign time_moved = time_now != push_time_q;
+  assign time_swap = time_moved && push_loaded_q && (tick_bucket != push_bucket_q);
+  assign walk_step = walk_time + 15'd1;
+
+  // sequencer
+  logic interrupt;
+
+  // A walk or flush goes on straight from its write cycle only when nothing
+  // else waits, so the decision that follows the bank read stays short.
+  assign interrupt = swap_request || time_moved;
+
+  always_comb begin
+    state_next = state;
+    push_time_next = push_time_q;
+    walk_time_next = walk_time;
+    swap_bucket_next = swap_bucket;
+    swap_time_next = swap_time;
+    swap_timeout_next = swap_timeout;
+    walking_next = walking;
+    walk_flow_next = walk_flow;
+    level0_pending_next = level0_pending;
+    detach_bucket_next = detach_bucket;
+    plan_bucket_next = plan_bucket;
+    relink_flow_next = relink_flow;
+    flush_remaining_next = flush_remaining;
+    flush_index_next = flush_index;
+    swap_last_next = swap_last;
+    other_work = walking || level0_pending || (walk_time != push_time_q) || (flush_remaining != 10'd0);
+
+    case (state)
+      STATE_IDLE: begin
+        if (!init_active) begin
+          swap_last_next = 1'b0;
+          if (swap_request && !(swap_last && other_work)) begin
+            swap_last_next = 1'b1;
+            state_next = STATE_SWAP_READ;
+            swap_bucket_next = swap_request_bucket;
+            swap_time_next = push_time_q;
+            swap_timeout_next = swap_request_timeout;
+          end else if (time_swap) begin
+            state_next = STATE_SWAP_READ;
+            swap_bucket_next = tick_bucket;
+            swap_time_next = time_now;
+            swap_timeout_next = push_timeout;
+          end else begin
+            if (time_moved) begin
+              push_time_next = time_now;
+            end
+            if (walking) begin
+              state_next = STATE_WALK;
+            end else if (level0_pending) begin
+              level0_pending_next = 1'b0;
+              detach_bucket_next.level = 1'b0;
+              detach_bucket_next.index = walk_time[7:0];
+              state_next = STATE_DETACH_READ;
+            end else if (walk_time != push_time_q) begin
+              walk_time_next = walk_step;
+              // every 256 ticks cascade level 1 before walking level 0
+              if (walk_step[7:0] == 8'd0) begin
+                level0_pending_next = 1'b1;
+                detach_bucket_next.level = 1'b1;
+                detach_bucket_next.index = {2'b00, walk_step[13:8]};
+              end else begin
+                detach_bucket_next.level = 1'b0;
+                detach_bucket_next.index = walk_step[7:0];
+              end
+              state_next = STATE_DETACH_READ;
+            end else if (flush_remaining != 10'd0) begin
+              state_next = STATE_FLUSH;
+            end
+          end
+          // take a list held by the push register from the register
+          if (state_next == STATE_DETACH_READ && push_loaded_q && (detach_bucket_next == push_bucket_q)) begin
+            state_next = STATE_DETACH_REGISTER;
+          end
+        end
+      end
+      STATE_SWAP_READ: begin
+        state_next = STATE_SWAP_SWITCH;
+      end
+      STATE_SWAP_SWITCH: begin
+        state_next = STATE_SWAP_WRITE;
+        push_time_next = swap_time;
+      end
+      STATE_DETACH_READ: begin
+        state_next = STATE_DETACH_WRITE;
+      end
+      STATE_DETACH_WRITE: begin
+        state_next = STATE_IDLE;
+        walking_next = wheel_head_valid;
+        walk_flow_next = wheel_head;
+      end
+      STATE_DETACH_REGISTER: begin
+        state_next = STATE_IDLE;
+        walking_next = push_head_valid_q;
+        walk_flow_next = push_head_q;
+      end
+      STATE_WALK: begin
+        if (operation_taken) begin
+          walking_next = !visit_walk_end;
+          walk_flow_next = engine_read_word.link;
+          if (visit_defer) begin
+            state_next = STATE_HEAD_READ;
+            plan_bucket_next = visit_target;
+            relink_flow_next = operation_flow;
+          end else if (visit_walk_end || interrupt) begin
+            state_next = STATE_IDLE;
+          end
+        end
+      end
+      STATE_HEAD_READ: begin
+        state_next = STATE_HEAD_WAIT;
+      end
+      STATE_HEAD_WAIT: begin
+        state_next = STATE_RELINK;
+      end
+      STATE_RELINK: begin
+        if (operation_taken) begin
+          if (visit_defer) begin
+            state_next = STATE_HEAD_READ;
+            plan_bucket_next = visit_target;
+          end else if (visit_plan_relink && operation_write) begin
+            state_next = STATE_HEAD_WRITE;
+          end else begin
+            state_next = STATE_IDLE;
+          end
+        end
+      end
+      STATE_FLUSH: begin
+        if (operation_taken) begin
+          flush_index_next = flush_index + 9'd1;
+          flush_remaining_next = flush_remaining - 10'd1;
+          if (interrupt || walking || level0_pending || (walk_time != push_time_q) || (flush_remaining == 10'd1)) begin
+            state_next = STATE_IDLE;
+          end
+        end
+      end
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+
+    if (flush_start) begin
+      flush_remaining_next = 10'd512;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      push_time_q <= '0;
+      walk_time <= '0;
+      walking <= 1'b0;
+      level0_pending <= 1'b0;
+      swap_last <= 1'b0;
+      flush_remaining <= '0;
+      flush_index <= '0;
+    end else begin
+      state <= state_next;
+      push_time_q <= push_time_next;
+      walk_time <= walk_time_next;
+      walking <= walking_next;
+      level0_pending <= level0_pending_next;
+      swap_last <= swap_last_next;
+      flush_remaining <= flush_remaining_next;
+      flush_index <= flush_index_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    swap_bucket <= swap_bucket_next;
+    swap_time <= swap_time_next;
+    swap_timeout <= swap_timeout_next;
+    walk_flow <= walk_flow_next;
+    detach_bucket <= detach_bucket_next;
+    plan_bucket <= plan_bucket_next;
+    relink_flow <= relink_flow_next;
+  end
+
+  // relink head
+  always_ff @(posedge clk) begin
+    if (state == STATE_HEAD_WAIT) begin
+      plan_head <= wheel_head;
+      plan_head_valid <= wheel_head_valid;
+    end
+  end
+
+  // Push register. An engine relink into it lands after an insert push of
+  // the same edge, so the engine flow becomes the head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_loaded_q <= 1'b0;
+      push_head_valid_q <= 1'b0;
+    end else if (state == STATE_SWAP_SWITCH) begin
+      push_loaded_q <= 1'b1;
+      push_head_valid_q <= wheel_head_valid;
+    end else if (operation_write && visit_push_relink) begin
+      push_head_valid_q <= 1'b1;
+    end else if (insert_push) begin
+      push_head_valid_q <= 1'b1;
+    end else if (state == STATE_DETACH_REGISTER) begin
+      push_head_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_SWAP_SWITCH) begin
+      push_bucket_q <= swap_bucket;
+      push_head_q <= wheel_head;
+      push_timeout <= swap_timeout;
+    end else if (operation_write && visit_push_relink) begin
+      push_head_q <= operation_flow;
+    end else if (insert_push) begin
+      push_head_q <= insert_flow;
+    end
+  end
+
+  // write-back register, with a push of the switch edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_valid <= 1'b0;
+    end else if (state == STATE_SWAP_SWITCH) begin
+      back_valid <= push_loaded_q;
+    end else if (state == STATE_SWAP_WRITE) begin
+      back_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_SWAP_SWITCH) begin
+      back_bucket <= push_bucket_q;
+      back_head <= insert_push ? insert_flow : push_head_q;
+      back_head_valid <= insert_push || push_head_valid_q;
+    end
+  end
+
+  // wheel access
+  logic        wheel0_enable;
+  logic        wheel1_enable;
+  logic        wheel_write;
+  logic [7:0]  wheel_index;
+  logic [9:0]  wheel_write_data;
+  logic        read_level;
+
+  always_comb begin
+    wheel_index = plan_bucket.index;
+    wheel_write = 1'b0;
+    wheel_write_data = '0;
+    wheel0_enable = 1'b0;
+    wheel1_enable = 1'b0;
+    case (state)
+      STATE_SWAP_READ: begin
+        wheel_index = swap_bucket.index;
+        wheel0_enable = !swap_bucket.level;
+        wheel1_enable = swap_bucket.level;
+      end
+      STATE_SWAP_WRITE: begin
+        wheel_index = back_bucket.index;
+        wheel_write = 1'b1;
+        wheel_write_data = {back_head_valid, back_head};
+        wheel0_enable = back_valid && !back_bucket.level;
+        wheel1_enable = back_valid && back_bucket.level;
+      end
+      STATE_DETACH_READ: begin
+        wheel_index = detach_bucket.index;
+        wheel0_enable = !detach_bucket.level;
+        wheel1_enable = detach_bucket.level;
+      end
+      STATE_DETACH_WRITE: begin
+        wheel_index = detach_bucket.index;
+        wheel_write = 1'b1;
+        wheel0_enable = !detach_bucket.level;
+        wheel1_enable = detach_bucket.level;
+      end
+      STATE_HEAD_READ: begin
+        wheel0_enable = !plan_bucket.level;
+        wheel1_enable = plan_bucket.level;
+      end
+      STATE_HEAD_WRITE: begin
+        wheel_write = 1'b1;
+        wheel_write_data = {1'b1, relink_flow};
+        wheel0_enable = !plan_bucket.level;
+        wheel1_enable = plan_bucket.level;
+      end
+      default: begin
+      end
+    endcase
+    if (init_active) begin
+      wheel_index = init_address;
+      wheel_write = 1'b1;
+      wheel_write_data = '0;
+      wheel0_enable = 1'b1;
+      wheel1_enable = 1'b1;
+    end
+  end
+
+  lro_ram_256x32 u_wheel_level0 (
+    .clk        (clk),
+    .enable     (wheel0_enable),
+    .write      (wheel_write),
+    .address    (wheel_index),
+    .write_data ({22'd0, wheel_write_data}),
+    .read_data  (wheel0_read_data)
+  );
+
+  lro_ram_64x28 u_wheel_level1 (
+    .clk        (clk),
+    .enable     (wheel1_enable),
+    .write      (wheel_write),
+    .address    (wheel_index[5:0]),
+    .write_data ({18'd0, wheel_write_data}),
+    .read_data  (wheel1_read_data)
+  );
+
+  // level of the read in the previous cycle
+  always_comb begin
+    case (state)
+      STATE_SWAP_SWITCH: read_level = swap_bucket.level;
+      STATE_DETACH_WRITE: read_level = detach_bucket.level;
+      default: read_level = plan_bucket.level;
+    endcase
+  end
+
+  assign wheel_head = read_level ? wheel1_read_data[8:0] : wheel0_read_data[8:0];
+  assign wheel_head_valid = read_level ? wheel1_read_data[9] : wheel0_read_data[9];
+
+  assign busy = (state != STATE_IDLE) || walking || level0_pending || (flush_remaining != 10'd0) || operation_valid || time_moved || (walk_time != push_time_q);
+
+  // engine invariants
+  always_ff @(posedge clk) begin
+    if (rst_n && !init_active) begin
+      // the wheel never holds a stale copy of the push bucket
+      if (state == STATE_HEAD_WRITE) begin
+        assert (!(push_loaded_q && (plan_bucket == push_bucket_q)));
+      end
+      if (state == STATE_DETACH_READ) begin
+        assert (!(push_loaded_q && (detach_bucket == push_bucket_q)));
+      end
+      if (state == STATE_SWAP_SWITCH) begin
+        assert (swap_bucket != push_bucket_q || !push_loaded_q);
+      end
+      // wheel and push register change only between flow operations
+      if (state != STATE_WALK && state != STATE_RELINK && state != STATE_FLUSH) begin
+        assert (!operation_valid);
+      end
+      // a walked flow is always linked
+      if (operation_valid && operation_kind != OP_FLUSH) begin
+        assert (engine_read_word.linked);
+      end
+    end
+  end
+
+endmodule
