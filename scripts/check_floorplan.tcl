@@ -1,0 +1,375 @@
+# Floorplan check
+
+set failures 0
+set checks 0
+
+# Print one check with its figure
+proc report {name passed figure} {
+  global failures checks
+  incr checks
+  if {$passed} {
+    puts "PASS $name: $figure"
+  } else {
+    puts "FAIL $name: $figure"
+    incr failures
+  }
+}
+
+# Convert database units to microns
+proc um {dbu} {
+  global dbu_per_um
+  return [format %.3f [expr {double($dbu) / $dbu_per_um}]]
+}
+
+# Turn a box into {x0 y0 x1 y1}, in database units
+proc rect {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Test two rectangles for a shared area
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Test whether one rectangle holds another
+proc contains {outer inner} {
+  lassign $outer ox0 oy0 ox1 oy1
+  lassign $inner ix0 iy0 ix1 iy1
+  return [expr {$ox0 <= $ix0 && $oy0 <= $iy0 && $ox1 >= $ix1 && $oy1 >= $iy1}]
+}
+
+# List the pin shapes of a port as {layer x0 y0 x1 y1}, none when the port is not placed
+proc pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] eq "NONE"} continue
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] {*}[rect $box]]
+    }
+  }
+  return $shapes
+}
+
+# Name the die edges that a shape touches
+proc edges_of {shape} {
+  global die
+  lassign $shape layer x0 y0 x1 y1
+  lassign $die dx0 dy0 dx1 dy1
+  set edges {}
+  if {$x0 <= $dx0} { lappend edges west }
+  if {$x1 >= $dx1} { lappend edges east }
+  if {$y0 <= $dy0} { lappend edges south }
+  if {$y1 >= $dy1} { lappend edges north }
+  return $edges
+}
+
+# List the ports that carry signals
+proc signal_ports {} {
+  global block
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+# Check that every port matching the patterns has all its shapes on the edge, on one of the layers, and below y_max
+# when one is given
+proc check_pin_side {label patterns edge layers {y_max ""}} {
+  set count 0
+  set wrong {}
+  foreach bterm [signal_ports] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched} continue
+    incr count
+    set shapes [pin_shapes $bterm]
+    if {![llength $shapes]} {
+      lappend wrong "$name unplaced"
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$edge ni [edges_of $shape]} {
+        lappend wrong "$name off the $edge edge"
+      } elseif {[llength $layers] && $layer ni $layers} {
+        lappend wrong "$name on $layer"
+      } elseif {$y_max ne "" && $y1 > $y_max} {
+        lappend wrong "$name at y [um $y1] um, above [um $y_max] um"
+      }
+    }
+  }
+  set figure "$count ports for the $edge edge, [llength $wrong] misplaced"
+  if {[llength $wrong]} { append figure " ([join [lrange $wrong 0 4] {, }])" }
+  report "pins $label" [expr {$count > 0 && ![llength $wrong]}] $figure
+  return $count
+}
+
+# Run the checks, and fail on any figure that can't be read
+if {[catch {
+
+  # Read the database
+  if {![info exists ::env(DATABASE)]} {
+    set usage "DATABASE=ODB \[LEVEL=lro_slice|lro_top\] \[MAX_ROUTING_LAYER=LAYER\] openroad -exit scripts/check_floorplan.tcl"
+    error "DATABASE is not set ($usage)"
+  }
+  puts "floorplan check: reading $::env(DATABASE)"
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} { error "the database holds no block" }
+  set tech [[ord::get_db] getTech]
+  set dbu_per_um [$block getDbUnitsPerMicron]
+  set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : [$block getName]}]
+  if {$level ni {lro_slice lro_top}} { error "unknown level $level" }
+  set die [rect [$block getDieArea]]
+  set core [rect [$block getCoreArea]]
+  lassign $die dx0 dy0 dx1 dy1
+  puts "floorplan check: $level, die [um [expr {$dx1 - $dx0}]] x [um [expr {$dy1 - $dy0}]] um"
+
+  # Compare the routing layers
+  set expected_layer [dict get {lro_slice M6 lro_top M7} $level]
+  set database_layer ""
+  set level_number [$block getMaxRoutingLayer]
+  if {$level_number > 0} {
+    set database_layer [[$tech findRoutingLayer $level_number] getName]
+  }
+  set flow_layer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : ""}]
+  set layers_seen [lsort -unique [concat $database_layer $flow_layer]]
+  set database_figure [expr {$database_layer eq "" ? "unset" : $database_layer}]
+  set flow_figure [expr {$flow_layer eq "" ? "unset" : $flow_layer}]
+  report "max routing layer" [expr {$layers_seen eq [list $expected_layer]}] \
+    "database $database_figure, flow $flow_figure, target $expected_layer"
+  set max_routing_number [[$tech findLayer $expected_layer] getRoutingLevel]
+
+  # Count signal wiring above the top layer and in the northeast keep-out corner
+  set keep_out_size [expr {40 * $dbu_per_um}]
+  set keep_out [list [expr {$dx1 - $keep_out_size}] [expr {$dy1 - $keep_out_size}] $dx1 $dy1]
+  set high_shapes 0
+  set wired_nets 0
+  set keep_out_nets {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wired_nets
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set layer [[[$shape getTechVia] getTopLayer] getRoutingLevel]
+        } else {
+          set layer [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$layer > $max_routing_number} { incr high_shapes }
+        if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keep_out]} {
+          lappend keep_out_nets [$net getName]
+        }
+      }
+    }
+  }
+  report "signal wiring at or below $expected_layer" [expr {$high_shapes == 0}] \
+    "$high_shapes shapes above, $wired_nets routed nets"
+
+  # Sum macro and standard-cell area
+  set macro_area 0.0
+  set cell_area 0.0
+  set fill_count 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [rect [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu_per_um / $dbu_per_um}]
+    if {[$master isBlock]} {
+      lappend macros $inst
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match -nocase DECAP* [$master getName]]
+              || [string match -nocase FILL* [$master getName]]} {
+      incr fill_count
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  lassign $core cx0 cy0 cx1 cy1
+  set core_area [expr {double($cx1 - $cx0) * ($cy1 - $cy0) / $dbu_per_um / $dbu_per_um}]
+
+  if {$level eq "lro_slice"} {
+
+    # Check utilization
+    set free_area [expr {$core_area - $macro_area}]
+    if {$free_area <= 0 || $cell_area <= 0} { error "no standard-cell area or no free core area" }
+    set utilization [expr {100.0 * $cell_area / $free_area}]
+    report "utilization" [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
+      "[format "%.1f%% (cells %.0f um2 over core %.0f less macros %.0f um2, %d fill and decap left out)" \
+        $utilization $cell_area $core_area $macro_area $fill_count], band 45-60%, target 53%"
+
+    # Check pins on the north edge, on M5
+    set total [llength [signal_ports]]
+    set north [check_pin_side "north on M5" {*} north M5]
+    report "pins counted" [expr {$north == $total && $total > 0}] "$north of $total signal ports"
+
+    # Check the flow-state banks
+    set banks {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+      # Bank 0 holds the even flows and bank 1 the odd ones.
+      if {![regexp {bank_?(0|1|even|odd)\M} [$inst getName] -> index]} { error "can't tell the bank of [$inst getName]" }
+      dict lappend banks [string map {even 0 odd 1} $index] $inst
+    }
+    set core_centre [expr {($cx0 + $cx1) / 2}]
+    foreach {index orientation side} {0 MY west 1 R0 east} {
+      if {![dict exists $banks $index] || [llength [dict get $banks $index]] != 1} {
+        report "bank $index" 0 "not exactly one fakeram_256x128 named for bank $index"
+        continue
+      }
+      set inst [dict get $banks $index]
+      lassign [rect [$inst getBBox]] x0 y0 x1 y1
+      set centre [expr {($x0 + $x1) / 2}]
+      set placed_side [expr {$centre < $core_centre ? "west" : "east"}]
+      report "bank $index" [expr {[$inst getOrient] eq $orientation && $placed_side eq $side}] \
+        "[$inst getName] [$inst getOrient] on the $placed_side, target $orientation on the $side"
+    }
+
+  } else {
+
+    # Check the keep-out corner
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {[overlaps [rect [$inst getBBox]] $keep_out]} { lappend inside [$inst getName] }
+    }
+    report "keep-out instances" [expr {![llength $inside]}] \
+      "[llength $inside] in the 40 x 40 um corner[expr {[llength $inside] ? " ([join [lrange $inside 0 4] {, }])" : {}}]"
+
+    set inside {}
+    foreach bterm [signal_ports] {
+      foreach shape [pin_shapes $bterm] {
+        if {[overlaps [lrange $shape 1 4] $keep_out]} { lappend inside [$bterm getName] }
+      }
+    }
+    report "keep-out pins" [expr {![llength $inside]}] "[llength $inside] pin shapes in the corner"
+
+    set inside [lsort -unique $keep_out_nets]
+    report "keep-out signal wiring" [expr {![llength $inside]}] \
+      "[llength $inside] nets with shapes in the corner, $wired_nets routed nets read"
+
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft] && [contains [rect [$blockage getBBox]] $keep_out]} { set covered 1 }
+    }
+    report "keep-out placement blockage" $covered \
+      [expr {$covered ? "hard blockage covers the corner" : "no hard blockage covers the corner"}]
+
+    set open_layers {}
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      set covered 0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [contains [rect $box] $keep_out]} { set covered 1 }
+      }
+      if {!$covered} { lappend open_layers $layer }
+    }
+    report "keep-out routing blockages" [expr {![llength $open_layers]}] \
+      "M1-M7 [expr {[llength $open_layers] ? "open on [join $open_layers {, }]" : "all blocked"}]"
+
+    # Check pin sides
+    set below [expr {$dy1 - $keep_out_size}]
+    set counted [check_pin_side "ingress west" {ingress_*} west {}]
+    incr counted [check_pin_side "descriptor east" {descriptor_*} east {} $below]
+    incr counted [check_pin_side "refill east" {refill_*} east {} $below]
+    incr counted [check_pin_side "test and clock south" {clk_* rst_* scan_* test_mode} south {}]
+    set total [llength [signal_ports]]
+    report "pins counted" [expr {$counted == $total && $total > 0}] "$counted of $total signal ports have an assigned side"
+
+    set refill_top ""
+    set descriptor_bottom ""
+    foreach bterm [signal_ports] {
+      foreach shape [pin_shapes $bterm] {
+        lassign $shape layer x0 y0 x1 y1
+        if {[string match refill_* [$bterm getName]]} {
+          if {$refill_top eq "" || $y1 > $refill_top} { set refill_top $y1 }
+        } elseif {[string match descriptor_* [$bterm getName]]} {
+          if {$descriptor_bottom eq "" || $y0 < $descriptor_bottom} { set descriptor_bottom $y0 }
+        }
+      }
+    }
+    if {$refill_top eq "" || $descriptor_bottom eq ""} { error "no placed refill or descriptor pins" }
+    report "refill pins below descriptor pins" [expr {$refill_top <= $descriptor_bottom}] \
+      "refill up to [um $refill_top] um, descriptor from [um $descriptor_bottom] um"
+
+    # Check the slice rows
+    set slices {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "lro_slice"} continue
+      if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} { error "can't tell the index of [$inst getName]" }
+      dict set slices $index $inst
+    }
+    set count [dict size $slices]
+    report "slice count" [expr {$count == 8}] "$count slices, target 8"
+    set die_middle [expr {($dy0 + $dy1) / 2}]
+    set wrong {}
+    set north_row {}
+    set south_row {}
+    dict for {index inst} $slices {
+      lassign [rect [$inst getBBox]] x0 y0 x1 y1
+      if {$index < $count / 2} {
+        set orientation MX
+        set row north
+        lappend north_row [list $x0 $y0 $x1 $y1]
+      } else {
+        set orientation R0
+        set row south
+        lappend south_row [list $x0 $y0 $x1 $y1]
+      }
+      set placed_row [expr {($y0 + $y1) / 2 > $die_middle ? "north" : "south"}]
+      if {[$inst getOrient] ne $orientation || $placed_row ne $row} {
+        lappend wrong "slice $index [$inst getOrient] in the $placed_row row"
+      }
+    }
+    set figure "slices 0-[expr {$count / 2 - 1}] MX north, [expr {$count / 2}]-[expr {$count - 1}] R0 south"
+    append figure ", [llength $wrong] wrong"
+    if {[llength $wrong]} { append figure " ([join $wrong {, }])" }
+    report "slice orientation" [expr {$count > 0 && ![llength $wrong]}] $figure
+
+    # Measure plain channels between slices in a row and from the rows to the west, north and south die edges
+    set widest 0
+    set widest_name ""
+    foreach row [list $north_row $south_row] edge {north south} {
+      if {![llength $row]} continue
+      set row [lsort -integer -index 0 $row]
+      set gaps [list "west edge" [expr {[lindex $row 0 0] - $dx0}]]
+      for {set i 1} {$i < [llength $row]} {incr i} {
+        lappend gaps "gap $i" [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 2]}]
+      }
+      foreach box $row {
+        lassign $box x0 y0 x1 y1
+        lappend gaps "$edge edge" [expr {$edge eq "north" ? $dy1 - $y1 : $y0 - $dy0}]
+      }
+      foreach {name gap} $gaps {
+        if {$gap > $widest} {
+          set widest $gap
+          set widest_name "$name, $edge row"
+        }
+      }
+    }
+    report "plain channels" [expr {$count > 0 && $widest <= 12 * $dbu_per_um}] \
+      "widest [um $widest] um ($widest_name), limit 12 um"
+  }
+
+} message]} {
+  puts "FAIL floorplan check could not read a figure: $message"
+  exit 1
+}
+
+puts "floorplan check: $checks checks, $failures failed"
+if {$failures > 0 || $checks == 0} { exit 1 }
+exit 0

@@ -1,0 +1,47 @@
+# Sign-off configuration of the slice
+include = "signoff/lro_slice.limits.toml"
+design = "designs/lro_slice.json"
+
+[files]
+synth = "build/lro_slice/synth.v"
+odb = "build/lro_slice/final.odb"
+gds = "build/lro_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lro_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lro_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# port budgets of the slice, from the specification
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "status_*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -1,0 +1,79 @@
+# Sign-off configuration of the top level
+include = "signoff/lro_top.limits.toml"
+design = "designs/lro_top.json"
+patience = 4
+
+[files]
+synth = "build/lro_top/synth.v"
+odb = "build/lro_top/final.odb"
+gds = "build/lro_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lro_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lro_top_shift.sdc"]
+
+[[macro]]
+name = "lro_slice"
+lef = "build/lro_slice/views/lro_slice.lef"
+gds = "build/lro_slice/final.gds"
+lib = { slow = "build/lro_slice/views/lro_slice_SS.lib", typical = "build/lro_slice/views/lro_slice_TT.lib", fast = "build/lro_slice/views/lro_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# shift-mode budgets and the remaining ports
+[[timing.port]]
+name = "ingress_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "descriptor_*"
+modes = ["shift"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.520]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "refill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.520]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
