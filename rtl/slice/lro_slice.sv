@@ -67,12 +67,19 @@ module lro_slice
 
   // time at the pin
   logic [TIME_BITS-1:0] time_current;
+  logic                 time_change;
+  logic                 time_jump;
 
+  assign time_change = time_now != time_current;
+
+  // A change without a tick is a write of the time register.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       time_current <= '0;
+      time_jump <= 1'b0;
     end else begin
       time_current <= time_now;
+      time_jump <= time_change && !time_tick;
     end
   end
 
@@ -132,6 +139,9 @@ module lro_slice
   logic          flush_start;
   logic          engine_request;
   logic [8:0]    engine_flow;
+  logic [8:0]    engine_flow_other;
+  logic          engine_either;
+  logic [8:0]    engine_flow_taken;
   logic          engine_launch;
   logic          engine_probe;
   logic          engine_active;
@@ -180,6 +190,9 @@ module lro_slice
     .flush_start        (flush_start),
     .engine_request     (engine_request),
     .engine_flow        (engine_flow),
+    .engine_flow_other  (engine_flow_other),
+    .engine_either      (engine_either),
+    .engine_flow_taken  (engine_flow_taken),
     .engine_launch      (engine_launch),
     .engine_probe       (engine_probe),
     .engine_active      (engine_active),
@@ -211,6 +224,7 @@ module lro_slice
     .init_active          (init_active),
     .init_address         (init_address),
     .time_now             (time_current),
+    .time_jump            (time_jump),
     .push_time            (push_time),
     .push_loaded          (push_loaded),
     .push_bucket          (push_bucket),
@@ -225,6 +239,9 @@ module lro_slice
     .insert_flow          (insert_flow),
     .engine_request       (engine_request),
     .engine_flow          (engine_flow),
+    .engine_flow_other    (engine_flow_other),
+    .engine_either        (engine_either),
+    .engine_flow_taken    (engine_flow_taken),
     .engine_launch        (engine_launch),
     .engine_probe         (engine_probe),
     .engine_active        (engine_active),
@@ -305,13 +322,33 @@ module lro_slice
     .out_data  (descriptor_data)
   );
 
-  // Busy is set on the edge that captures any input valid and clears one
-  // edge after the last work, so the clock gate never drops a pending edge.
+  // Busy is set on the edge that captures any input valid or a new time, and
+  // each unit's busy covers every state that changes on the next edge, so the
+  // clock gate never drops a pending edge. A partial handle pack is not work,
+  // because it leaves only ahead of a descriptor, and every close wakes the slice.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       status_busy <= 1'b1;
     end else begin
-      status_busy <= insert_valid || refill_valid || time_tick || init_active || record_valid || refill_out_valid || descriptor_valid || flow_busy || timer_busy || queue_busy || ring_busy;
+      status_busy <= insert_valid || refill_valid || time_tick || time_change || time_jump || init_active || record_valid || refill_out_valid || descriptor_valid || flow_busy || timer_busy || queue_busy || ring_busy;
+    end
+  end
+
+  // Check that idle means idle: with busy low, an edge comes only with an input
+  // event, and only the captured input may raise work.
+  logic time_tick_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      time_tick_seen <= 1'b0;
+    end else begin
+      time_tick_seen <= time_tick;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && !init_active && !status_busy && !record_valid && !refill_out_valid && !time_jump && !time_tick_seen) begin
+      assert (!flow_busy && !timer_busy && !queue_busy && !ring_busy && !descriptor_valid);
     end
   end
 

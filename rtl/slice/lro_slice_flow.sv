@@ -26,6 +26,9 @@ module lro_slice_flow
 
   input  logic                    engine_request,
   input  logic [8:0]              engine_flow,
+  input  logic [8:0]              engine_flow_other,
+  input  logic                    engine_either,
+  output logic [8:0]              engine_flow_taken,
   output logic                    engine_launch,
   output logic                    engine_probe,
   input  logic                    engine_active,
@@ -110,16 +113,30 @@ module lro_slice_flow
   logic [1:0] engine_probe_read;
   logic       fairness_block;
   logic [3:0] engine_wait;
+  logic [8:0] engine_pick;
 
   assign normal = record_valid && !record_flush && !record_bypass;
-  assign fairness_block = engine_request && (engine_wait >= 4'd8) && (engine_flow[0] == record_flow[0]);
+  // An engine request that can use either bank never waits for an insert.
+  assign fairness_block = engine_request && !engine_either && (engine_wait >= 4'd8) && (engine_flow[0] == record_flow[0]);
+  assign engine_pick = (engine_either && normal && (record_flow[0] == engine_flow[0])) ? engine_flow_other : engine_flow;
+  assign engine_flow_taken = engine_pick;
+
+  // With both candidates offered they lie in different banks, so each bank's
+  // address needs no insert decode.
+  logic [7:0] engine_address [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      engine_address[b] = (engine_either && (engine_flow[0] != b[0])) ? engine_flow_other[8:1] : engine_flow[8:1];
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       insert_slot[b] = normal && !fairness_block && (record_flow[0] == b[0]);
       insert_read[b] = insert_slot[b] && !use_last;
-      engine_read[b] = engine_request && (engine_flow[0] == b[0]) && !insert_slot[b];
-      engine_probe_read[b] = engine_request && (engine_flow[0] == b[0]) && insert_slot[b] && !insert_read[b];
+      engine_read[b] = engine_request && (engine_pick[0] == b[0]) && !insert_slot[b];
+      engine_probe_read[b] = engine_request && (engine_pick[0] == b[0]) && insert_slot[b] && !insert_read[b];
     end
   end
 
@@ -128,7 +145,8 @@ module lro_slice_flow
   assign room_bypass = main_free != 6'd0;
   assign launch_normal = !write_cycle && normal && !fairness_block && room_normal && bucket_ready;
   assign launch_bypass = !write_cycle && record_valid && !record_flush && record_bypass && room_bypass;
-  assign take_flush = !write_cycle && record_valid && record_flush;
+  // A flush marker needs no bank, so it is taken in either cycle of a slot and costs no insert slot.
+  assign take_flush = record_valid && record_flush;
   assign record_ready = launch_normal || launch_bypass || take_flush;
   assign flush_start = take_flush;
   // An insert served from the last-flow register leaves its read edge free,
@@ -233,7 +251,7 @@ module lro_slice_flow
       end else begin
         bank_enable[b] = insert_read[b] || engine_read[b] || engine_probe_read[b];
         bank_write[b] = 1'b0;
-        bank_address[b] = insert_read[b] ? record_flow[8:1] : engine_flow[8:1];
+        bank_address[b] = insert_read[b] ? record_flow[8:1] : engine_address[b];
         bank_write_data[b] = '0;
       end
     end

@@ -239,7 +239,7 @@ module lro_slice_queue
     end
   end
 
-  assign busy = (count != 5'd0) || spill_valid || held_valid || (pack_count_q != 2'd0);
+  assign busy = (count != 5'd0) || spill_valid || held_valid;
 
   // queue invariants
   always_ff @(posedge clk) begin

@@ -108,7 +108,8 @@ module lro_slice_ring (
     endcase
   end
 
-  assign busy = pending;
+  // a prefetch still to issue is work, because it changes the ring on the next edge
+  assign busy = pending || issue;
 
   // prefetch invariants
   always_ff @(posedge clk) begin

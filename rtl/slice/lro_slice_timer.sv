@@ -8,6 +8,7 @@ module lro_slice_timer
   input  logic          init_active,
   input  logic [7:0]    init_address,
   input  logic [14:0]   time_now,
+  input  logic          time_jump,
 
   output logic [14:0]   push_time,
   output logic          push_loaded,
@@ -25,6 +26,9 @@ module lro_slice_timer
 
   output logic          engine_request,
   output logic [8:0]    engine_flow,
+  output logic [8:0]    engine_flow_other,
+  output logic          engine_either,
+  input  logic [8:0]    engine_flow_taken,
   input  logic          engine_launch,
   input  logic          engine_probe,
   output logic          engine_active,
@@ -102,11 +106,21 @@ module lro_slice_timer
   bucket_t     plan_bucket_next;
   logic [8:0]  relink_flow_next;
 
-  // flush walk
-  logic [9:0]  flush_remaining;
-  logic [8:0]  flush_index;
-  logic [9:0]  flush_remaining_next;
-  logic [8:0]  flush_index_next;
+  // Flush walk, one count per bank. Each bank goes in index order, and the
+  // engine takes whichever bank the insert of the slot leaves free.
+  logic [1:0][8:0] flush_remaining;
+  logic [1:0][7:0] flush_index;
+  logic [1:0][8:0] flush_remaining_next;
+  logic [1:0][7:0] flush_index_next;
+  logic [1:0]  flush_pending;
+  logic        flush_bank;
+  logic        flush_last;
+  logic        flush_first;
+
+  // time register write seen at the pin, not yet applied to the walk
+  logic        jump_pending;
+  logic        jump_pending_next;
+  logic        jump;
 
   // An insert swap is not taken twice in a row while other work waits, so
   // headers that alternate timeouts cannot starve the walks.
@@ -152,9 +166,21 @@ module lro_slice_timer
 
   assign room = (main_free >= 6'd3) && (handle_free >= 5'd2);
 
+  assign flush_pending[0] = flush_remaining[0] != 9'd0;
+  assign flush_pending[1] = flush_remaining[1] != 9'd0;
+
+  // Without an insert in the way the flush takes the bank with more flows
+  // left, so it visits the flows in index order.
+  assign flush_first = flush_remaining[1] > flush_remaining[0];
+
   always_comb begin
-    engine_flow = flush_index;
+    engine_flow = {flush_index[flush_first], flush_first};
+    engine_flow_other = {flush_index[!flush_first], !flush_first};
+    engine_either = 1'b0;
     request_kind = OP_FLUSH;
+    if (state == STATE_FLUSH) begin
+      engine_either = flush_pending == 2'b11;
+    end
     if (state == STATE_WALK) begin
       engine_flow = walk_flow;
       request_kind = OP_VISIT;
@@ -177,7 +203,7 @@ module lro_slice_timer
   always_ff @(posedge clk) begin
     if (engine_launch) begin
       operation_kind <= request_kind;
-      operation_flow <= engine_flow;
+      operation_flow <= engine_flow_taken;
       operation_probe <= engine_probe;
     end
   end
@@ -245,7 +271,14 @@ module lro_slice_timer
 
   // A walk or flush goes on straight from its write cycle only when nothing
   // else waits, so the decision that follows the bank read stays short.
-  assign interrupt = swap_request || time_moved;
+  assign interrupt = swap_request || time_moved || jump_pending;
+
+  // The flush ends with the visit that leaves both bank counts at zero.
+  assign flush_bank = operation_flow[0];
+  assign flush_last = (flush_remaining[flush_bank] == 9'd1) && !flush_pending[!flush_bank];
+
+  // A time write applies in the idle state, from the pin flag or the held flag.
+  assign jump = time_jump || jump_pending;
 
   always_comb begin
     state_next = state;
@@ -263,11 +296,17 @@ module lro_slice_timer
     flush_remaining_next = flush_remaining;
     flush_index_next = flush_index;
     swap_last_next = swap_last;
-    other_work = walking || level0_pending || (walk_time != push_time_q) || (flush_remaining != 10'd0);
+    jump_pending_next = jump;
+    other_work = walking || level0_pending || (walk_time != push_time_q) || (flush_pending != 2'b00) || jump;
 
     case (state)
       STATE_IDLE: begin
-        if (!init_active) begin
+        // ticks during the sweep move the time but start no walk
+        if (init_active) begin
+          jump_pending_next = 1'b0;
+          push_time_next = time_now;
+          walk_time_next = time_now;
+        end else begin
           swap_last_next = 1'b0;
           if (swap_request && !(swap_last && other_work)) begin
             swap_last_next = 1'b1;
@@ -284,7 +323,11 @@ module lro_slice_timer
             if (time_moved) begin
               push_time_next = time_now;
             end
-            if (walking) begin
+            // A time write restarts the walk at the new time, with no walk of the skipped buckets.
+            if (jump) begin
+              jump_pending_next = 1'b0;
+              walk_time_next = time_now;
+            end else if (walking) begin
               state_next = STATE_WALK;
             end else if (level0_pending) begin
               level0_pending_next = 1'b0;
@@ -303,7 +346,7 @@ module lro_slice_timer
                 detach_bucket_next.index = walk_step[7:0];
               end
               state_next = STATE_DETACH_READ;
-            end else if (flush_remaining != 10'd0) begin
+            end else if (flush_pending != 2'b00) begin
               state_next = STATE_FLUSH;
             end
           end
@@ -366,9 +409,9 @@ module lro_slice_timer
       end
       STATE_FLUSH: begin
         if (operation_taken) begin
-          flush_index_next = flush_index + 9'd1;
-          flush_remaining_next = flush_remaining - 10'd1;
-          if (interrupt || walking || level0_pending || (walk_time != push_time_q) || (flush_remaining == 10'd1)) begin
+          flush_index_next[flush_bank] = flush_index[flush_bank] + 8'd1;
+          flush_remaining_next[flush_bank] = flush_remaining[flush_bank] - 9'd1;
+          if (interrupt || walking || level0_pending || (walk_time != push_time_q) || flush_last) begin
             state_next = STATE_IDLE;
           end
         end
@@ -379,7 +422,8 @@ module lro_slice_timer
     endcase
 
     if (flush_start) begin
-      flush_remaining_next = 10'd512;
+      flush_remaining_next[0] = 9'd256;
+      flush_remaining_next[1] = 9'd256;
     end
   end
 
@@ -393,6 +437,7 @@ module lro_slice_timer
       swap_last <= 1'b0;
       flush_remaining <= '0;
       flush_index <= '0;
+      jump_pending <= 1'b0;
     end else begin
       state <= state_next;
       push_time_q <= push_time_next;
@@ -402,6 +447,7 @@ module lro_slice_timer
       swap_last <= swap_last_next;
       flush_remaining <= flush_remaining_next;
       flush_index <= flush_index_next;
+      jump_pending <= jump_pending_next;
     end
   end
 
@@ -562,7 +608,7 @@ module lro_slice_timer
   assign wheel_head = read_level ? wheel1_read_data[8:0] : wheel0_read_data[8:0];
   assign wheel_head_valid = read_level ? wheel1_read_data[9] : wheel0_read_data[9];
 
-  assign busy = (state != STATE_IDLE) || walking || level0_pending || (flush_remaining != 10'd0) || operation_valid || time_moved || (walk_time != push_time_q);
+  assign busy = (state != STATE_IDLE) || walking || level0_pending || (flush_pending != 2'b00) || operation_valid || time_moved || (walk_time != push_time_q) || jump_pending;
 
   // engine invariants
   always_ff @(posedge clk) begin
@@ -584,6 +630,18 @@ module lro_slice_timer
       // a walked flow is always linked
       if (operation_valid && operation_kind != OP_FLUSH) begin
         assert (engine_read_word.linked);
+      end
+      // a flush visit goes to a bank with flows left, and two offered candidates lie in different banks
+      if (operation_valid && operation_kind == OP_FLUSH) begin
+        assert (flush_pending[operation_flow[0]]);
+      end
+      if (engine_either) begin
+        assert (engine_flow[0] != engine_flow_other[0]);
+      end
+      // an applied time write leaves no walk behind
+      if (state == STATE_IDLE && state_next == STATE_IDLE && jump && !jump_pending_next) begin
+        assert (walk_time_next == time_now);
+        assert (push_time_next == time_now);
       end
     end
   end
