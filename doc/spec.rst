@@ -455,7 +455,7 @@ The flow word holds these fields (123 bits).
      - microsecond at which the descriptor expires
    * - link
      - 9
-     - next flow in the bucket list (the flow's own index ends the list)
+     - next flow of the same bank in the bucket list (the flow's own index ends the list)
 
 The slice keeps the flow word that it last wrote, for an insert or for the timer
 engine, in the last-flow register. An insert to that flow takes its word from
@@ -573,32 +573,34 @@ Wheel and push
 --------------
 
 Level 0 holds 256 buckets of 1 us (bucket ``deadline[7:0]``) and level 1 holds
-64 buckets of 256 us (bucket ``deadline[13:8]``). Each bucket word holds a valid
-flag and the head flow index. A flow is linked into at most one bucket.
+64 buckets of 256 us (bucket ``deadline[13:8]``). Each bucket holds one list
+for each bank. Its word holds a valid flag and the head flow index of each list,
+bank 0 in bits 9:0 and bank 1 in bits 19:10, so a link names a flow of the same
+bank. A flow is linked into at most one bucket.
 
 An insert that opens a descriptor on an unlinked flow pushes the flow at the
 head of the bucket of its deadline, in level 0 when the timeout is below 256 and
 in level 1 otherwise. A flow that is already linked stays in its earlier bucket.
 
 All inserts in one microsecond with one timeout push to the same bucket, so the
-slice keeps that bucket's head in the push-head register. A push writes the
-register's value into the flow's link and the flow's index into the register.
-Inserts do not access the wheel SRAMs. When the push bucket changes, the
-register is written back to its bucket and reloaded from the new one before the
-next push. After a tick the slice does this at once for the timeout of the last
-push. An insert that needs a bucket that is not loaded, because the tick has
-just moved it or because the timeout has changed, waits for the reload, at most
-four slots. While the register holds a bucket, the SRAM copy of that bucket's
-head is stale and is not used.
+slice keeps that bucket's two heads in the push-head register. A push writes the
+head of the flow's bank into the flow's link and the flow's index into that
+head. Inserts do not access the wheel SRAMs. When the push bucket changes, both
+heads are written back to their bucket together and reloaded from the new one
+before the next push. After a tick the slice does this at once for the timeout
+of the last push. An insert that needs a bucket that is not loaded, because the
+tick has just moved it or because the timeout has changed, waits for the reload,
+at most four slots. While the register holds a bucket, the SRAM copy of that
+bucket's heads is stale and is not used.
 
 Walk and cascade
 ----------------
 
 On each tick the engine walks the level-0 bucket of the new microsecond. When
 the new microsecond's low eight bits are 0, it first moves the level-1 bucket
-``time_now[13:8]`` into level 0 in the same way. The engine takes the whole list
-of a bucket and marks the bucket empty before it visits the first flow, taking
-the head from the push-head register when the register holds that bucket. A flow
+``time_now[13:8]`` into level 0 in the same way. The engine takes both lists of
+a bucket and marks the bucket empty before it visits the first flow, taking the
+heads from the push-head register when the register holds that bucket. A flow
 pushed or relinked into the bucket after that waits for the bucket's next turn,
 which is no later than its deadline.
 
@@ -625,23 +627,29 @@ Changing a flow word
 The flow SRAMs have no write mask. Each change to a flow word, by an insert or
 by the engine, is a read and a write of that word inside one slot, and not a
 write from an older copy. A relink first reads the flow word to learn the target
-bucket, then reads that bucket's head, and then reads and writes the flow word
-again in a later slot, linking it in front of the head. If that last read shows
-a different state, the engine acts on the word it has just read. When the target
-bucket is the one in the push-head register, the relink goes through the
-register and not through the SRAM copy. The register does not load or write back
-a bucket whose head the engine has read and not yet written. If an insert and
-the engine change the register in the same cycle, the insert goes first and the
-engine follows in the next cycle.
+bucket, then reads that bucket's word, and then reads and writes the flow word
+again in a later slot, linking it in front of the head of its bank. The bucket
+word is written back with the other bank's head as it was read. If the last read
+of the flow shows a different state, the engine acts on the word it has just
+read. When the target bucket is the one in the push-head register, the relink
+goes through the register and not through the SRAM copy. The register does not
+load or write back a bucket whose heads the engine has read and not yet written.
+An insert and the engine that change the register in the same cycle always
+change different heads, because they use different banks in that slot.
 
 Sharing the banks
 -----------------
 
 The engine uses the other bank's slot, any slot without an insert, and the read
-cycle that the last-flow register frees. Inserts do not wait for the engine,
-with one exception. When the engine has waited 8 slots for a bank, the next
-insert that needs that bank waits one slot. This keeps expiry and flush moving
-when all inserts use one bank.
+cycle that the last-flow register frees. In each slot it takes the next flow of
+the list whose bank the insert leaves free, so it waits for a bank only when all
+its remaining work in the bucket lies on the bank that the inserts keep busy.
+While a relink waits for its bank, the walk of the other bank's list goes on
+until one of its flows needs a relink as well. That flow stays in its list and
+is visited again after the relink. Inserts do not wait for the engine, with one
+exception. When the engine has waited 8 slots for a bank, the next insert that
+needs that bank waits one slot. This keeps expiry and flush moving when all
+inserts use one bank.
 
 Flush walk
 ----------
@@ -881,13 +889,18 @@ slice's steering buffer and skid stages by half a header a cycle, and
 ``ingress_tready`` falls once they are full, after about 16 headers.
 
 A slice sustains one insert every two cycles while it expires and flushes, as
-long as its inserts use both banks. The reload of the push-head register can
-hold one insert after a tick that moves the push bucket, which is every
-microsecond for timeouts below 256 us and every 256 us otherwise. When all
-inserts use one bank and the engine waits for that bank, the bounded wait gives
-the engine one slot in nine, so the slice then sustains 8 inserts in 18 cycles
-(444 per thousand cycles). In that case the engine changes at most one flow word
-in 18 cycles, which walks a bucket of 512 flows in 9.2 us.
+long as its inserts use both banks. The engine then waits for a bank only for
+the last flows of a bucket or for a relink, and an insert waits only when 8
+inserts in a row need that bank. The ``+test=single_slice`` run of the
+testbench, which sends every header to one slice while 256 flows expire and a
+flush runs, takes 2,048 inserts in its window of 4,096 cycles (``FIGURE
+slice_inserts_per_kcycle`` 500). The reload of the push-head register can hold
+one insert after a tick that moves the push bucket, which is every microsecond
+for timeouts below 256 us and every 256 us otherwise. When all inserts use one
+bank and the engine waits for that bank, the bounded wait gives the engine one
+slot in nine, so the slice then sustains 8 inserts in 18 cycles (444 per
+thousand cycles). In that case the engine changes at most one flow word in 18
+cycles, which walks a bucket of 512 flows in 9.2 us.
 
 Egress rate
 -----------

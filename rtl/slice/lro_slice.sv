@@ -130,8 +130,7 @@ module lro_slice
   logic          push_loaded;
   logic [14:0]   push_time;
   bucket_t       push_bucket;
-  logic [8:0]    push_head;
-  logic          push_head_valid;
+  list_head_t [1:0] push_head;
   logic          push_detach;
   logic          swap_request;
   bucket_t       swap_bucket;
@@ -182,7 +181,6 @@ module lro_slice
     .push_loaded        (push_loaded),
     .push_bucket        (push_bucket),
     .push_head          (push_head),
-    .push_head_valid    (push_head_valid),
     .push_detach        (push_detach),
     .swap_request       (swap_request),
     .swap_bucket        (swap_bucket),
@@ -229,7 +227,6 @@ module lro_slice
     .push_loaded          (push_loaded),
     .push_bucket          (push_bucket),
     .push_head            (push_head),
-    .push_head_valid      (push_head_valid),
     .push_detach          (push_detach),
     .swap_request         (swap_request),
     .swap_request_bucket  (swap_bucket),

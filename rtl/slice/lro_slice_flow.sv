@@ -16,8 +16,7 @@ module lro_slice_flow
   input  logic [14:0]             push_time,
   input  logic                    push_loaded,
   input  bucket_t                 push_bucket,
-  input  logic [8:0]              push_head,
-  input  logic                    push_head_valid,
+  input  list_head_t [1:0]        push_head,
   input  logic                    push_detach,
   output logic                    swap_request,
   output bucket_t                 swap_bucket,
@@ -361,7 +360,7 @@ module lro_slice_flow
 
   assign in_pack = ((pack_count != 2'd0) && (pack_flow_first == stage_flow)) || ((pack_count == 2'd2) && (pack_flow_second == stage_flow));
   assign pack_two = pack_count == 2'd2;
-  assign push_link = (push_head_valid && !push_detach) ? push_head : stage_flow;
+  assign push_link = (push_head[stage_flow[0]].valid && !push_detach) ? push_head[stage_flow[0]].flow : stage_flow;
 
   lro_slice_update u_update (
     .word         (stage_word),
@@ -442,9 +441,10 @@ module lro_slice_flow
           assert ((read_valid[b] && (read_address[b] == bank_address[b])) || (insert_write[b] && stage_use_last));
         end
       end
-      // an open flow is always linked
+      // an open flow is always linked, and only to a flow of its own bank
       if (insert_write != 2'b00) begin
         assert (!insert_word.open || insert_word.linked);
+        assert (!insert_word.linked || (insert_word.link[0] == stage_flow[0]));
       end
     end
   end

@@ -23,6 +23,12 @@ package lro_slice_pkg;
     logic [7:0] index;
   } bucket_t;
 
+  // head of one bank's list in a bucket
+  typedef struct packed {
+    logic       valid;
+    logic [8:0] flow;
+  } list_head_t;
+
   // handle pack entry
   typedef struct packed {
     logic [8:0]  flow;

@@ -13,8 +13,7 @@ module lro_slice_timer
   output logic [14:0]   push_time,
   output logic          push_loaded,
   output bucket_t       push_bucket,
-  output logic [8:0]    push_head,
-  output logic          push_head_valid,
+  output list_head_t [1:0] push_head,
   output logic          push_detach,
   input  logic          swap_request,
   input  bucket_t       swap_request_bucket,
@@ -72,8 +71,7 @@ module lro_slice_timer
   // push register
   logic        push_loaded_q;
   bucket_t     push_bucket_q;
-  logic [8:0]  push_head_q;
-  logic        push_head_valid_q;
+  list_head_t [1:0] push_head_q;
   logic [13:0] push_timeout;
 
   // swap and write-back
@@ -85,26 +83,32 @@ module lro_slice_timer
   logic [13:0] swap_timeout_next;
   logic        back_valid;
   bucket_t     back_bucket;
-  logic [8:0]  back_head;
-  logic        back_head_valid;
+  list_head_t [1:0] back_head;
 
-  // bucket walk
-  logic        walking;
-  logic [8:0]  walk_flow;
+  // bucket walk, one list per bank
+  logic [1:0]  walking;
+  logic [1:0][8:0] walk_flow;
   logic        level0_pending;
   bucket_t     detach_bucket;
-  logic        walking_next;
-  logic [8:0]  walk_flow_next;
+  logic [1:0]  walking_next;
+  logic [1:0][8:0] walk_flow_next;
   logic        level0_pending_next;
   bucket_t     detach_bucket_next;
+  logic        walk_bank;
 
   // relink plan
   bucket_t     plan_bucket;
-  logic [8:0]  plan_head;
-  logic        plan_head_valid;
+  list_head_t [1:0] plan_head;
   logic [8:0]  relink_flow;
   bucket_t     plan_bucket_next;
   logic [8:0]  relink_flow_next;
+
+  // While a relink waits for its bank, the walk of the other bank goes on
+  // until one of its flows needs a relink of its own. That flow is left in
+  // place and visited again after the relink.
+  logic        relink_hold;
+  logic        relink_hold_next;
+  logic        relink_taken;
 
   // Flush walk, one count per bank. Each bank goes in index order, and the
   // engine takes whichever bank the insert of the slot leaves free.
@@ -140,8 +144,7 @@ module lro_slice_timer
   // wheel read data
   logic [31:0] wheel0_read_data;
   logic [27:0] wheel1_read_data;
-  logic [8:0]  wheel_head;
-  logic        wheel_head_valid;
+  list_head_t [1:0] wheel_head;
 
   // visit results
   logic        visit_close;
@@ -158,7 +161,6 @@ module lro_slice_timer
   assign push_loaded = (state == STATE_SWAP_SWITCH) || push_loaded_q;
   assign push_bucket = (state == STATE_SWAP_SWITCH) ? swap_bucket : push_bucket_q;
   assign push_head = push_head_q;
-  assign push_head_valid = push_head_valid_q;
   assign push_detach = state == STATE_DETACH_REGISTER;
 
   // flow operation request
@@ -181,11 +183,16 @@ module lro_slice_timer
     if (state == STATE_FLUSH) begin
       engine_either = flush_pending == 2'b11;
     end
+    // offer both lists, or the relink and the other bank's list
     if (state == STATE_WALK) begin
-      engine_flow = walk_flow;
+      engine_flow = walking[0] ? walk_flow[0] : walk_flow[1];
+      engine_flow_other = walk_flow[1];
+      engine_either = walking == 2'b11;
       request_kind = OP_VISIT;
     end else if (state == STATE_RELINK) begin
       engine_flow = relink_flow;
+      engine_flow_other = walk_flow[!relink_flow[0]];
+      engine_either = walking[!relink_flow[0]] && !relink_hold;
       request_kind = OP_RELINK;
     end
   end
@@ -202,7 +209,7 @@ module lro_slice_timer
 
   always_ff @(posedge clk) begin
     if (engine_launch) begin
-      operation_kind <= request_kind;
+      operation_kind <= (request_kind == OP_RELINK && engine_flow_taken[0] != relink_flow[0]) ? OP_VISIT : request_kind;
       operation_flow <= engine_flow_taken;
       operation_probe <= engine_probe;
     end
@@ -220,13 +227,9 @@ module lro_slice_timer
     .walk_time       (walk_time),
     .push_loaded     (push_loaded_q),
     .push_bucket     (push_bucket_q),
-    .push_head       (push_head_q),
-    .push_head_valid (push_head_valid_q),
-    .insert_push     (insert_push),
-    .insert_flow     (insert_flow),
+    .push_head       (push_head_q[operation_flow[0]]),
     .plan_bucket     (plan_bucket),
-    .plan_head       (plan_head),
-    .plan_head_valid (plan_head_valid),
+    .plan_head       (plan_head[operation_flow[0]]),
     .next_word       (engine_word),
     .close           (visit_close),
     .unlink          (visit_unlink),
@@ -275,6 +278,8 @@ module lro_slice_timer
 
   // The flush ends with the visit that leaves both bank counts at zero.
   assign flush_bank = operation_flow[0];
+  assign walk_bank = operation_flow[0];
+  assign relink_taken = operation_taken && (operation_kind == OP_RELINK);
   assign flush_last = (flush_remaining[flush_bank] == 9'd1) && !flush_pending[!flush_bank];
 
   // A time write applies in the idle state, from the pin flag or the held flag.
@@ -293,11 +298,12 @@ module lro_slice_timer
     detach_bucket_next = detach_bucket;
     plan_bucket_next = plan_bucket;
     relink_flow_next = relink_flow;
+    relink_hold_next = relink_hold;
     flush_remaining_next = flush_remaining;
     flush_index_next = flush_index;
     swap_last_next = swap_last;
     jump_pending_next = jump;
-    other_work = walking || level0_pending || (walk_time != push_time_q) || (flush_pending != 2'b00) || jump;
+    other_work = (walking != 2'b00) || level0_pending || (walk_time != push_time_q) || (flush_pending != 2'b00) || jump;
 
     case (state)
       STATE_IDLE: begin
@@ -327,7 +333,7 @@ module lro_slice_timer
             if (jump) begin
               jump_pending_next = 1'b0;
               walk_time_next = time_now;
-            end else if (walking) begin
+            end else if (walking != 2'b00) begin
               state_next = STATE_WALK;
             end else if (level0_pending) begin
               level0_pending_next = 1'b0;
@@ -368,23 +374,27 @@ module lro_slice_timer
       end
       STATE_DETACH_WRITE: begin
         state_next = STATE_IDLE;
-        walking_next = wheel_head_valid;
-        walk_flow_next = wheel_head;
+        for (int b = 0; b < 2; b++) begin
+          walking_next[b] = wheel_head[b].valid;
+          walk_flow_next[b] = wheel_head[b].flow;
+        end
       end
       STATE_DETACH_REGISTER: begin
         state_next = STATE_IDLE;
-        walking_next = push_head_valid_q;
-        walk_flow_next = push_head_q;
+        for (int b = 0; b < 2; b++) begin
+          walking_next[b] = push_head_q[b].valid;
+          walk_flow_next[b] = push_head_q[b].flow;
+        end
       end
       STATE_WALK: begin
         if (operation_taken) begin
-          walking_next = !visit_walk_end;
-          walk_flow_next = engine_read_word.link;
+          walking_next[walk_bank] = !visit_walk_end;
+          walk_flow_next[walk_bank] = engine_read_word.link;
           if (visit_defer) begin
             state_next = STATE_HEAD_READ;
             plan_bucket_next = visit_target;
             relink_flow_next = operation_flow;
-          end else if (visit_walk_end || interrupt) begin
+          end else if ((visit_walk_end && !walking[!walk_bank]) || interrupt) begin
             state_next = STATE_IDLE;
           end
         end
@@ -394,9 +404,20 @@ module lro_slice_timer
       end
       STATE_HEAD_WAIT: begin
         state_next = STATE_RELINK;
+        relink_hold_next = 1'b0;
       end
       STATE_RELINK: begin
-        if (operation_taken) begin
+        // a visit of the other bank's list
+        if (operation_taken && !relink_taken) begin
+          if (visit_defer) begin
+            relink_hold_next = 1'b1;
+          end else begin
+            walking_next[walk_bank] = !visit_walk_end;
+            walk_flow_next[walk_bank] = engine_read_word.link;
+          end
+        end
+        // the relink itself
+        if (relink_taken) begin
           if (visit_defer) begin
             state_next = STATE_HEAD_READ;
             plan_bucket_next = visit_target;
@@ -411,7 +432,7 @@ module lro_slice_timer
         if (operation_taken) begin
           flush_index_next[flush_bank] = flush_index[flush_bank] + 8'd1;
           flush_remaining_next[flush_bank] = flush_remaining[flush_bank] - 9'd1;
-          if (interrupt || walking || level0_pending || (walk_time != push_time_q) || flush_last) begin
+          if (interrupt || (walking != 2'b00) || level0_pending || (walk_time != push_time_q) || flush_last) begin
             state_next = STATE_IDLE;
           end
         end
@@ -432,7 +453,7 @@ module lro_slice_timer
       state <= STATE_IDLE;
       push_time_q <= '0;
       walk_time <= '0;
-      walking <= 1'b0;
+      walking <= 2'b00;
       level0_pending <= 1'b0;
       swap_last <= 1'b0;
       flush_remaining <= '0;
@@ -459,43 +480,67 @@ module lro_slice_timer
     detach_bucket <= detach_bucket_next;
     plan_bucket <= plan_bucket_next;
     relink_flow <= relink_flow_next;
+    relink_hold <= relink_hold_next;
   end
 
-  // relink head
+  // relink heads
   always_ff @(posedge clk) begin
     if (state == STATE_HEAD_WAIT) begin
       plan_head <= wheel_head;
-      plan_head_valid <= wheel_head_valid;
     end
   end
 
-  // Push register. An engine relink into it lands after an insert push of
-  // the same edge, so the engine flow becomes the head.
+  // pushes into the register, per bank
+  logic [1:0] insert_push_bank;
+  logic [1:0] relink_push_bank;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      insert_push_bank[b] = insert_push && (insert_flow[0] == b[0]);
+      relink_push_bank[b] = operation_write && visit_push_relink && (operation_flow[0] == b[0]);
+    end
+  end
+
+  // Push register. An insert and an engine relink of one edge always write
+  // different banks, because they own different banks in that slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_loaded_q <= 1'b0;
-      push_head_valid_q <= 1'b0;
     end else if (state == STATE_SWAP_SWITCH) begin
       push_loaded_q <= 1'b1;
-      push_head_valid_q <= wheel_head_valid;
-    end else if (operation_write && visit_push_relink) begin
-      push_head_valid_q <= 1'b1;
-    end else if (insert_push) begin
-      push_head_valid_q <= 1'b1;
-    end else if (state == STATE_DETACH_REGISTER) begin
-      push_head_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        push_head_q[b].valid <= 1'b0;
+      end else if (state == STATE_SWAP_SWITCH) begin
+        push_head_q[b].valid <= wheel_head[b].valid;
+      end else if (relink_push_bank[b] || insert_push_bank[b]) begin
+        push_head_q[b].valid <= 1'b1;
+      end else if (state == STATE_DETACH_REGISTER) begin
+        push_head_q[b].valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (state == STATE_SWAP_SWITCH) begin
+        push_head_q[b].flow <= wheel_head[b].flow;
+      end else if (relink_push_bank[b]) begin
+        push_head_q[b].flow <= operation_flow;
+      end else if (insert_push_bank[b]) begin
+        push_head_q[b].flow <= insert_flow;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == STATE_SWAP_SWITCH) begin
       push_bucket_q <= swap_bucket;
-      push_head_q <= wheel_head;
       push_timeout <= swap_timeout;
-    end else if (operation_write && visit_push_relink) begin
-      push_head_q <= operation_flow;
-    end else if (insert_push) begin
-      push_head_q <= insert_flow;
     end
   end
 
@@ -513,8 +558,10 @@ module lro_slice_timer
   always_ff @(posedge clk) begin
     if (state == STATE_SWAP_SWITCH) begin
       back_bucket <= push_bucket_q;
-      back_head <= insert_push ? insert_flow : push_head_q;
-      back_head_valid <= insert_push || push_head_valid_q;
+      for (int b = 0; b < 2; b++) begin
+        back_head[b].valid <= insert_push_bank[b] || push_head_q[b].valid;
+        back_head[b].flow <= insert_push_bank[b] ? insert_flow : push_head_q[b].flow;
+      end
     end
   end
 
@@ -523,7 +570,7 @@ module lro_slice_timer
   logic        wheel1_enable;
   logic        wheel_write;
   logic [7:0]  wheel_index;
-  logic [9:0]  wheel_write_data;
+  list_head_t [1:0] wheel_write_data;
   logic        read_level;
 
   always_comb begin
@@ -541,7 +588,7 @@ module lro_slice_timer
       STATE_SWAP_WRITE: begin
         wheel_index = back_bucket.index;
         wheel_write = 1'b1;
-        wheel_write_data = {back_head_valid, back_head};
+        wheel_write_data = back_head;
         wheel0_enable = back_valid && !back_bucket.level;
         wheel1_enable = back_valid && back_bucket.level;
       end
@@ -562,7 +609,9 @@ module lro_slice_timer
       end
       STATE_HEAD_WRITE: begin
         wheel_write = 1'b1;
-        wheel_write_data = {1'b1, relink_flow};
+        wheel_write_data = plan_head;
+        wheel_write_data[relink_flow[0]].valid = 1'b1;
+        wheel_write_data[relink_flow[0]].flow = relink_flow;
         wheel0_enable = !plan_bucket.level;
         wheel1_enable = plan_bucket.level;
       end
@@ -583,7 +632,7 @@ module lro_slice_timer
     .enable     (wheel0_enable),
     .write      (wheel_write),
     .address    (wheel_index),
-    .write_data ({22'd0, wheel_write_data}),
+    .write_data ({12'd0, wheel_write_data}),
     .read_data  (wheel0_read_data)
   );
 
@@ -592,7 +641,7 @@ module lro_slice_timer
     .enable     (wheel1_enable),
     .write      (wheel_write),
     .address    (wheel_index[5:0]),
-    .write_data ({18'd0, wheel_write_data}),
+    .write_data ({8'd0, wheel_write_data}),
     .read_data  (wheel1_read_data)
   );
 
@@ -605,10 +654,9 @@ module lro_slice_timer
     endcase
   end
 
-  assign wheel_head = read_level ? wheel1_read_data[8:0] : wheel0_read_data[8:0];
-  assign wheel_head_valid = read_level ? wheel1_read_data[9] : wheel0_read_data[9];
+  assign wheel_head = read_level ? wheel1_read_data[19:0] : wheel0_read_data[19:0];
 
-  assign busy = (state != STATE_IDLE) || walking || level0_pending || (flush_pending != 2'b00) || operation_valid || time_moved || (walk_time != push_time_q) || jump_pending;
+  assign busy = (state != STATE_IDLE) || (walking != 2'b00) || level0_pending || (flush_pending != 2'b00) || operation_valid || time_moved || (walk_time != push_time_q) || jump_pending;
 
   // engine invariants
   always_ff @(posedge clk) begin
@@ -638,6 +686,20 @@ module lro_slice_timer
       if (engine_either) begin
         assert (engine_flow[0] != engine_flow_other[0]);
       end
+      // every list and push head stays in its own bank
+      for (int b = 0; b < 2; b++) begin
+        if (walking[b]) begin
+          assert (walk_flow[b][0] == b[0]);
+        end
+        if (push_head_q[b].valid) begin
+          assert (push_head_q[b].flow[0] == b[0]);
+        end
+      end
+      if (operation_write && engine_word.linked) begin
+        assert (engine_word.link[0] == operation_flow[0]);
+      end
+      // an insert push and an engine relink into the register never meet in one bank
+      assert ((insert_push_bank & relink_push_bank) == 2'b00);
       // an applied time write leaves no walk behind
       if (state == STATE_IDLE && state_next == STATE_IDLE && jump && !jump_pending_next) begin
         assert (walk_time_next == time_now);

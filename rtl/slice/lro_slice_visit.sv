@@ -9,13 +9,9 @@ module lro_slice_visit
   input  logic [14:0]  walk_time,
   input  logic         push_loaded,
   input  bucket_t      push_bucket,
-  input  logic [8:0]   push_head,
-  input  logic         push_head_valid,
-  input  logic         insert_push,
-  input  logic [8:0]   insert_flow,
+  input  list_head_t   push_head,
   input  bucket_t      plan_bucket,
-  input  logic [8:0]   plan_head,
-  input  logic         plan_head_valid,
+  input  list_head_t   plan_head,
 
   output flow_word_t   next_word,
   output logic         close,
@@ -75,18 +71,11 @@ module lro_slice_visit
     if (unlink || expire) begin
       next_word.linked = 1'b0;
     end
-    // An insert that pushes in the same cycle is already the new head.
     if (push_relink) begin
-      if (insert_push) begin
-        next_word.link = insert_flow;
-      end else if (push_head_valid) begin
-        next_word.link = push_head;
-      end else begin
-        next_word.link = flow;
-      end
+      next_word.link = push_head.valid ? push_head.flow : flow;
     end
     if (plan_relink) begin
-      next_word.link = plan_head_valid ? plan_head : flow;
+      next_word.link = plan_head.valid ? plan_head.flow : flow;
     end
   end
 
