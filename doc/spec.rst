@@ -588,8 +588,10 @@ head of the flow's bank into the flow's link and the flow's index into that
 head. Inserts do not access the wheel SRAMs. When the push bucket changes, both
 heads are written back to their bucket together and reloaded from the new one
 before the next push. After a tick the slice does this at once for the timeout
-of the last push. An insert that needs a bucket that is not loaded, because the
-tick has just moved it or because the timeout has changed, waits for the reload,
+of the last push. Until that reload ends, inserts keep the old push time, so a
+descriptor that opens within those few cycles after a tick gets a deadline 1 us
+earlier than ``time_now`` plus its timeout would give. An insert that needs a
+bucket that is not loaded because the timeout has changed waits for the reload,
 at most four slots. While the register holds a bucket, the SRAM copy of that
 bucket's heads is stale and is not used.
 
@@ -655,11 +657,15 @@ Flush walk
 ----------
 
 A flush marker that reaches a slice starts the flush walk, which visits all 512
-flows in index order and closes every open descriptor (flush). A visited flow
-stays linked, and its bucket's walk unlinks it later. The flush walk shares the
-engine with the tick walks, and the tick walks go first. A marker that arrives
-while a flush walk runs restarts its count, so the walk goes on until it has
-visited all 512 flows after the later marker.
+flows and closes every open descriptor (flush). The even and the odd flows are
+each visited in index order, with one count for each bank. In each slot the walk
+takes the bank that the slot's insert leaves free, and with no insert the bank
+with more flows left. A visited flow stays linked, and its bucket's walk unlinks
+it later. The flush walk shares the engine with the tick walks, and the tick
+walks go first. The marker itself needs no bank, so it is taken in either cycle
+of a slot and costs no insert slot. A marker that arrives while a flush walk
+runs restarts both counts, so the walk goes on until it has visited all 512
+flows after the later marker.
 
 Special cases
 -------------
@@ -671,6 +677,15 @@ With the same or a longer timeout the earlier bucket comes first, so the close
 still comes at the deadline. After the timeout is shortened, a descriptor on a
 flow that is still linked closes at the later of its deadline and the turn of
 the earlier bucket.
+
+**Time write.** When ``time_now`` changes at the slice's pins without
+``time_tick``, the slice takes it as a write of the time register. Once the
+engine is idle it sets its walk position and push time to the new value *T*. No
+bucket up to *T* is walked. The next tick, to *T + 1*, walks bucket *T + 1*,
+after the level-1 move if its low eight bits are 0. A walk in progress finishes
+its current lists against the new time. Timer closes are specified only for
+writes made while no flow is linked. Ticks during the initialization sweep also
+move the walk position, so they start no walk.
 
 **Backlog.** A host that holds ``descriptor_ready`` low, or leaves a slice
 without pointers, fills the slice's queue and so delays the walks. The walks
@@ -693,7 +708,10 @@ Each segment that is added to an open descriptor (segment 2 onward) puts its
 flow index and handle into the slice's handle pack, in arrival order. The pack
 holds up to three entries. It leaves as one handle record when it holds three,
 and before any descriptor of a flow that has an entry in it, whatever closes
-that descriptor.
+that descriptor. It is never sent on its own otherwise, so a partial pack can
+wait indefinitely. This is safe because every close that sends it comes from an
+insert, a tick or a flush marker, and each of these opens the slice's clock
+gate.
 
 At the head of the queue, each descriptor (reasons size to bypass) takes the
 next host buffer pointer, which the slice prefetches from its free ring into a
@@ -789,9 +807,14 @@ the OR of these terms.
      - the slice still has work
 
 ``status_busy`` resets to 1. The edge that captures any valid at the slice's
-inputs (``insert_valid``, ``refill_valid``, ``time_tick``) sets it, and it stays
-1 while anything is in the insert pipeline, the tick walk, the flush walk, the
-descriptor queue, the handle pack or an output register. A slice therefore sees
+inputs (``insert_valid``, ``refill_valid``, ``time_tick``) or a change of
+``time_now`` sets it. It stays 1 while an insert is in the input stage or the
+pipeline, while the timer engine has a walk, level-1 move, relink, flush walk,
+push-head reload or time update still to do, while the descriptor queue has
+records or pending record writes, while the free ring has a prefetch to issue
+or in flight, and while an output register holds a record. Open flows, linked
+flows and a partial handle pack are not work, so a slice with open flows is
+gated between ticks. A slice therefore sees
 clock edges through reset and its sweep, and does not lose the edge after a
 wake-up. At power-on the reset term holds the gate open while ``status_busy`` is
 still unknown.
@@ -894,9 +917,8 @@ the last flows of a bucket or for a relink, and an insert waits only when 8
 inserts in a row need that bank. The ``+test=single_slice`` run of the
 testbench, which sends every header to one slice while 256 flows expire and a
 flush runs, takes 2,048 inserts in its window of 4,096 cycles (``FIGURE
-slice_inserts_per_kcycle`` 500). The reload of the push-head register can hold
-one insert after a tick that moves the push bucket, which is every microsecond
-for timeouts below 256 us and every 256 us otherwise. When all inserts use one
+slice_inserts_per_kcycle`` 500). The reload of the push-head register after a
+tick holds no insert. When all inserts use one
 bank and the engine waits for that bank, the bounded wait gives the engine one
 slot in nine, so the slice then sustains 8 inserts in 18 cycles (444 per
 thousand cycles). In that case the engine changes at most one flow word in 18
