@@ -89,8 +89,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lro_slice_func.sdc",
-      "constraints/lro_slice_shift.sdc"
+      "constraints/lro_slice_func.sdc"
     ]
   },
   "goal": null,

@@ -93,8 +93,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lro_top_func.sdc",
-      "constraints/lro_top_shift.sdc"
+      "constraints/lro_top_func.sdc"
     ]
   },
   "goal": null,

@@ -18,9 +18,9 @@ sdc = ["constraints/lro_top_shift.sdc"]
 
 [[macro]]
 name = "lro_slice"
-lef = "build/lro_slice/views/lro_slice.lef"
+lef = "build/lro_slice/abstract/lro_slice.lef"
 gds = "build/lro_slice/final.gds"
-lib = { slow = "build/lro_slice/views/lro_slice_SS.lib", typical = "build/lro_slice/views/lro_slice_TT.lib", fast = "build/lro_slice/views/lro_slice_FF.lib" }
+lib = { slow = "build/lro_slice/abstract/lro_slice_SS.lib", typical = "build/lro_slice/abstract/lro_slice_TT.lib", fast = "build/lro_slice/abstract/lro_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,28 @@
+# Placement repair and detailed placement
+
+source flow/setup.tcl
+read_db $build/place_global.odb
+source flow/timing.tcl
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout with the test controls free, so that
+# the scan enable tree is built, then time them held low again.
+set test_controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
+estimate_parasitics -placement
+
+# repair setup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+estimate_parasitics -placement
+
+# legalize and connect new cells to the grid
+detailed_placement
+global_connect
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/reports.tcl
+write_db $build/place.odb
