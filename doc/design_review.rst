@@ -36,8 +36,8 @@ ones that set up each case.
        is set by the edge that captures any input valid. The gate's test enable
        is ``scan_en``.
      - ``+test=resets`` (core reset while slices are gated, lone closing headers
-       into gated slices within 14 cycles), the four-state Icarus run, the shift
-       simulation through the slice chains
+       into gated slices within 14 cycles); the four-state Icarus run and the
+       shift simulation through the slice chains are not written yet
    * - DR-2
      - Tenants on VLAN 10 and VLAN 20 send the same UDP five-tuple. Index, slice
        and digest agree, so the second tenant's payload joins the first tenant's
@@ -127,15 +127,15 @@ ones that set up each case.
      - medium
      - The input stage computes ``limit - length``, so the compare runs on the
        stored count beside the add. SLVT cells are allowed on this loop.
-     - placed timing of the bank loop at SS, trial run record
+     - placed timing of the bank loop at SS, trial placement record in runs/
    * - DR-11
      - One header per cycle is 1.68 times the header rate of 400 Gb/s, so an idle
        ratio of 15% measured against it is 22.9% against line rate.
      - medium
      - Full load is 0.595 headers per cycle and partial load 0.149. One header
        per cycle is used only in the workload run, for throughput and the IR peak.
-     - ``+test=power`` (full, partial and idle windows), the power-ratio script
-       on the routed netlists
+     - ``+test=power`` (full, partial and idle windows); the power-ratio script
+       on the routed netlists is not written yet
    * - SR-1
      - The payload handles of appended segments were stored nowhere, so a
        coalesced descriptor lost or mixed payload.
@@ -175,3 +175,8 @@ ones that set up each case.
      - Byte count 0 means the whole stored packet, as stated in the interface.
      - ``+test=close_rules`` (bypass kinds), ``+test=directed`` (back-to-back
        bypass packets)
+
+Cases that the project found itself are added here with the same columns when
+they change the architecture. The second reading's cases SR-1 to SR-5 were each
+checked on the RTL by the runs named above. The per-bank timer lists that
+followed SR-3 are described in *Lovebird-LRO specification*, Sharing the banks.

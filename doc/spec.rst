@@ -323,10 +323,13 @@ return to their reset values, the time restarts at 0, and each slice runs its
 initialization sweep, which writes all words of its five SRAMs to zero in 256
 cycles. ``ingress_tready`` and ``refill_ready`` are low, and
 ``descriptor_valid`` is low, from the assertion until all slices report
-``status_init_done``. Open descriptors are lost, and so are the pointers in the
-rings and in descriptors not yet transferred. The host must treat any pointer
-that has not come back on a transferred descriptor as free again. The reference
-domain keeps running. Its tick toggle may differ from the cleared synchronizer,
+``status_init_done``. Both ready outputs rise on the 260th rising edge of
+``clk_core`` after the release, counting the first edge after it as edge 1. The
+synchronizer takes two of these edges and the sweep 256, one collects the
+slices' ``status_init_done`` and one loads the ready registers. Open
+descriptors are lost, and so are the pointers in the rings and in descriptors
+not yet transferred. The host must treat any pointer that has not come back on
+a transferred descriptor as free again. The reference domain keeps running. Its tick toggle may differ from the cleared synchronizer,
 so one tick can follow within three cycles of the release. Ticks during the
 sweep advance the time but start no walk.
 
@@ -722,7 +725,9 @@ low while the ring is full. The ring port reads when the prefetch register is
 empty or being used, and otherwise takes a waiting refill beat.
 
 The slice's records leave in queue order, and the merge tree keeps the order of
-each slice.
+each slice. Each merge grants its waiting inputs in turn, starting after the
+input that it granted last. With all eight slices holding a backlog and no
+response waiting, each slice therefore sends one record in eight at the egress.
 
 
 Refill distributor and host pool

@@ -92,14 +92,18 @@ module lro_tb;
   longint      given_pointers[logic [63:0]];
   longint      refill_serial = 0;
   longint      last_refill_serial[SLICES];
+  logic        refill_hold = 1'b0;
 
   // steer the descriptor sink
   int           ready_percent = 100;
   logic         ready_force_low = 1'b0;
   logic         held_valid = 1'b0;
   logic [127:0] held_data;
+  logic         order_enable = 1'b0;
+  int           order_slices[$];
 
   // track resets
+  localparam int READY_EDGE = 260;
   logic   core_in_reset = 1'b1;
   logic   core_in_reset_edge = 1'b0;
   logic   waiting_ready = 1'b1;
@@ -217,7 +221,9 @@ module lro_tb;
       if (refill_ready && first_refill_cycle < 0) first_refill_cycle = cycle;
       if (first_ready_cycle >= 0 && first_refill_cycle >= 0) begin
         waiting_ready = 1'b0;
-        $display("[%0t] ready %0d cycles after reset release", $time, first_ready_cycle - release_cycle);
+        $display("[%0t] ready at edge %0d after reset release", $time, first_ready_cycle - release_cycle - 1);
+        check_ready_edge("ingress_tready", first_ready_cycle);
+        check_ready_edge("refill_ready", first_refill_cycle);
       end
       if (cycle - release_cycle > 2000) begin
         fail("ingress_tready or refill_ready not high 2000 cycles after reset release");
@@ -266,7 +272,7 @@ module lro_tb;
     end
     if (!(refill_valid && !refill_ready)) begin
       refill_valid <= 1'b0;
-      if (pool.size() > 0) begin
+      if (pool.size() > 0 && !refill_hold) begin
         refill_valid <= 1'b1;
         refill_data <= pool[0];
       end
@@ -285,6 +291,7 @@ module lro_tb;
       record = descriptor_data;
       records_total++;
       last_record_cycle = cycle;
+      if (order_enable && !record[RECORD_TYPE]) order_slices.push_back(int'(record[RECORD_SLICE_LSB+:3]));
       if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] inside {[1:6]}) begin
         check_pointer(record);
       end
@@ -336,6 +343,14 @@ module lro_tb;
     end
     if (model.errors >= model.error_limit) finish_now();
   end
+
+  // Check the edge at which a ready output rose
+  function automatic void check_ready_edge(string what, longint seen);
+    if (seen - release_cycle - 1 != READY_EDGE) begin
+      fail($sformatf("%s rose at edge %0d after reset release, expected %0d", what, seen - release_cycle - 1,
+                     READY_EDGE));
+    end
+  endfunction
 
   // Narrow the time bounds to a read taken far from any tick
   function automatic void settle_time(logic [14:0] value);
@@ -646,6 +661,7 @@ module lro_tb;
     max_cycles = 100000;
     startup(4096);
     config_write(REG_SIZE_LIMIT, 1000);
+    config_write(REG_TIMEOUT, 12000);
     drain_queue();
     cycles(600);
 
@@ -658,6 +674,11 @@ module lro_tb;
             send(flow_beat(s, flow, (kind == 2) ? 600 : 100));
             drain_queue();
             cycles(60);
+          end
+          // let a tick pass after the push, so the probe relies on the reload after the tick
+          if (kind == 0) begin
+            longint mark = last_tick_cycle;
+            while (last_tick_cycle == mark) @(posedge clk_core);
           end
           wait_quiet();
           send_idle(phase);
@@ -1039,8 +1060,33 @@ module lro_tb;
       model.report_open(8);
     end
 
-    note("descriptor_ready low through an expiry");
+    note("a slice without pointers, configuration reads behind its headers");
     ingress_rate = 1000;
+    refill_hold = 1'b1;
+    cycles(100);
+    mark = accepted_total;
+    for (int i = 0; i < 48; i++) begin
+      send(packet::tcp(table4.key(2, 300 + i)));
+      config_read(REG_ID);
+    end
+    cycles(50);
+    while (cycle - last_accept_cycle < 300) @(posedge clk_core);
+    note($sformatf("ingress held after %0d of 96 beats", accepted_total - mark));
+    if (ingress_queue.size() == 0) fail("ingress did not hold for the slice without pointers");
+    for (int i = 0; i < 16; i++) begin
+      send(packet::tcp(table4.key(2, 360 + i)));
+      send(packet::tcp(table4.key(2, 380 + i)));
+      config_read(REG_ID);
+    end
+    refill_hold = 1'b0;
+    drain_queue();
+    wait_drained(20000);
+    if (!model.drained()) begin
+      fail("not drained after the slice without pointers");
+      model.report_open(8);
+    end
+
+    note("descriptor_ready low through an expiry");
     start_time = time_low();
     for (int i = 0; i < 256; i++) begin
       send(flow_beat(i % SLICES, 2 * i, 100 + i));
@@ -1280,6 +1326,26 @@ module lro_tb;
     finish_run(200000);
   endtask
 
+  // Check that every backlogged slice gets its turn at the merges
+  function automatic void check_merge_turns(int window);
+    int counts[SLICES];
+    string text = "";
+    foreach (counts[i]) counts[i] = 0;
+    if (order_slices.size() < window) begin
+      fail($sformatf("only %0d records after the backlog was released", order_slices.size()));
+      return;
+    end
+    for (int i = 0; i < window; i++) counts[order_slices[i]]++;
+    foreach (counts[i]) text = {text, $sformatf(" %0d", counts[i])};
+    note($sformatf("records per slice in the first %0d after the release:%s", window, text));
+    foreach (counts[i]) begin
+      if (counts[i] < window / SLICES - 2 || counts[i] > window / SLICES + 2) begin
+        fail($sformatf("slice %0d sent %0d of the first %0d records from a full backlog, expected %0d +- 2", i,
+                       counts[i], window, window / SLICES));
+      end
+    end
+  endfunction
+
   // Run the design review cases
   task automatic run_directed();
     longint start_time;
@@ -1302,6 +1368,18 @@ module lro_tb;
     if (bypass_last_cycle - bypass_first_cycle > 70) begin
       fail($sformatf("64 bypass records took %0d cycles to leave", bypass_last_cycle - bypass_first_cycle + 1));
     end
+
+    note("a backlog on every slice, released at once");
+    ready_force_low = 1'b1;
+    for (int i = 0; i < 24 * SLICES; i++) send(packet::tcp(table4.key(i % SLICES, 260 + i / SLICES)));
+    while (cycle - last_accept_cycle < 200) @(posedge clk_core);
+    order_slices.delete();
+    order_enable = 1'b1;
+    ready_force_low = 1'b0;
+    drain_queue();
+    wait_drained(4000);
+    order_enable = 1'b0;
+    check_merge_turns(64);
 
     note("interleaved flows with handles 0x10, 0x11, 0x12");
     send(flow_beat(2, 8, 100), 1'b0, 24'h10);
