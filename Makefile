@@ -120,3 +120,8 @@ picture: $(BUILD_ROOT)/$(LEVEL)/place.png
 
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
+
+# test command of continuous integration
+.PHONY: test
+test:
+	bash scripts/run_tests.sh

@@ -340,13 +340,17 @@ if {[catch {
     if {[llength $wrong]} { append figure " ([join $wrong {, }])" }
     report "slice orientation" [expr {$count > 0 && ![llength $wrong]}] $figure
 
-    # Measure plain channels between slices in a row and from the rows to the west, north and south die edges
+    # Measure plain channels between slices in a row and from the rows to the north and south die edges
     set widest 0
     set widest_name ""
+    set row_west $dx1
+    set row_east $dx0
     foreach row [list $north_row $south_row] edge {north south} {
       if {![llength $row]} continue
       set row [lsort -integer -index 0 $row]
-      set gaps [list "west edge" [expr {[lindex $row 0 0] - $dx0}]]
+      set row_west [expr {min($row_west, [lindex $row 0 0])}]
+      set row_east [expr {max($row_east, [lindex $row end 2])}]
+      set gaps {}
       for {set i 1} {$i < [llength $row]} {incr i} {
         lappend gaps "gap $i" [expr {[lindex $row $i 0] - [lindex $row [expr {$i - 1}] 2]}]
       }
@@ -363,6 +367,21 @@ if {[catch {
     }
     report "plain channels" [expr {$count > 0 && $widest <= 12 * $dbu_per_um}] \
       "widest [um $widest] um ($widest_name), limit 12 um"
+
+    # Count the logic in the west and east end regions, which are the spine's ends and no plain channel
+    set west_cells 0
+    set east_cells 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      lassign [$inst getLocation] x y
+      if {$x < $row_west} { incr west_cells }
+      if {$x >= $row_east} { incr east_cells }
+    }
+    report "west end logic" [expr {$row_west - $dx0 <= 12 * $dbu_per_um || $west_cells > 0}] \
+      "[um [expr {$row_west - $dx0}]] um wide, $west_cells cells"
+    report "east end logic" [expr {$dx1 - $row_east <= 12 * $dbu_per_um || $east_cells > 0}] \
+      "[um [expr {$dx1 - $row_east}]] um wide, $east_cells cells"
   }
 
 } message]} {

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Test command: bench, mutants, early sign-off and the slice flow through global placement
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/test
+threads=${NUM_THREADS:-4}
+mkdir -p "$out"
+failed=()
+
+# run one step, keep its log and report its end
+step() {
+  local name=$1
+  shift
+  echo "test: start $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "test: pass  $name ($(tail -1 "$out/$name.log"))"
+  else
+    echo "test: FAIL  $name ($(tail -1 "$out/$name.log")), log $out/$name.log"
+    return 1
+  fi
+}
+
+# expect a step to fail, as a check must on a bad input
+step_fails() {
+  local name=$1
+  shift
+  echo "test: start $name (must fail)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "test: FAIL  $name passed a bad input, log $out/$name.log"
+    return 1
+  fi
+  echo "test: pass  $name ($(grep -m1 FAIL "$out/$name.log"))"
+}
+
+# function checks of both levels, side by side
+step bench_top signoff run signoff/lro_top.toml --only lock,design,bench,mutants -j 5 --out build/signoff-test/lro_top &
+top_job=$!
+step bench_slice signoff run signoff/lro_slice.toml --only lock,design,bench,mutants -j 5 --out build/signoff-test/lro_slice &
+slice_job=$!
+
+# slice flow through global placement, with its own checks
+flow() {
+  local ok=0
+  step place_slice make ci-place LEVEL=lro_slice NUM_THREADS="$threads" || return 1
+  step floorplan_slice env DATABASE=build/lro_slice/place_global.odb LEVEL=lro_slice \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || ok=1
+  step flip_macro env DATABASE=build/lro_slice/place_global.odb OUTPUT="$out/flipped.odb" \
+    openroad -no_init -no_splash -exit tests/cases/floorplan_flipped_macro.tcl || ok=1
+  step_fails floorplan_flipped env DATABASE="$out/flipped.odb" LEVEL=lro_slice \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || ok=1
+  step early_slice signoff run signoff/lro_slice.toml --early build/lro_slice/place_global.odb \
+    -j "$threads" --out build/signoff-test/lro_slice.early || ok=1
+  step views_slice make abstract NUM_THREADS="$threads" || ok=1
+  step synth_top make synth LEVEL=lro_top NUM_THREADS="$threads" || return 1
+  step early_top signoff run signoff/lro_top.toml --early build/lro_top/synth.v \
+    -j "$threads" --out build/signoff-test/lro_top.early || ok=1
+  return $ok
+}
+flow || failed+=(flow)
+
+wait $top_job || failed+=(bench_top)
+wait $slice_job || failed+=(bench_slice)
+
+# summary
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "test: failed: ${failed[*]}"
+  exit 1
+fi
+echo "test: every step passed"
