@@ -125,3 +125,9 @@ clean-level:
 .PHONY: test
 test:
 	bash scripts/run_tests.sh
+
+# reduced layout pictures for the run records
+.PHONY: runs-pictures
+runs-pictures: $(BUILD_ROOT)/lro_slice/place.png $(BUILD_ROOT)/lro_top/place.png
+	convert $(BUILD_ROOT)/lro_slice/place.png -resize 600x -colors 64 runs/lro_slice_place.png
+	convert $(BUILD_ROOT)/lro_top/place.png -resize 1200x -colors 64 runs/lro_top_place.png

@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+One row for each run that decided something. Figures at placement are at the
+SS corner with ideal clocks, estimated wires, 5% derates and 10% on the SRAMs.
+A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 12 9 8 8 9 8 12
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial placement
+     - 20593bf
+     - lro_slice
+     - detailed placement
+     - +17.1
+     - 0
+     - not timed
+     - 0.194 (GPL)
+     - -
+     - 2,591
+   * - trial placement
+     - 20593bf
+     - lro_top
+     - detailed placement
+     - +25.7
+     - 0
+     - not timed
+     - 0.193 (GPL)
+     - -
+     - 7,160
+
+Records:
+
+- ``trial_placement.rst``: first synthesis of both levels, the choice of
+  ``SLICES``, and the trial placement of both levels at 1.0 GHz.
