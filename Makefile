@@ -131,3 +131,8 @@ test:
 runs-pictures: $(BUILD_ROOT)/lro_slice/place.png $(BUILD_ROOT)/lro_top/place.png
 	convert $(BUILD_ROOT)/lro_slice/place.png -resize 600x -colors 64 runs/lro_slice_place.png
 	convert $(BUILD_ROOT)/lro_top/place.png -resize 1200x -colors 64 runs/lro_top_place.png
+
+# four-state reset simulation in Icarus Verilog
+.PHONY: four-state
+four-state:
+	bash scripts/four_state.sh

@@ -36,8 +36,9 @@ ones that set up each case.
        is set by the edge that captures any input valid. The gate's test enable
        is ``scan_en``.
      - ``+test=resets`` (core reset while slices are gated, lone closing headers
-       into gated slices within 14 cycles); the four-state Icarus run and the
-       shift simulation through the slice chains are not written yet
+       into gated slices within 14 cycles), the four-state Icarus run (``make
+       four-state``, a core reset while every gate is shut); the shift
+       simulation through the slice chains is not written yet
    * - DR-2
      - Tenants on VLAN 10 and VLAN 20 send the same UDP five-tuple. Index, slice
        and digest agree, so the second tenant's payload joins the first tenant's
