@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Test command: bench, mutants, early sign-off and the slice flow through global placement
+# Test command: bench, mutants, four-state run, early sign-off and the slice flow through global placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,16 +7,20 @@ out=build/test
 threads=${NUM_THREADS:-4}
 mkdir -p "$out"
 failed=()
+steps=0
+failures=0
 
 # run one step, keep its log and report its end
 step() {
   local name=$1
   shift
+  steps=$((steps + 1))
   echo "test: start $name"
   if "$@" > "$out/$name.log" 2>&1; then
     echo "test: pass  $name ($(tail -1 "$out/$name.log"))"
   else
     echo "test: FAIL  $name ($(tail -1 "$out/$name.log")), log $out/$name.log"
+    failures=$((failures + 1))
     return 1
   fi
 }
@@ -25,9 +29,11 @@ step() {
 step_fails() {
   local name=$1
   shift
+  steps=$((steps + 1))
   echo "test: start $name (must fail)"
   if "$@" > "$out/$name.log" 2>&1; then
     echo "test: FAIL  $name passed a bad input, log $out/$name.log"
+    failures=$((failures + 1))
     return 1
   fi
   echo "test: pass  $name ($(grep -m1 FAIL "$out/$name.log"))"
@@ -42,6 +48,7 @@ slice_job=$!
 # slice flow through global placement, with its own checks
 flow() {
   local ok=0
+  step four_state bash scripts/four_state.sh || ok=1
   step place_slice make ci-place LEVEL=lro_slice NUM_THREADS="$threads" || return 1
   step floorplan_slice env DATABASE=build/lro_slice/place_global.odb LEVEL=lro_slice \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || ok=1
@@ -59,12 +66,14 @@ flow() {
 }
 flow || failed+=(flow)
 
-wait $top_job || failed+=(bench_top)
-wait $slice_job || failed+=(bench_slice)
+# collect the sign-off runs, which ran in subshells
+steps=$((steps + 2))
+wait $top_job || { failed+=(bench_top); failures=$((failures + 1)); }
+wait $slice_job || { failed+=(bench_slice); failures=$((failures + 1)); }
 
 # summary
+echo "test: $((steps - failures)) passed, $failures failed"
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "test: failed: ${failed[*]}"
+  echo "test: failed groups: ${failed[*]}"
   exit 1
 fi
-echo "test: every step passed"

@@ -29,16 +29,16 @@ sign-off figure.
 | bank loop (SRAM read to SRAM write data) | 1.000 ns | +19.8 ps slack, 17 cells | 20593bf, trial placement |
 | bank enables and addresses | 1.000 ns | +37.4 ps slack | 20593bf, trial placement |
 | whole-slice gate enable (`status_busy` to ICG) | 1.000 ns | +668 ps slack with ideal clocks; the slice's clock tree will take most of it | 20593bf, trial placement |
-| headers accepted | at least 1000 per kcycle | 1000 | 395b359, `+test=workload` |
-| inserts into one slice | at least 500 per kcycle | 500 | 395b359, `+test=single_slice` |
-| closing-header latency | at most 14 cycles | 13 | 395b359, `+test=latency` |
+| headers accepted | at least 1000 per kcycle | 1000 | 75dd816, `+test=workload` in `make test` |
+| inserts into one slice | at least 500 per kcycle | 500 | 75dd816, `+test=single_slice` in `make test` |
+| closing-header latency | at most 14 cycles | 13 | 75dd816, `+test=latency` in `make test` |
 | cells, 8 slices and top | about 214,000 | 180,800 (slice 17,644, top 38,903) | 20593bf, trial placement synthesis |
 | slice utilization | 53% routed | 46.3% placed | 20593bf, trial placement |
 | top outline | 2:1, two rows of four, channels at most 12 um | 538.92 x 269.46 um, channels 10.8 um (11.9 um at the north edge) | 20593bf, trial placement |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage, no cell or pin inside | 20593bf, trial placement |
 | SLVT share | at most 25% of cells | slice 0.4%, top 0.0% | 20593bf, trial placement |
-| mutants, main draw | at least 85% | top 90% (27 of 30), slice 86.7% (26 of 30) | 395b359, `signoff run --only mutants` |
-| mutants, control draw | at least 70% | top 80% (16 of 20), slice 85% (17 of 20) | 395b359, `signoff run --only mutants` |
+| mutants, main draw | at least 85% | top 90% (27 of 30), slice 86.7% (26 of 30) | 75dd816, `make test` from a clean clone |
+| mutants, control draw | at least 70% | top 80% (16 of 20), slice 85% (17 of 20) | 75dd816, `make test` from a clean clone |
 | RTL line and branch coverage | 90% | slice 98.3% lines, 98.4% branches | 20593bf, `signoff run --only coverage` on `lro_slice` |
 | hold at SS and FF, shift mode, routing, DRC, LVS, power ratios, IR | see the specification | not measured yet | |
 
@@ -56,11 +56,12 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench and mutants on both levels, the slice flow through global placement with its CI checks, the floorplan check (and its failure on a flipped bank), `signoff run --early` on both levels |
+| `make test` | the test command (about 12 minutes on 15 cores): lock, design, bench and mutants on both levels, the four-state reset run, the slice flow through global placement with its CI checks, the floorplan check (and its failure on a flipped bank), `signoff run --early` on both levels |
 | `make place LEVEL=lro_slice` | synthesis, floorplan, global and detailed placement of the slice |
 | `make abstract` | the slice's abstract LEF and SS, TT and FF timing models for the top |
 | `make place LEVEL=lro_top` | the same for the top, with the slice as a macro |
 | `make picture LEVEL=...` | a picture of the placed level |
+| `make four-state` | the four-state reset simulation of the top in Icarus Verilog |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 
 Keep `NUM_THREADS` fixed (default 8): runs repeat exactly only at one thread
@@ -92,5 +93,9 @@ stage reruns when the content of its inputs changes.
 - The slice's descriptor ready depends on the partner slice's valid through two
   gates in the first merge stage. Only the top's timing with the slice views
   (and, later, flat timing) covers that path.
-- The four-state Icarus run, the scan shift simulation, hold repair, the clock
-  trees, routing and every layout sign-off check are not done yet.
+- The four-state Icarus run simulates a mechanical rewrite of the timer unit,
+  because Icarus cannot compile one of its constructs, and it reads two
+  internal nets (the slice gate enables and gated clocks) to see the power-on
+  hazard of the gates, which the ports cannot show.
+- The scan shift simulation, hold repair, the clock trees, routing and every
+  layout sign-off check are not done yet.
