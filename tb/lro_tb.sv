@@ -94,6 +94,11 @@ module lro_tb;
   longint      last_refill_serial[SLICES];
   logic        refill_hold = 1'b0;
 
+  // trace the beats given while slice 0 alone can take one
+  longint      trace_first = -1;
+  longint      trace_end = -1;
+  longint      trace_next = 0;
+
   // steer the descriptor sink
   int           ready_percent = 100;
   logic         ready_force_low = 1'b0;
@@ -373,6 +378,14 @@ module lro_tb;
     if (given_pointers[pointer] <= last_refill_serial[slice]) begin
       fail($sformatf("slice %0d pointer %h out of ring order", slice, pointer));
     end
+    if (slice == 0 && trace_first >= 0 && given_pointers[pointer] >= trace_first &&
+        (trace_end < 0 || given_pointers[pointer] < trace_end)) begin
+      if (given_pointers[pointer] != trace_next) begin
+        fail($sformatf("slice 0 used the pointer of refill beat %0d, expected beat %0d", given_pointers[pointer],
+                       trace_next));
+      end
+      trace_next = given_pointers[pointer] + 1;
+    end
     last_refill_serial[slice] = given_pointers[pointer];
     given_pointers.delete(pointer);
     pool.push_back(pointer);
@@ -538,6 +551,22 @@ module lro_tb;
       int length = $urandom_range(length_high, length_low);
       send(flow_beat(slice, flow, length, 0, rtp, serials[slice*FLOWS+flow]));
       serials[slice*FLOWS+flow]++;
+    end
+  endfunction
+
+  // Check that a flow's descriptor has closed and nothing of it is pending
+  function automatic void expect_closed(int slice, int flow, string what);
+    flow_entry entry = model.flows[slice*FLOWS+flow];
+    if (entry.state.open || entry.pending.size() != 0) begin
+      fail($sformatf("%s: slice %0d flow %0d still open at time %0d, deadline at most %0d", what, slice, flow,
+                     time_low(), entry.late_bound));
+    end
+  endfunction
+
+  function automatic void expect_open(int slice, int flow, string what);
+    flow_entry entry = model.flows[slice*FLOWS+flow];
+    if (!entry.state.open && entry.pending.size() == 0) begin
+      fail($sformatf("%s: slice %0d flow %0d already closed at time %0d", what, slice, flow, time_low()));
     end
   endfunction
 
@@ -869,9 +898,11 @@ module lro_tb;
     send(packet::udp(table6.key(4, 52), 700, 1'b1, 16'd100));
     flush_and_wait("collisions");
 
-    note("255 segments");
+    note("255 segments, one even flow and two alternating odd flows");
     for (int i = 0; i < 257; i++) begin
       send(flow_beat(6, 60, 10));
+      send(flow_beat(0, 61, 10));
+      send(flow_beat(0, 63, 10));
       drain_queue(8);
     end
     flush_and_wait("segment count");
@@ -1323,7 +1354,55 @@ module lro_tb;
                      records_total));
     end
     ready_percent = 100;
+    if (wrap) check_level1_pair();
     finish_run(200000);
+  endtask
+
+  // Tell whether the random mix used a flow index
+  function automatic logic mixed_flow(int slice, int flow);
+    foreach (random_keys[i]) begin
+      logic [31:0] hash = key_hash(random_keys[i]);
+      if (hash_slice(hash) == slice && int'(hash[8:0]) == flow) return 1'b1;
+    end
+    foreach (colliding_keys[i]) begin
+      logic [31:0] hash = key_hash(colliding_keys[i]);
+      if (hash_slice(hash) == slice && int'(hash[8:0]) == flow) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Open two flows of slice 0 whose level-1 buckets lie 32 apart, 8,192 us, and check that each
+  // expires at its own deadline.
+  task automatic check_level1_pair();
+    int flows[2];
+    int count = 0;
+    longint bound[2];
+    int timeouts[2] = '{300, 8492};
+    for (int f = 100; count < 2; f++) begin
+      if (!mixed_flow(0, f)) begin
+        flows[count] = f;
+        count++;
+      end
+    end
+    note($sformatf("slice 0 flows %0d and %0d with timeouts 300 and 8492, level-1 buckets 32 apart", flows[0],
+                   flows[1]));
+    config_write(REG_CONTROL, 32'h3);
+    for (int i = 0; i < 2; i++) begin
+      config_write(REG_TIMEOUT, timeouts[i]);
+      send(flow_beat(0, flows[i], 100));
+    end
+    drain_queue();
+    for (int i = 0; i < 2; i++) bound[i] = model.flows[flows[i]].late_bound;
+    for (int i = 0; i < 2; i++) begin
+      // read the time now and then, so the stream never falls silent for the stall watchdog
+      while (time_low() < bound[i] + 5) begin
+        if (ingress_queue.size() == 0 && cycle - last_record_cycle > 20000) config_read(REG_TIME);
+        @(posedge clk_core);
+      end
+      expect_closed(0, flows[i], $sformatf("timeout %0d", timeouts[i]));
+      if (i == 0) expect_open(0, flows[1], "timeout 8492 at the deadline of timeout 300");
+      note($sformatf("time %0d, the flow with timeout %0d has expired", time_low(), timeouts[i]));
+    end
   endtask
 
   // Check that every backlogged slice gets its turn at the merges
@@ -1345,6 +1424,43 @@ module lro_tb;
       end
     end
   endfunction
+
+  // Give slice 0 refill beats while it takes a pointer every cycle. With every other slice holding 256
+  // pointers, all beats go to slice 0, so its descriptors must return them in order with none missing.
+  task automatic check_refill_burst();
+    note("refill beats to slice 0 during a burst of its descriptors");
+    cycles(100);
+    if (!(refill_valid && !refill_ready) || given_pointers.size() < SLICES * 256) begin
+      fail($sformatf("refill burst: %0d pointers out and refill_ready %0d, expected every slice full",
+                     given_pointers.size(), refill_ready));
+    end
+    trace_first = refill_serial;
+    trace_next = refill_serial;
+    trace_end = -1;
+    refill_hold = 1'b1;
+    // release a held backlog twice, the second time with the refill beats owed for both
+    for (int round = 0; round < 2; round++) begin
+      ready_force_low = 1'b1;
+      for (int i = 0; i < 40; i++) send(packet::tcp(table4.key(0, 300 + 40 * round + i)));
+      while (cycle - last_accept_cycle < 200) @(posedge clk_core);
+      if (round == 1) refill_hold = 1'b0;
+      ready_force_low = 1'b0;
+      drain_queue();
+      wait_drained(4000);
+    end
+    cycles(200);
+    trace_end = refill_serial;
+    // use up the 256 pointers of the ring, so every traced one comes back
+    note($sformatf("refill beats %0d to %0d went to slice 0, using them up", trace_first, trace_end - 1));
+    for (int i = 0; i < 300; i++) send(packet::tcp(table4.key(0, 100 + i)));
+    drain_queue();
+    wait_drained(4000);
+    if (trace_next != trace_end) begin
+      fail($sformatf("slice 0 returned refill beats %0d to %0d, expected up to %0d", trace_first, trace_next - 1,
+                     trace_end - 1));
+    end
+    trace_first = -1;
+  endtask
 
   // Run the design review cases
   task automatic run_directed();
@@ -1443,6 +1559,34 @@ module lro_tb;
       @(posedge clk_core);
     end
     if (model.closes_sent[REASON_FLUSH] == flushes_before) fail("the flush did not close the hammered flow");
+
+    note("closed flows of slice 0 unlinked while one even flow is hammered");
+    config_write(REG_SIZE_LIMIT, 1000);
+    config_write(REG_TIMEOUT, 5);
+    drain_queue();
+    wait_drained(20000);
+    wait_quiet();
+    start_time = time_low();
+    // close even flows at the limit, so they stay linked until their bucket is walked
+    for (int i = 0; i < 16; i++) begin
+      send(flow_beat(0, 100 + 2 * i, 600));
+      send(flow_beat(0, 100 + 2 * i, 400));
+    end
+    // hammer one even flow through that walk, so its inserts come from the last-flow register
+    while (time_low() < start_time + 8) begin
+      if (ingress_queue.size() < 4) send(flow_beat(0, 400, 10));
+      @(posedge clk_core);
+    end
+    drain_queue();
+    // reopen the unlinked flows and check that each expires
+    start_time = time_low();
+    for (int i = 0; i < 16; i++) send(flow_beat(0, 100 + 2 * i, 100));
+    drain_queue();
+    wait_time(start_time + 9);
+    for (int i = 0; i < 16; i++) expect_closed(0, 100 + 2 * i, "reopened after its unlink");
+    wait_drained(20000);
+
+    check_refill_burst();
     finish_run(40000);
   endtask
 
