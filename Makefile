@@ -69,8 +69,9 @@ $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.stamp
 
 # global placement
 $(BUILD_ROOT)/%/place_global.stamp: $(BUILD_ROOT)/%/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/floorplan.odb flow/place_global.tcl $(OPENROAD_SETUP) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/floorplan.odb flow/place_global.tcl flow/scan.tcl $(OPENROAD_SETUP) $(SDC_$*) \
+	  $(if $(filter lro_top,$*),$(SLICE_VIEWS) $(BUILD_ROOT)/lro_slice/reports/scan_chains.txt) \
+	  SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/place_global.odb: $(BUILD_ROOT)/%/place_global.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/place_global.log flow/place_global.tcl

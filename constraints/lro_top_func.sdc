@@ -50,11 +50,16 @@ set_input_delay {*}$core -min 0 [get_ports {refill_data[*] refill_valid}]
 set_output_delay {*}$core -max 520 [get_ports refill_ready]
 set_output_delay {*}$core -min 0 [get_ports refill_ready]
 
-# Constrain the scan chain ends, south edge
-set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Constrain the scan chain ends, south edge; chain 3 holds the clk_ref flops
+set ref [at_mean_arrival clk_ref]
+set_input_delay {*}$core -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$ref -max 400 [get_ports {scan_in[3]}]
+set_input_delay {*}$ref -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ref -max 400 [get_ports {scan_out[3]}]
+set_output_delay {*}$ref -min 0 [get_ports {scan_out[3]}]
 
 # Reference the resets to their own clocks, south edge
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]

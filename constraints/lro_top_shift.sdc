@@ -36,12 +36,15 @@ set ref [at_mean_arrival clk_ref]
 
 # Constrain the scan chain ends and resets, south edge
 # In test mode the reset pins drive the resets directly, so the tester times them like the scan inputs.
-set_input_delay {*}$core -max 3000 [get_ports {scan_in[*] rst_core_n}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*] rst_core_n}]
-set_input_delay {*}$ref -max 3000 [get_ports rst_ref_n]
-set_input_delay {*}$ref -min 0 [get_ports rst_ref_n]
-set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 3 holds the clk_ref flops, so its ends are timed against clk_ref.
+set_input_delay {*}$core -max 3000 [get_ports {scan_in[0] scan_in[1] scan_in[2] rst_core_n}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] rst_core_n}]
+set_input_delay {*}$ref -max 3000 [get_ports {scan_in[3] rst_ref_n}]
+set_input_delay {*}$ref -min 0 [get_ports {scan_in[3] rst_ref_n}]
+set_output_delay {*}$core -max 3000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$ref -max 3000 [get_ports {scan_out[3]}]
+set_output_delay {*}$ref -min 0 [get_ports {scan_out[3]}]
 
 # Keep the functional budgets on the other ports
 set ingress_inputs [get_ports {ingress_tdata[*] ingress_tkeep[*] ingress_tuser[*] ingress_tvalid}]

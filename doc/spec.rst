@@ -966,11 +966,18 @@ clock.
      - 3
      - the ``clk_ref`` flip-flops alone (the divider and the tick toggle)
 
-No chain mixes the two clock domains. No chain ends on the first stage of the
-tick synchronizer. A lockup latch (``DLLx1_ASAP7_75t_R``) is placed wherever a
-chain passes between a slice and the top's registers or another slice, because a
-slice's clock runs behind the spine's by its gate and insertion delay. A shift
-simulation flushes a pattern through each chain at both levels.
+Each chain is ordered by location from its ``scan_in`` pin. A top chain 0 to 2
+takes its top flip-flops first and its slice chains last, so it ends at a
+slice's ``scan_out`` and never on the first stage of the tick synchronizer. No
+chain mixes the two clock domains. The scan flip-flops have only an inverting
+output, so a chain inverts the data that it shifts when its length is odd.
+
+Chains cross between gated branches of ``clk_core``, between the top's
+registers and a slice, and between slices, without lockup latches. The top's
+tree clocks the slices' registers at the same mean time as its own (Clock
+distribution), so each crossing is an ordinary hold path at the 10 ns shift
+period and is repaired like any other. A shift simulation flushes a pattern
+through each chain at both levels.
 
 
 Sign-off targets

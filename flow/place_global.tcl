@@ -18,6 +18,9 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 # place, driven by timing and routability
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# stitch the scan chains by location
+source flow/scan.tcl
+
 # connect the buffers that timing-driven placement kept
 global_connect
 estimate_parasitics -placement

@@ -45,3 +45,10 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# scan chains stitched in layout
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"

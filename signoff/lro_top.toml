@@ -77,3 +77,10 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# scan chains stitched in layout
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
