@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Test command: bench, mutants, four-state run, early sign-off and the slice flow through global placement
+# Test command: bench, mutants, four-state run, early sign-off, the slice flow and its scan shift
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,10 +25,11 @@ step() {
   fi
 }
 
-# expect a step to fail, as a check must on a bad input
+# expect a step to fail on a bad input, with the message that shows the fault
 step_fails() {
   local name=$1
-  shift
+  local expected=$2
+  shift 2
   steps=$((steps + 1))
   echo "test: start $name (must fail)"
   if "$@" > "$out/$name.log" 2>&1; then
@@ -36,7 +37,12 @@ step_fails() {
     failures=$((failures + 1))
     return 1
   fi
-  echo "test: pass  $name ($(grep -m1 FAIL "$out/$name.log"))"
+  if ! grep -Eq "$expected" "$out/$name.log"; then
+    echo "test: FAIL  $name failed without '$expected', log $out/$name.log"
+    failures=$((failures + 1))
+    return 1
+  fi
+  echo "test: pass  $name ($(grep -E -m1 "$expected" "$out/$name.log"))"
 }
 
 # function checks of both levels, side by side
@@ -54,11 +60,15 @@ flow() {
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || ok=1
   step flip_macro env DATABASE=build/lro_slice/place_global.odb OUTPUT="$out/flipped.odb" \
     openroad -no_init -no_splash -exit tests/cases/floorplan_flipped_macro.tcl || ok=1
-  step_fails floorplan_flipped env DATABASE="$out/flipped.odb" LEVEL=lro_slice \
+  step_fails floorplan_flipped "FAIL bank 0" env DATABASE="$out/flipped.odb" LEVEL=lro_slice \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || ok=1
   step early_slice signoff run signoff/lro_slice.toml --early build/lro_slice/place_global.odb \
     -j "$threads" --out build/signoff-test/lro_slice.early || ok=1
   step views_slice make abstract NUM_THREADS="$threads" || ok=1
+  step shift_slice tclsh scripts/scan_shift.tcl lro_slice build || ok=1
+  step swap_scan env DATABASE=build/lro_slice/place.odb OUTPUT="$out/swapped_si.v" \
+    openroad -no_init -no_splash -exit tests/cases/scan_shift_swapped_si.tcl || ok=1
+  step_fails shift_swapped "bits checked, [1-9][0-9]* wrong" tclsh scripts/scan_shift.tcl lro_slice build -netlist "$out/swapped_si.v" || ok=1
   step synth_top make synth LEVEL=lro_top NUM_THREADS="$threads" || return 1
   step early_top signoff run signoff/lro_top.toml --early build/lro_top/synth.v \
     -j "$threads" --out build/signoff-test/lro_top.early || ok=1
