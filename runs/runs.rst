@@ -45,3 +45,4 @@ Records:
 
 - ``trial_placement.rst``: first synthesis of both levels, the choice of
   ``SLICES``, and the trial placement of both levels at 1.0 GHz.
+- ``scan.rst``: scan chains of both levels and their shift simulation.

@@ -40,6 +40,7 @@ sign-off figure.
 | mutants, main draw | at least 85% | top 90% (27 of 30), slice 86.7% (26 of 30) | 75dd816, `make test` from a clean clone |
 | mutants, control draw | at least 70% | top 80% (16 of 20), slice 85% (17 of 20) | 75dd816, `make test` from a clean clone |
 | RTL line and branch coverage | 90% | slice 98.3% lines, 98.4% branches | 20593bf, `signoff run --only coverage` on `lro_slice` |
+| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains of 1,702; top 3 chains of 12,846 through the slices and one `clk_ref` chain of 11; shift simulation passes at both levels | 3736954, scan record |
 | hold at SS and FF, shift mode, routing, DRC, LVS, power ratios, IR | see the specification | not measured yet | |
 
 `SLICES` is 8. With eight slices the design has 180,800 cells against the
@@ -56,7 +57,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (about 12 minutes on 15 cores): lock, design, bench and mutants on both levels, the four-state reset run, the slice flow through global placement with its CI checks, the floorplan check (and its failure on a flipped bank), `signoff run --early` on both levels |
+| `make test` | the test command (about 12 minutes on 15 cores): lock, design, bench and mutants on both levels, the four-state reset run, the slice's scan shift simulation (and its failure on swapped scan inputs), the slice flow through global placement with its CI checks, the floorplan check (and its failure on a flipped bank), `signoff run --early` on both levels |
 | `make place LEVEL=lro_slice` | synthesis, floorplan, global and detailed placement of the slice |
 | `make abstract` | the slice's abstract LEF and SS, TT and FF timing models for the top |
 | `make place LEVEL=lro_top` | the same for the top, with the slice as a macro |
@@ -97,5 +98,6 @@ stage reruns when the content of its inputs changes.
   because Icarus cannot compile one of its constructs, and it reads two
   internal nets (the slice gate enables and gated clocks) to see the power-on
   hazard of the gates, which the ports cannot show.
-- The scan shift simulation, hold repair, the clock trees, routing and every
-  layout sign-off check are not done yet.
+- Hold repair, the clock trees, routing and every layout sign-off check are
+  not done yet. The top has not been placed again since its scan ports moved
+  to their own clock.
