@@ -19,7 +19,8 @@ STAMP = flow/stamp.sh
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE synth floorplan place_global place abstract picture ci-place clean-level
+.PHONY: FORCE synth floorplan place_global place abstract picture ci-place clean-level \
+  cts route_global route final gds views clock-report route-pictures
 
 # sources per level; the top reads the slice as a black box
 COMMON_RTL ?= $(sort $(wildcard rtl/common/*.sv))
@@ -106,6 +107,99 @@ $(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/place.odb flow/picture.tcl
 	  > $(BUILD_ROOT)/$*/logs/picture.log 2>&1
 	@test -s $@
 
+# stage inputs from the clock tree on, timed at several corners
+OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl $(SETTINGS)
+
+# clock tree, repair at the slow and fast corners, detailed placement
+$(BUILD_ROOT)/%/cts.stamp: $(BUILD_ROOT)/%/place.odb FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/place.odb flow/cts.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.stamp
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/cts.log flow/cts.tcl
+
+# global route
+$(BUILD_ROOT)/%/route_global.stamp: $(BUILD_ROOT)/%/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/cts.odb flow/route_global.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD_ROOT)/%/route_global.odb: $(BUILD_ROOT)/%/route_global.stamp
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/route_global.log flow/route_global.tcl
+
+# detailed route
+$(BUILD_ROOT)/%/route.stamp: $(BUILD_ROOT)/%/route_global.odb FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/route_global.odb flow/route.tcl flow/corners.tcl $(SETTINGS) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/route.stamp
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/route.log flow/route.tcl
+
+# fill, final database, DEF, netlist, parasitics and routed timing
+$(BUILD_ROOT)/%/final.stamp: $(BUILD_ROOT)/%/route.odb FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/route.odb flow/finish.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/final.stamp
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/finish.log flow/finish.tcl
+
+$(BUILD_ROOT)/%/final.def $(BUILD_ROOT)/%/final.v $(BUILD_ROOT)/%/final.spef: $(BUILD_ROOT)/%/final.odb
+	@test -s $@
+
+# The KLayout technology finds its LEFs relative to the DEF's folder, so
+# each level gets a copy of it that lists them from there.
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(name).lef) \
+  $(if $(filter lro_top,$*),$(BUILD_ROOT)/lro_slice/views/lro_slice.lef)
+STREAM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter lro_top,$*),$(BUILD_ROOT)/lro_slice/final.gds)
+
+$(BUILD_ROOT)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(STREAM_LEFS) --reference-dir $(@D)
+
+# GDS from the DEF and the kit's cell layouts; the SRAMs have no layout and stay empty
+$(BUILD_ROOT)/%/final.gds: $(BUILD_ROOT)/%/final.def $(BUILD_ROOT)/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$< -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_ROOT)/$*/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_ROOT)/$*/logs/gds.log 2>&1 || (tail $(BUILD_ROOT)/$*/logs/gds.log; rm -f $@; false)
+	@grep -E "ERROR|WARN" $(BUILD_ROOT)/$*/logs/gds.log | head -20 || true
+
+# routed slice views for the top, each corner in a session of its own, from
+# the constraints without driving cells
+$(BUILD_ROOT)/lro_slice/views.stamp: $(BUILD_ROOT)/lro_slice/final.spef FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_slice/final.spef flow/views.tcl flow/setup.tcl \
+	  flow/lro_slice/settings.tcl $(SDC_lro_slice)
+
+$(BUILD_ROOT)/lro_slice/views/model.sdc: $(BUILD_ROOT)/lro_slice/views.stamp
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC_lro_slice) > $@
+
+$(BUILD_ROOT)/lro_slice/views/lro_slice_%.lib: $(BUILD_ROOT)/lro_slice/views/model.sdc
+	LEVEL=lro_slice BUILD=$(BUILD_ROOT)/lro_slice SDC=$< CORNER=$* \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/lro_slice/logs/views_$*.log flow/views.tcl
+
+$(BUILD_ROOT)/lro_slice/views/lro_slice.lef: $(BUILD_ROOT)/lro_slice/views/lro_slice_SS.lib
+
+# clock tree figures at each corner, for the tree stage or the final database
+CLOCK_STAGE ?= final
+clock-report: $(BUILD_ROOT)/$(LEVEL)/$(CLOCK_STAGE).odb
+	for corner in SS TT FF; do \
+	  LEVEL=$(LEVEL) BUILD=$(BUILD_ROOT)/$(LEVEL) SDC=$(SDC_$(LEVEL)) STAGE=$(CLOCK_STAGE) CORNERS=$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD_ROOT)/$(LEVEL)/logs/clock_$(CLOCK_STAGE)_$$corner.log scripts/clock_report.tcl > /dev/null || exit 1; \
+	  cat $(BUILD_ROOT)/$(LEVEL)/reports/clock_$(CLOCK_STAGE)_$$corner.txt; \
+	done
+
+# congestion after global route, and the routed layout
+ROUTE_PICTURE = LEVEL=$* BUILD=$(BUILD_ROOT)/$* STAGE=$(basename $(@F)) xvfb-run -a -s "-screen 0 1920x1080x24" \
+  $(OPENROAD) -no_init -no_splash -gui -threads $(NUM_THREADS) flow/route_picture.tcl > $(BUILD_ROOT)/$*/logs/picture_$(basename $(@F)).log 2>&1
+
+$(BUILD_ROOT)/%/route_global.png: $(BUILD_ROOT)/%/route_global.odb flow/route_picture.tcl
+	$(ROUTE_PICTURE)
+	@test -s $@
+
+$(BUILD_ROOT)/%/final.png: $(BUILD_ROOT)/%/final.odb flow/route_picture.tcl
+	$(ROUTE_PICTURE)
+	@test -s $@
+
 # checks for continuous integration, on the global placement
 ci-place: $(BUILD_ROOT)/$(LEVEL)/place_global.odb
 	LEVEL=$(LEVEL) BUILD=$(BUILD_ROOT)/$(LEVEL) SDC=$(SDC_$(LEVEL)) \
@@ -118,6 +212,13 @@ place_global: $(BUILD_ROOT)/$(LEVEL)/place_global.odb
 place: $(BUILD_ROOT)/$(LEVEL)/place.odb
 abstract: $(SLICE_VIEWS)
 picture: $(BUILD_ROOT)/$(LEVEL)/place.png
+cts: $(BUILD_ROOT)/$(LEVEL)/cts.odb
+route_global: $(BUILD_ROOT)/$(LEVEL)/route_global.odb
+route: $(BUILD_ROOT)/$(LEVEL)/route.odb
+final: $(BUILD_ROOT)/$(LEVEL)/final.odb
+gds: $(BUILD_ROOT)/$(LEVEL)/final.gds
+views: $(BUILD_ROOT)/lro_slice/views/lro_slice.lef $(foreach corner,SS TT FF,$(BUILD_ROOT)/lro_slice/views/lro_slice_$(corner).lib)
+route-pictures: $(BUILD_ROOT)/$(LEVEL)/route_global.png $(BUILD_ROOT)/$(LEVEL)/final.png
 
 clean-level:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)

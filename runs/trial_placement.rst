@@ -78,7 +78,7 @@ From ``build/<level>/reports/place_timing.txt``::
 
 The gate-enable slack is with ideal clocks. Once the slice has its clock tree,
 the gate's clock leads the slice's registers by the tree's insertion, which
-the slice's 700 ps output budget on ``status_busy`` allows for up to 450 ps.
+the slice's 700 ps output budget on ``status_busy`` allows for up to 350 ps (the specification, Clock gate enable).
 
 Placement
 =========

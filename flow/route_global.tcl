@@ -1,0 +1,41 @@
+# Global route
+
+source flow/corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+
+# route within the level's layers, signals from M2 and the clock from M4
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route and report congestion
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Repair after global route is left out. Its few new cells found no site in
+# the full port band beside the refill registers, and the legalizer's long
+# moves left the route with overflow after 25 extra iterations.
+
+# check antennas on the global routes
+check_antennas -report_file $build/reports/antenna_global.txt
+
+# report slack at each corner
+estimate_parasitics -global_routing
+set timing_report $build/reports/route_global_timing.txt
+utl::teeFileBegin $timing_report
+foreach corner $corners {
+  puts "corner $corner, after global route"
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5 -digits 1
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5 -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+write_db $build/route_global.odb
