@@ -238,3 +238,8 @@ runs-pictures: $(BUILD_ROOT)/lro_slice/place.png $(BUILD_ROOT)/lro_top/place.png
 .PHONY: four-state
 four-state:
 	bash scripts/four_state.sh
+
+# reduced congestion picture of the slice for the run records
+.PHONY: runs-route-picture
+runs-route-picture: $(BUILD_ROOT)/lro_slice/route_global.png
+	convert $< -resize 600x -colors 64 runs/lro_slice_route_global.png

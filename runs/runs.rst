@@ -40,9 +40,21 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0.193 (GPL)
      - -
      - 7,160
+   * - slice clock tree
+     - 783a184
+     - lro_slice
+     - global route (detailed route stopped)
+     - -37.5
+     - -156.6
+     - +1.0 (FF)
+     - 0 (GRT)
+     - 8,571 after the first detailed pass
+     - -
 
 Records:
 
 - ``trial_placement.rst``: first synthesis of both levels, the choice of
   ``SLICES``, and the trial placement of both levels at 1.0 GHz.
 - ``scan.rst``: scan chains of both levels and their shift simulation.
+- ``slice_clock_tree.rst``: the slice's clock tree, global route and the first
+  detailed route attempt, which did not finish.

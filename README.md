@@ -11,7 +11,8 @@ registers and keeps the time base.
 
 The design has two levels: `lro_slice`, hardened once with its five SRAMs, and
 `lro_top`, which places it eight times. The block is **not signed off**. Both
-levels are synthesized and placed, and nothing is routed yet. What is open is
+levels are synthesized, placed and scan-stitched; the slice has a clock tree
+and a global route, and nothing is detail-routed yet. What is open is
 listed in `signoff/pending`.
 
 ![Placed top level, trial placement](runs/lro_top_place.png)
@@ -41,7 +42,9 @@ sign-off figure.
 | mutants, control draw | at least 70% | top 80% (16 of 20), slice 85% (17 of 20) | 75dd816, `make test` from a clean clone |
 | RTL line and branch coverage | 90% | slice 98.3% lines, 98.4% branches | 20593bf, `signoff run --only coverage` on `lro_slice` |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains of 1,702; top 3 chains of 12,846 through the slices and one `clk_ref` chain of 11; shift simulation passes at both levels | 3736954, scan record |
-| hold at SS and FF, shift mode, routing, DRC, LVS, power ratios, IR | see the specification | not measured yet | |
+| slice clock tree at SS | insertion within 350 ps, clock-pin slew at TT within 60 ps | insertion 247 to 300 ps, skew 53 ps; slew 28 ps at TT | 783a184, slice clock tree record |
+| slice after global route | WNS >= 0, overflow 0 | WNS -37.5 ps on clock-gate enables, hold +1.0 ps at FF, overflow 0 | 783a184, slice clock tree record |
+| routing, DRC, LVS, power ratios, IR, shift-mode timing | see the specification | not measured yet: the slice's detailed route did not finish | |
 
 `SLICES` is 8. With eight slices the design has 180,800 cells against the
 planned 214,000, 16% below it, and six slices would give 144,000. Eight is
@@ -98,6 +101,9 @@ stage reruns when the content of its inputs changes.
   because Icarus cannot compile one of its constructs, and it reads two
   internal nets (the slice gate enables and gated clocks) to see the power-on
   hazard of the gates, which the ports cannot show.
-- Hold repair, the clock trees, routing and every layout sign-off check are
-  not done yet. The top has not been placed again since its scan ports moved
-  to their own clock.
+- The slice's port band is too full to route: detailed routing left 8,571
+  violations after its first pass. The floorplan needs a taller port band or
+  rows in the southern channels before routing is tried again.
+- The top's clock tree and routing, every layout sign-off check, the power
+  ratios, IR and flat timing are not done yet. The top has not been placed
+  again since its scan ports moved to their own clock.
