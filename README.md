@@ -30,16 +30,16 @@ sign-off figure.
 | bank loop (SRAM read to SRAM write data) | 1.000 ns | +19.8 ps slack, 17 cells | 20593bf, trial placement |
 | bank enables and addresses | 1.000 ns | +37.4 ps slack | 20593bf, trial placement |
 | whole-slice gate enable (`status_busy` to ICG) | 1.000 ns | +668 ps slack with ideal clocks; the slice's clock tree will take most of it | 20593bf, trial placement |
-| headers accepted | at least 1000 per kcycle | 1000 | 75dd816, `+test=workload` in `make test` |
-| inserts into one slice | at least 500 per kcycle | 500 | 75dd816, `+test=single_slice` in `make test` |
-| closing-header latency | at most 14 cycles | 13 | 75dd816, `+test=latency` in `make test` |
+| headers accepted | at least 1000 per kcycle | 1000 | 374ceff, `+test=workload` in `make test` |
+| inserts into one slice | at least 500 per kcycle | 500 | 374ceff, `+test=single_slice` in `make test` |
+| closing-header latency | at most 14 cycles | 13 | 374ceff, `+test=latency` in `make test` |
 | cells, 8 slices and top | about 214,000 | 180,800 (slice 17,644, top 38,903) | 20593bf, trial placement synthesis |
 | slice utilization | 53% routed | 46.3% placed | 20593bf, trial placement |
 | top outline | 2:1, two rows of four, channels at most 12 um | 538.92 x 269.46 um, channels 10.8 um (11.9 um at the north edge) | 20593bf, trial placement |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage, no cell or pin inside | 20593bf, trial placement |
 | SLVT share | at most 25% of cells | slice 0.4%, top 0.0% | 20593bf, trial placement |
-| mutants, main draw | at least 85% | top 90% (27 of 30), slice 86.7% (26 of 30) | 75dd816, `make test` from a clean clone |
-| mutants, control draw | at least 70% | top 80% (16 of 20), slice 85% (17 of 20) | 75dd816, `make test` from a clean clone |
+| mutants, main draw | at least 85% | top 90% (27 of 30), slice 96.7% (29 of 30) | 374ceff, `make test` from a clean clone |
+| mutants, control draw | at least 70% | top 80% (16 of 20), slice 95% (19 of 20) | 374ceff, `make test` from a clean clone |
 | RTL line and branch coverage | 90% | slice 98.3% lines, 98.4% branches | 20593bf, `signoff run --only coverage` on `lro_slice` |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains of 1,702; top 3 chains of 12,846 through the slices and one `clk_ref` chain of 11; shift simulation passes at both levels | 3736954, scan record |
 | slice clock tree at SS | insertion within 350 ps, clock-pin slew at TT within 60 ps | insertion 247 to 300 ps, skew 53 ps; slew 28 ps at TT | 783a184, slice clock tree record |
@@ -60,7 +60,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (about 12 minutes on 15 cores): lock, design, bench and mutants on both levels, the four-state reset run, the slice's scan shift simulation (and its failure on swapped scan inputs), the slice flow through global placement with its CI checks, the floorplan check (and its failure on a flipped bank), `signoff run --early` on both levels |
+| `make test` | the test command (about 12 minutes on 15 cores; the bench's twelve runs take about 22 s): lock, design, bench and mutants on both levels, the four-state reset run, the slice's scan shift simulation (and its failure on swapped scan inputs), the slice flow through global placement with its CI checks, the floorplan check (and its failure on a flipped bank), `signoff run --early` on both levels |
 | `make place LEVEL=lro_slice` | synthesis, floorplan, global and detailed placement of the slice |
 | `make abstract` | the slice's abstract LEF and SS, TT and FF timing models for the top |
 | `make place LEVEL=lro_top` | the same for the top, with the slice as a macro |
@@ -90,8 +90,9 @@ stage reruns when the content of its inputs changes.
   digest partial-sum inversion (a constant shift of every digest, not visible at
   the ports), an unused queue-entry kind, and a timer bookkeeping term whose
   only effect is on the speed of an idle slice's flush walk; in the slice a
-  wheel address bit of the level-1 SRAM, the 255-segment compare on the odd
-  bank, a list-end term of the walk and two refill skid terms.
+  list-end term of the walk for an unlinked flow, which an invariant of the
+  wheel rules out, and a one-cycle choice of push time after a tick, which the
+  specification allows.
 - Non-IP bypass traffic all goes to slice 0, flow 0, and one full steering
   queue holds ingress for every slice.
 - The slice's descriptor ready depends on the partner slice's valid through two
