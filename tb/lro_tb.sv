@@ -24,6 +24,7 @@ module lro_tb;
   logic clk_ref = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_ref_n = 1'b0;
+  logic test_mode = 1'b0;
 
   // connect the top
   logic [3:0]   scan_out;
@@ -45,7 +46,7 @@ module lro_tb;
     .rst_core_n      (rst_core_n),
     .rst_ref_n       (rst_ref_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (4'd0),
     .scan_out        (scan_out),
     .ingress_tdata   (ingress_tdata),
@@ -109,6 +110,7 @@ module lro_tb;
 
   // track resets
   localparam int READY_EDGE = 260;
+  int     ready_edge = READY_EDGE;
   logic   core_in_reset = 1'b1;
   logic   core_in_reset_edge = 1'b0;
   logic   waiting_ready = 1'b1;
@@ -351,9 +353,9 @@ module lro_tb;
 
   // Check the edge at which a ready output rose
   function automatic void check_ready_edge(string what, longint seen);
-    if (seen - release_cycle - 1 != READY_EDGE) begin
+    if (seen - release_cycle - 1 != ready_edge) begin
       fail($sformatf("%s rose at edge %0d after reset release, expected %0d", what, seen - release_cycle - 1,
-                     READY_EDGE));
+                     ready_edge));
     end
   endfunction
 
@@ -1060,6 +1062,7 @@ module lro_tb;
     longint mark;
     longint start_time;
     longint timers_before;
+    longint low_cycle;
     max_cycles = 150000;
     startup(64);
     config_write(REG_SIZE_LIMIT, 3000);
@@ -1124,12 +1127,31 @@ module lro_tb;
       drain_queue(4);
     end
     drain_queue();
-    wait_time(start_time + 3);
-    timers_before = timer_records;
-    ready_force_low = 1'b1;
-    cycles(6000);
+
+    // Open a flow on every slice in each of the next microseconds, so every bucket that the late walk
+    // reaches holds flows. Then set the push registers to timeout 255, whose bucket is the one just
+    // behind the current time, so the walk that catches up after the stall takes it from the register.
+    for (int step = 2; step < 5; step++) begin
+      wait_time(start_time + step);
+      if (step == 3) begin
+        timers_before = timer_records;
+        low_cycle = cycle;
+        ready_force_low = 1'b1;
+      end
+      for (int s = 0; s < SLICES; s++) send(flow_beat(s, 2 * step - 1, 100));
+      drain_queue();
+    end
+    config_write(REG_TIMEOUT, 255);
+    for (int s = 0; s < SLICES; s++) send(flow_beat(s, 1, 100));
+    drain_queue();
+    while (cycle - low_cycle < 6000) @(posedge clk_core);
     if (timer_records != timers_before) fail("timer records moved while descriptor_ready was low");
     ready_force_low = 1'b0;
+    wait_time(start_time + 12);
+    for (int step = 2; step < 5; step++) begin
+      for (int s = 0; s < SLICES; s++) expect_closed(s, 2 * step - 1, "opened before the stall");
+    end
+    flush_and_wait("stalled expiry");
     finish_run(60000);
   endtask
 
@@ -1183,6 +1205,19 @@ module lro_tb;
       fail("not drained after the core reset");
       model.report_open(8);
     end
+
+    // The bypassed synchronizer releases the core two edges sooner.
+    note("core reset in test mode");
+    test_mode = 1'b1;
+    assert_core_reset();
+    cycles(20);
+    ready_edge = READY_EDGE - 2;
+    release_core();
+    wait_ready();
+    ready_edge = READY_EDGE;
+    test_mode = 1'b0;
+    config_write(REG_TIMEOUT, 6);
+    drain_queue();
 
     for (int round = 0; round < 2; round++) begin
       note($sformatf("reference reset alone, toggle %0s", round == 0 ? "odd" : "even"));
