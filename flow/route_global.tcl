@@ -13,12 +13,28 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # route and report congestion
-global_route -congestion_iterations $congestion_iterations \
+global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# Repair after global route is left out. Its few new cells found no site in
-# the full port band beside the refill registers, and the legalizer's long
-# moves left the route with overflow after 25 extra iterations.
+# Repair on the routes' parasitics. Long nets that the router keeps on M2 and
+# M3 are far slower than the placement estimate, and the gated clock branches
+# in the bank channels lose the skew that the tree had.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations $congestion_iterations
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent $hold_max_buffer_percent
+set_dont_use $hold_delay_cells
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_displacement
+global_connect
+global_route -end_incremental -congestion_iterations $congestion_iterations
+check_placement -verbose
 
 # check antennas on the global routes
 check_antennas -report_file $build/reports/antenna_global.txt

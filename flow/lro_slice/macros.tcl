@@ -46,8 +46,8 @@ place_sram [lindex $banks 1] [expr {$core_right - $bank_width}] $core_bottom R0
 
 # Put the level-0 wheel and the ring with the level-1 wheel on top of it in
 # the south centre, pins facing each other across the timer channel. The
-# channels left beside the banks are narrower than a tapped row, so they hold
-# no cells and stay free for the wiring of the bank pin columns.
+# channels left beside the banks get rows too, since without them the placer
+# packed the logic above the SRAMs to 94% and detailed routing did not close.
 set side_channel [expr {($core_right - $core_left - 2 * $bank_width - $wheel0_width \
   - $timer_channel - $ring_width) / 2}]
 set wheel0_x [expr {$core_left + $bank_width + $side_channel}]

@@ -17,13 +17,13 @@ set macro_libs [lmap name {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakera
 }]
 set target_utilization 0.53
 set cell_growth 1.15
-set port_band 16.2
+set port_band 24.3
 set core_margin 1.08
 set macro_halo 1.08
 set timer_channel 16.0
-set bank_channel 8.0
+set bank_channel 10.8
 set channel_mouth 4.32
-set row_min_width 14.0
+set row_min_width 6.0
 set tap_distance 25
 
 # placement
@@ -49,6 +49,7 @@ set signal_layers M2-$top_routing_layer
 set clock_layers M4-$top_routing_layer
 set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set congestion_iterations 50
+set critical_nets 10
 set route_end_iteration 64
 
 # finish
