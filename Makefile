@@ -20,7 +20,7 @@ STAMP = flow/stamp.sh
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE synth floorplan place_global place abstract picture ci-place clean-level \
-  cts route_global route final gds views clock-report route-pictures
+  cts route_global route final gds views clock-report flat-timing route-pictures
 
 # sources per level; the top reads the slice as a black box
 COMMON_RTL ?= $(sort $(wildcard rtl/common/*.sv))
@@ -47,6 +47,8 @@ SETTINGS = flow/$*/settings.tcl
 OPENROAD_SETUP = flow/setup.tcl flow/timing.tcl $(SETTINGS)
 SLICE_VIEWS = $(BUILD_ROOT)/lro_slice/abstract/lro_slice.lef $(BUILD_ROOT)/lro_slice/abstract/lro_slice_SS.lib \
   $(BUILD_ROOT)/lro_slice/abstract/lro_slice_TT.lib $(BUILD_ROOT)/lro_slice/abstract/lro_slice_FF.lib
+SLICE_ROUTED_VIEWS = $(BUILD_ROOT)/lro_slice/views/lro_slice.lef $(BUILD_ROOT)/lro_slice/views/lro_slice_SS.lib \
+  $(BUILD_ROOT)/lro_slice/views/lro_slice_TT.lib $(BUILD_ROOT)/lro_slice/views/lro_slice_FF.lib
 
 # synthesis
 $(BUILD_ROOT)/%/synth.stamp: FORCE $(SYNTH_LIBS)
@@ -111,9 +113,10 @@ $(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/place.odb flow/picture.tcl
 OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl $(SETTINGS)
 
 # clock tree, repair at the slow and fast corners, detailed placement
+$(BUILD_ROOT)/lro_top/cts.stamp: $(SLICE_ROUTED_VIEWS)
 $(BUILD_ROOT)/%/cts.stamp: $(BUILD_ROOT)/%/place.odb FORCE
 	@$(STAMP) $@ $(BUILD_ROOT)/$*/place.odb flow/cts.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/cts.log flow/cts.tcl
@@ -121,7 +124,7 @@ $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.stamp
 # global route
 $(BUILD_ROOT)/%/route_global.stamp: $(BUILD_ROOT)/%/cts.odb FORCE
 	@$(STAMP) $@ $(BUILD_ROOT)/$*/cts.odb flow/route_global.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/route_global.odb: $(BUILD_ROOT)/%/route_global.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/route_global.log flow/route_global.tcl
@@ -133,10 +136,18 @@ $(BUILD_ROOT)/%/route.stamp: $(BUILD_ROOT)/%/route_global.odb FORCE
 $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/route.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/route.log flow/route.tcl
 
+# timing repair on the routed wires, and routing of the changed nets
+$(BUILD_ROOT)/%/eco.stamp: $(BUILD_ROOT)/%/route.odb FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/route.odb flow/eco.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+
+$(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.stamp
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco.log flow/eco.tcl
+
 # fill, final database, DEF, netlist, parasitics and routed timing
-$(BUILD_ROOT)/%/final.stamp: $(BUILD_ROOT)/%/route.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/route.odb flow/finish.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+$(BUILD_ROOT)/%/final.stamp: $(BUILD_ROOT)/%/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/eco.odb flow/finish.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/final.odb: $(BUILD_ROOT)/%/final.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/finish.log flow/finish.tcl
@@ -188,6 +199,37 @@ clock-report: $(BUILD_ROOT)/$(LEVEL)/$(CLOCK_STAGE).odb
 	  cat $(BUILD_ROOT)/$(LEVEL)/reports/clock_$(CLOCK_STAGE)_$$corner.txt; \
 	done
 
+# flat timing of the top with every slice on both levels' extracted parasitics,
+# one sta session for each mode and corner
+STA ?= sta
+FLAT_REPORTS ?= $(BUILD_ROOT)/lro_top/reports
+FLAT_LOGS ?= $(BUILD_ROOT)/lro_top/logs
+flat-timing: $(foreach level,lro_slice lro_top,$(BUILD_ROOT)/$(level)/final.v $(BUILD_ROOT)/$(level)/final.spef)
+	@mkdir -p $(FLAT_REPORTS) $(FLAT_LOGS)
+	@failed=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  log=$(FLAT_LOGS)/flat_$${mode}_$$corner.log; \
+	  BUILD_ROOT=$(BUILD_ROOT) FLAT_REPORTS=$(FLAT_REPORTS) FLAT_PARASITICS=extracted MODE=$$mode CORNER=$$corner \
+	    $(STA) -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^flat $$mode $$corner: (PASS|FAIL) " $$log || { echo "flat $$mode $$corner: FAIL without a summary, log $$log"; failed=1; }; \
+	done; done; \
+	exit $$failed
+
+# layout checks of both routed levels; every report is written before a failure stops make
+.PHONY: layout-checks
+layout-checks: $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_top/final.odb
+	status=0; for level in lro_slice lro_top; do \
+	  mkdir -p $(BUILD_ROOT)/$$level/reports; \
+	  DATABASE=$(BUILD_ROOT)/$$level/final.odb LEVEL=$$level STAGE=routed $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD_ROOT)/$$level/reports/layout_checks.txt 2>&1 || status=1; \
+	  cat $(BUILD_ROOT)/$$level/reports/layout_checks.txt; \
+	done; exit $$status
+
+# bump feed points for the top's sign-off, from the M9 straps of its grid
+.PHONY: bump-sources
+bump-sources: $(BUILD_ROOT)/lro_top/floorplan.odb
+	DATABASE=$< OUTPUT=signoff/lro_top.bumps.toml $(OPENROAD_RUN) scripts/bump_sources.tcl
+
 # congestion after global route, and the routed layout
 ROUTE_PICTURE = LEVEL=$* BUILD=$(BUILD_ROOT)/$* STAGE=$(basename $(@F)) xvfb-run -a -s "-screen 0 1920x1080x24" \
   $(OPENROAD) -no_init -no_splash -gui -threads $(NUM_THREADS) flow/route_picture.tcl > $(BUILD_ROOT)/$*/logs/picture_$(basename $(@F)).log 2>&1
@@ -215,6 +257,7 @@ picture: $(BUILD_ROOT)/$(LEVEL)/place.png
 cts: $(BUILD_ROOT)/$(LEVEL)/cts.odb
 route_global: $(BUILD_ROOT)/$(LEVEL)/route_global.odb
 route: $(BUILD_ROOT)/$(LEVEL)/route.odb
+eco: $(BUILD_ROOT)/$(LEVEL)/eco.odb
 final: $(BUILD_ROOT)/$(LEVEL)/final.odb
 gds: $(BUILD_ROOT)/$(LEVEL)/final.gds
 views: $(BUILD_ROOT)/lro_slice/views/lro_slice.lef $(foreach corner,SS TT FF,$(BUILD_ROOT)/lro_slice/views/lro_slice_$(corner).lib)

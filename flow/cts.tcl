@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # repair would pay for the difference at every SRAM input.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {$sram_clock_pin eq "" || ![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm $sram_clock_pin]

@@ -1,7 +1,7 @@
 # Fill and hand-off files
 
 source flow/corners.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # fill every free site and connect the fill to the grid
 filler_placement $fill_cells

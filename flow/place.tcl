@@ -2,6 +2,14 @@
 
 source flow/setup.tcl
 read_db $build/place_global.odb
+
+# Give each load of a tie net its own tie cell where a level asks for it. The
+# top's reset synchronizers and slice configuration pins share two tie nets
+# that span the die.
+if {[info exists tie_separation]} {
+  repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
+  repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
+}
 source flow/timing.tcl
 estimate_parasitics -placement
 

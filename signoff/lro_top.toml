@@ -1,7 +1,12 @@
 # Sign-off configuration of the top level
-include = "signoff/lro_top.limits.toml"
+include = ["signoff/lro_top.limits.toml", "signoff/lro_top.bumps.toml"]
 design = "designs/lro_top.json"
 patience = 4
+
+# The slice's routed views; early runs before the slice is routed take the
+# placed abstract with -D slice_views=abstract.
+[vars]
+slice_views = "views"
 
 [files]
 synth = "build/lro_top/synth.v"
@@ -18,9 +23,9 @@ sdc = ["constraints/lro_top_shift.sdc"]
 
 [[macro]]
 name = "lro_slice"
-lef = "build/lro_slice/abstract/lro_slice.lef"
+lef = "build/lro_slice/$slice_views/lro_slice.lef"
 gds = "build/lro_slice/final.gds"
-lib = { slow = "build/lro_slice/abstract/lro_slice_SS.lib", typical = "build/lro_slice/abstract/lro_slice_TT.lib", fast = "build/lro_slice/abstract/lro_slice_FF.lib" }
+lib = { slow = "build/lro_slice/$slice_views/lro_slice_SS.lib", typical = "build/lro_slice/$slice_views/lro_slice_TT.lib", fast = "build/lro_slice/$slice_views/lro_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -9,9 +9,13 @@ set clock_gate_min_flops 4
 set clock_period 1000
 
 # macros
-set slice_views [file dirname $::env(BUILD)]/lro_slice/abstract
-set macro_lefs [list $slice_views/lro_slice.lef]
-set macro_libs [list $slice_views/lro_slice_CORNER.lib]
+set slice_folder [file dirname $::env(BUILD)]/lro_slice
+set macro_lefs [list $slice_folder/abstract/lro_slice.lef]
+set macro_libs [list $slice_folder/abstract/lro_slice_CORNER.lib]
+
+# The clock tree and later stages time the slices with their routed views,
+# whose clock pins carry the slices' own insertion delay.
+set routed_macro_libs [list $slice_folder/views/lro_slice_CORNER.lib]
 
 # floorplan
 set core_margin 1.08
@@ -27,3 +31,28 @@ set tap_distance 25
 set top_routing_layer M7
 set place_density 0.50
 set setup_margin 20
+set tie_separation 1.0
+
+# clock tree
+set repair_corners {SS FF}
+set sram_clock_pin {}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set repair_max_utilization 75
+set hold_margin 10
+set hold_max_buffer_percent 30
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set legalize_displacement {1000 200}
+
+# routing
+set signal_layers M2-$top_routing_layer
+set clock_layers M4-$top_routing_layer
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set congestion_iterations 50
+set critical_nets 10
+set route_end_iteration 64
+
+# finish
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
