@@ -17,16 +17,18 @@ source flow/timing.tcl
 set_propagated_clock [all_clocks]
 time_routed_wires $build/eco_before.spef
 
-# master, location and nets of every instance
+# master footprint, location and nets of every instance
 proc instance_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
+    set master [$inst getMaster]
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    dict set state [$inst getName] [list [$master getWidth] [$master getHeight] [$inst getLocation] \
+      [$inst getOrient] $nets]
   }
   return $state
 }
@@ -39,60 +41,32 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 utl::teeFileEnd
 
-# Repair setup, then hold with delay cells, on the extracted wires. The
-# margins are smaller than before routing, since these wires are final.
+# Repair setup only by swapping cells for others of the same footprint, in
+# practice another threshold voltage, so that no wire has to change. A rerouting
+# ECO on the routed slice rerouted every net and ended with 280,000 violations.
+# The router must track the swaps, or swapMaster crashes in its callback.
 set eco_setup_margin 5
-set eco_hold_margin 5
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_max_utilization \
-  -max_buffer_percent $hold_max_buffer_percent
-set_dont_use $hold_delay_cells
-detailed_placement -max_displacement $legalize_displacement
-global_connect
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap
 
-# Drop the wires of every net that touches a new, moved, resized or repinned
-# instance, so that the router connects them again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+# stop if any instance was added, moved or joined to other nets
+set changed {}
+dict for {name state} [instance_state $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed $name
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+if {[llength $changed] > 0 || [dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 6 "the ECO changed the layout of [llength $changed] instances: [lrange $changed 0 9]"
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_iterations $congestion_iterations
-
-# route the changed nets
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -droute_end_iter $route_end_iteration -output_drc $build/reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/eco_antenna.txt
 
 # report slack after the ECO
-time_routed_wires $build/eco_after.spef
 utl::teeFileAppendBegin $build/reports/eco_timing.txt
 puts "after the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay max -fields {fanout} -digits 1
 utl::teeFileEnd
 
 write_db $build/eco.odb
