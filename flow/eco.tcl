@@ -28,7 +28,7 @@ proc instance_state {block} {
       lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
     }
     dict set state [$inst getName] [list [$master getWidth] [$master getHeight] [$inst getLocation] \
-      [$inst getOrient] $nets]
+      [$inst getOrient] $nets [$master getName]]
   }
   return $state
 }
@@ -52,7 +52,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence v
 # stop if any instance was added, moved or joined to other nets
 set changed {}
 dict for {name state} [instance_state $block] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 4] ne [lrange $state 0 4]} {
     lappend changed $name
   }
 }
@@ -60,7 +60,19 @@ if {[llength $changed] > 0 || [dict size $before] != [llength [$block getInsts]]
   utl::error FLW 6 "the ECO changed the layout of [llength $changed] instances: [lrange $changed 0 9]"
 }
 
-# report slack after the ECO
+# Write the swaps for a session of their own on the routed database, since
+# extraction has dropped the router's patches from this one.
+set swaps [open $build/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before [$inst getName]] 5] ne $master} {
+    puts $swaps "[$inst getName] $master"
+  }
+}
+close $swaps
+puts "eco: [llength [split [string trim [exec cat $build/eco_swaps.txt]] \n]] cells to swap"
+
+# report slack after the swaps
 utl::teeFileAppendBegin $build/reports/eco_timing.txt
 puts "after the ECO"
 report_worst_slack -max -digits 1
@@ -68,5 +80,3 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -fields {fanout} -digits 1
 utl::teeFileEnd
-
-write_db $build/eco.odb

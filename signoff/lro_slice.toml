@@ -28,6 +28,13 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+# The slice has no reset synchronizer or clock multiplexer for test mode to
+# act on. The port keeps the slice's test interface the same as the top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer or clock multiplexer in the slice for test mode to control; the port matches the top's test interface"
+
 # port budgets of the slice, from the specification
 [[timing.port]]
 name = "*"
