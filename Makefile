@@ -283,7 +283,8 @@ runs-pictures: $(BUILD_ROOT)/lro_slice/place.png $(BUILD_ROOT)/lro_top/place.png
 four-state:
 	bash scripts/four_state.sh
 
-# reduced congestion picture of the slice for the run records
-.PHONY: runs-route-picture
-runs-route-picture: $(BUILD_ROOT)/lro_slice/route_global.png
-	convert $< -resize 600x -colors 64 runs/lro_slice_route_global.png
+# reduced routed pictures of both levels for the run records
+.PHONY: runs-route-pictures
+runs-route-pictures: $(BUILD_ROOT)/lro_slice/final.png $(BUILD_ROOT)/lro_top/final.png
+	convert $(BUILD_ROOT)/lro_slice/final.png -resize 600x -colors 64 runs/lro_slice_route.png
+	convert $(BUILD_ROOT)/lro_top/final.png -resize 1200x -colors 64 runs/lro_top_route.png
