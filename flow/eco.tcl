@@ -47,7 +47,8 @@ utl::teeFileEnd
 # The router must track the swaps, or swapMaster crashes in its callback.
 set eco_setup_margin 5
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
+  -skip_last_gasp
 
 # stop if any instance was added, moved or joined to other nets
 set changed {}
