@@ -238,6 +238,62 @@ and the microsecond count sit in the spine at the centre line.
 
 Top routing ends at M7. Only M7 crosses the slices.
 
+Outlines at RTL freeze
+----------------------
+
+The RTL is frozen as it stands at commit 1e48fe9, the last change to ``rtl/``
+and ``models/``. A later change to the RTL needs a reason from a report, a
+review or a failing test, which its commit message and the README give.
+
+The sizes above were planned before synthesis. The first routed slice (run
+"slice route" in ``runs/``, commit 66e06c2) used a larger core than the 53%
+target gives, so that routing would close at the first try. Its cells, taps
+and hold buffers included, take 2,969.3 um² in 22,007 cells, 45.8% of a core of
+96.12 x 108.54 um less the SRAMs.
+
+At 53% the cells need 2,969.3 / 0.53 = 5,602.5 um² beside the 3,950.1 um² of
+SRAMs, so the core needs 9,552.6 um². The width cannot shrink. It is set by the
+two banks, the level-0 wheel and the ring side by side (2 x 16.72 + 8.36 +
+16.72 um), the two bank channels of 10.8 um, which carry the banks' pin columns
+and hold rows, and the 16 um timer channel, 96.12 um in all. The height is
+then 9,552.6 / 96.12 = 99.38 um, which is 184 rows of 0.54 um (99.36 um): the
+84 um of a bank and a port band of 15.36 um. With the 1.08 um margins the
+proposed slice outline follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed in run "slice route" / "top route" (um)
+     - Proposed at 53% (um)
+     - Proposed die area (um²)
+   * - slice core
+     - 96.12 x 108.54
+     - 96.12 x 99.36 (53.0%)
+     - 
+   * - slice die
+     - 98.28 x 110.70
+     - 98.28 x 101.52
+     - 9,977
+   * - top die
+     - 571.32 x 285.66
+     - 534.60 x 267.30
+     - 142,900
+
+The top keeps its derivation. The die is two slices (101.52 um each), the 40.5
+um spine, two 10.8 um edge channels and the 1.08 um margins high, 267.30 um,
+and twice as wide, 534.60 um. The end regions are then 53.46 um wide, which
+holds the 40 um keep-out beside the north row with a 10.8 um channel to
+spare.
+
+A trial of the proposed slice outline was placed and routed globally from the
+same netlist and stages (run "slice at 53%" in ``runs/``). Global route had no
+overflow, with 47.0% of the M2 and 52.1% of the M3 tracks in use, and read
+WNS -9.7 ps at SS on the timer's clock-gate enables and hold +9.6 ps. Its
+detailed route, stopped after two passes, left 963 violations where the routed
+slice had 924 at the same pass. The outline is proposed on that evidence. It is
+not yet the outline of record.
+
 Power grid and IR drop
 ----------------------
 
@@ -245,8 +301,13 @@ Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
 The M5 straps cross the SRAMs' M4 supply pins. The top repeats that grid in the
 spine and the end columns, adds M7 straps that land on the slices' M6 pins, and
 adds meshes on M8 and M9. M7 stops at the keep-out, and M8 and M9 pass over it.
-Bumps sit on a 50 um grid over the whole die in a VDD and VSS checkerboard, 50
-bumps in all, and each feeds the M9 strap below it.
+Bumps sit on a 50 um grid over the whole die in a VDD and VSS checkerboard.
+The first bump is 25 um from the southwest corner in x and y, and VDD bumps are
+those whose column and row indices add up to an even number. A pair of VDD and
+VSS straps on M9 is centred under every bump column, and a pair on M8 under
+every bump row, so each bump feeds the strap of its net below its 16 um pad.
+The present die of 571.32 x 285.66 um has 66 bumps. Their feed points for the
+IR analysis are generated from the top's grid by ``make bump-sources``.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 2.4% at peak

@@ -51,6 +51,47 @@ A dash means that the run did not reach the stage that gives the figure.
      - 8,571 after the first detailed pass
      - -
 
+   * - slice route, first sign-off
+     - 66e06c2
+     - lro_slice
+     - GDS, full sign-off
+     - +5.6
+     - 0
+     - +2.0 (FF)
+     - 0 (GRT)
+     - 8,231 (ECO database lost the router's patches)
+     - 2,917
+   * - slice route, sign-off
+     - db8bd39
+     - lro_slice
+     - GDS, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +2.0 (FF)
+     - 0 (GRT)
+     - 0
+     - 2,917
+   * - slice at 53%
+     - 66e06c2 with a port band of 15.12 um
+     - lro_slice
+     - detailed route, stopped after two passes
+     - -9.7 (global route)
+     - -16.9
+     - +9.6 (FF)
+     - 0 (GRT)
+     - 963 after pass 2
+     - -
+   * - top route
+     - 092c6b3
+     - lro_top
+     - GDS (no sign-off run)
+     - -36.9
+     - -71.8
+     - -10.6 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 8,446
+
 Records:
 
 - ``trial_placement.rst``: first synthesis of both levels, the choice of
@@ -58,3 +99,8 @@ Records:
 - ``scan.rst``: scan chains of both levels and their shift simulation.
 - ``slice_clock_tree.rst``: the slice's clock tree, global route and the first
   detailed route attempt, which did not finish.
+- ``slice_route.rst``: the slice's floorplan fix, detailed route, ECO and its
+  first two sign-off runs, the second of which passed, and the trial of the
+  outline proposed at 53%.
+- ``top_route.rst``: the top's placement, clock tree, route and GDS on the
+  routed slice views, its own timing, layout check and flat timing.
