@@ -62,10 +62,10 @@ $(BUILD_ROOT)/%/synth.v: $(BUILD_ROOT)/%/synth.stamp
 	@grep -E "Number of cells|Chip area" $(BUILD_ROOT)/$*/reports/synth_stat.txt | tail -2
 
 # floorplan, macros, pins, taps and power grid
-$(BUILD_ROOT)/lro_top/floorplan.stamp: $(SLICE_VIEWS)
+$(BUILD_ROOT)/lro_top/floorplan.stamp: $(SLICE_ROUTED_VIEWS)
 $(BUILD_ROOT)/%/floorplan.stamp: $(BUILD_ROOT)/%/synth.v FORCE
 	@$(STAMP) $@ $(BUILD_ROOT)/$*/synth.v flow/floorplan.tcl $(OPENROAD_SETUP) $(wildcard flow/$*/*.tcl) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*)
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*)
 
 $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/floorplan.log flow/floorplan.tcl
@@ -73,7 +73,7 @@ $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.stamp
 # global placement
 $(BUILD_ROOT)/%/place_global.stamp: $(BUILD_ROOT)/%/floorplan.odb FORCE
 	@$(STAMP) $@ $(BUILD_ROOT)/$*/floorplan.odb flow/place_global.tcl flow/scan.tcl $(OPENROAD_SETUP) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS) $(BUILD_ROOT)/lro_slice/reports/scan_chains.txt) \
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS) $(BUILD_ROOT)/lro_slice/reports/scan_chains.txt) \
 	  SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/place_global.odb: $(BUILD_ROOT)/%/place_global.stamp
@@ -82,7 +82,7 @@ $(BUILD_ROOT)/%/place_global.odb: $(BUILD_ROOT)/%/place_global.stamp
 # repair and detailed placement
 $(BUILD_ROOT)/%/place.stamp: $(BUILD_ROOT)/%/place_global.odb FORCE
 	@$(STAMP) $@ $(BUILD_ROOT)/$*/place_global.odb flow/place.tcl flow/reports.tcl $(OPENROAD_SETUP) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/place.odb: $(BUILD_ROOT)/%/place.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/place.log flow/place.tcl
@@ -115,7 +115,7 @@ OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl $(SETTINGS)
 # clock tree, repair at the slow and fast corners, detailed placement
 $(BUILD_ROOT)/lro_top/cts.stamp: $(SLICE_ROUTED_VIEWS)
 $(BUILD_ROOT)/%/cts.stamp: $(BUILD_ROOT)/%/place.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/place.odb flow/cts.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/place.odb flow/cts.tcl flow/clock_balance.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
 	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.stamp

@@ -340,6 +340,17 @@ clock earlier by the gate delay and the slice's insertion delay. The slice's
 tree must keep its insertion delay within 350 ps at SS, because the status
 budget below counts on it.
 
+The tree builder balances the branches behind the top's clock gates only
+coarsely, because each gated net gets a tree of its own. After the tree, the
+flow therefore treats every clock-gate input, and every buffer below which
+only registers hang, as a branch. It upsizes or splits leaf buffers whose
+registers see more than 50 ps of slew at SS, and then adds delay buffers
+ahead of each branch that lies more than half a buffer's delay earlier than
+the latest branch, counting a slice's registers at its clock pin plus the
+insertion delay of its slow view. Each slice's gate is an ``ICGx4`` rather
+than the RTL's ``ICGx1``, since the slice's clock pin and its wire load the
+gate as much as a whole leaf.
+
 ``clk_ref`` enters beside ``clk_core`` and reaches only the divider and the
 synchronizer's source register. The project's scripts report skew and insertion
 delay at both levels and flat.

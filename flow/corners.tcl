@@ -9,9 +9,6 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $repair_corn
 suppress_message STA 1212
 
 # read each corner's cell libraries, in every threshold voltage, and the macros
-if {[info exists routed_macro_libs]} {
-  set macro_libs $routed_macro_libs
-}
 define_corners {*}$corners
 set kit_lib $platform/lib/NLDM
 foreach corner $corners {

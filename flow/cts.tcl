@@ -18,12 +18,26 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Drive each slice's clock pin from a stronger gate than the RTL's, since
+# the pin and its wire load the gate as much as a whole leaf.
+if {[info exists slice_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $slice_gate_cell]
+  foreach inst [$block getInsts] {
+    if {[string match $slice_gate_pattern [$inst getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
+
 # build the tree from the clock port, wires estimated on M5
 estimate_parasitics -placement
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffers -repair_clock_nets]
+if {$clock_cluster_size ne ""} {
+  lappend cts_args -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+}
+clock_tree_synthesis {*}$cts_args
 detailed_placement
 
 # leaf nets of one clock net: those below it through buffers that clock registers
@@ -82,6 +96,11 @@ foreach {pin net} $sram_clocks {
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
   puts [format "cts: %s clocked beside %s from %s" [[$pin getInst] getName] [[$best getInst] getName] [$feed getName]]
+}
+
+# balance the gated branches at the top
+if {[info exists clock_balance_cell]} {
+  source flow/clock_balance.tcl
 }
 
 # Read the constraints again now that the tree is built, so that the port

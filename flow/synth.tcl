@@ -30,6 +30,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to flops word by word before the memory passes can
+# merge their write ports into wider words (the top's refill counters became
+# two 36-bit words), so that every register keeps its RTL name.
+if {[info exists map_register_arrays] && $map_register_arrays} {
+  yosys proc
+  opt_clean
+  memory -nowiden -nosat
+}
+
 # Keep every unit above the cost threshold as its own module, so that its
 # registers and timing reports keep their names, and flatten the rest.
 synth -top $top -run :fine

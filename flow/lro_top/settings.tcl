@@ -4,18 +4,15 @@
 set top lro_top
 set top_parameters [list SLICES=$::env(SLICES)]
 set synth_blackboxes {lro_slice}
+set map_register_arrays 1
 set keep_hierarchy_cost 1500
 set clock_gate_min_flops 4
 set clock_period 1000
 
 # macros
 set slice_folder [file dirname $::env(BUILD)]/lro_slice
-set macro_lefs [list $slice_folder/abstract/lro_slice.lef]
-set macro_libs [list $slice_folder/abstract/lro_slice_CORNER.lib]
-
-# The clock tree and later stages time the slices with their routed views,
-# whose clock pins carry the slices' own insertion delay.
-set routed_macro_libs [list $slice_folder/views/lro_slice_CORNER.lib]
+set macro_lefs [list $slice_folder/views/lro_slice.lef]
+set macro_libs [list $slice_folder/views/lro_slice_CORNER.lib]
 
 # floorplan
 set core_margin 1.08
@@ -36,10 +33,16 @@ set tie_separation 1.0
 # clock tree
 set repair_corners {SS FF}
 set sram_clock_pin {}
+set slice_gate_cell ICGx4_ASAP7_75t_R
+set slice_gate_pattern {*u_gate.u_icg}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 30
+set clock_cluster_size {}
+set clock_balance_port clk_core
+set clock_balance_cell BUFx2_ASAP7_75t_L
+set clock_balance_tolerance 8
+set clock_balance_rounds 16
+set clock_slew_target 50
 set repair_max_utilization 75
 set hold_margin 10
 set hold_max_buffer_percent 30

@@ -1,0 +1,256 @@
+# Clock balance of gated branches
+
+# The tree builder balances the branches behind the top's clock gates and the
+# slices' clock pins only coarsely (110 ps apart at the top). Each branch
+# that cannot be reached from a shared buffer gets delay buffers ahead of its
+# root pin here, until its registers' mean arrival meets the latest branch.
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_report [open $build/reports/clock_balance.txt w]
+
+# slice insertion delay, from the slow view's clock-tree path
+set view [open [string map {CORNER SS} [lindex $macro_libs 0]]]
+set view_text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text -> slice_insertion]} {
+  utl::error FLW 7 "no clock-tree path in the slice's slow view"
+}
+puts $balance_report [format "slice insertion at SS %.1f ps" $slice_insertion]
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Register and slice clock pins below a net, through buffers. The tree
+# builder leaves dummy loads with their outputs open.
+proc cone_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend sinks {*}[cone_sinks [[$inst findITerm Y] getNet]]
+    } elseif {![is_gate $inst]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# whether a clock gate lies below a net, through buffers
+proc has_gate {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      return 1
+    }
+    if {[is_buffer $inst] && [has_gate [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the branches: each gate's input, and each buffer input below which
+# only registers hang. Registers on a net that also feeds gates stay fixed.
+proc find_branches {net} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend branches [list $iterm [cone_sinks [[$inst findITerm GCLK] getNet]]]
+    } elseif {[is_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {[has_gate $output]} {
+        lappend branches {*}[find_branches $output]
+      } else {
+        lappend branches [list $iterm [cone_sinks $output]]
+      }
+    } else {
+      lappend branches [list "" [list $iterm]]
+    }
+  }
+  return $branches
+}
+
+# mean late arrival of a branch's registers, the slices' insertion included
+proc branch_arrival {sinks} {
+  global slice_insertion
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set pin [get_pins [$iterm getName]]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set arrival [expr {$arrival + $slice_insertion}]
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+# Upsize leaf drivers whose registers see a slow clock edge, and split a
+# leaf that is still slow at the largest size into two halves along its
+# longer side, each with a buffer at its centre.
+set sizes [lmap size {4 8 12f 16f} {format BUFx%s_ASAP7_75t_L $size}]
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+  set slow_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_target} {
+      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set changed 0
+  foreach net_name [dict keys $slow_nets] {
+    set net [get_nets $net_name]
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+    if {$driver eq ""} {
+      continue
+    }
+    set index [lsearch $sizes [get_property $driver ref_name]]
+    if {$index < 0} {
+      continue
+    }
+    if {$index < [llength $sizes] - 1} {
+      replace_cell $driver [lindex $sizes [expr {$index + 1}]]
+      incr changed
+      continue
+    }
+    if {$round < 3} {
+      continue
+    }
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [get_full_name $pin] $x $y]
+    }
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set centres {}
+    foreach part $parts {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      lappend centres [list $cx $cy]
+    }
+
+    # clone the driver onto the same parent net for the second half
+    set original [sta::sta_to_db_inst $driver]
+    set clone [odb::dbInst_create [ord::get_db_block] [$original getMaster] clksplit_$split]
+    set clone_net [odb::dbNet_create [ord::get_db_block] clksplitnet_$split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$original findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach sink [lindex $parts 1] {
+      set iterm [sta::sta_to_db_pin [get_pins [lindex $sink 0]]]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $original setLocation {*}[lindex $centres 0]
+    $clone setLocation {*}[lindex $centres 1]
+    $clone setPlacementStatus PLACED
+    incr split
+    incr changed
+  }
+  estimate_parasitics -placement
+  puts $balance_report "leaf round $round: $changed slow leaves upsized or split"
+}
+
+# Add delay ahead of early branches until each meets the branch that was
+# latest after the tree. A branch takes another buffer only while it lies
+# more than half a buffer's delay early, so that no branch overshoots.
+set root_net [[[ord::get_db_block] findBTerm $clock_balance_port] getNet]
+set added 0
+set target ""
+set step 15.0
+set before [dict create]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  report_worst_slack -max -digits 1
+  set branches [find_branches $root_net]
+  set arrivals {}
+  set steps {}
+  foreach branch $branches {
+    set arrival [branch_arrival [lindex $branch 1]]
+    lappend arrivals $arrival
+    set key [[lindex [lindex $branch 1] 0] getName]
+    if {$arrival ne "" && [dict exists $before $key]} {
+      lappend steps [expr {$arrival - [dict get $before $key]}]
+    }
+  }
+  if {[llength $steps] > 0} {
+    set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[lsearch -all -inline -not $arrivals ""]]
+  }
+  set before [dict create]
+  set inserted 0
+  foreach branch $branches arrival $arrivals {
+    set root [lindex $branch 0]
+    if {$root eq "" || $arrival eq "" || $target - $arrival <= $step / 2} {
+      continue
+    }
+    set inst [$root getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$root getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbal_$added -net_name clkbalnet_$added
+    dict set before [[lindex [lindex $branch 1] 0] getName] $arrival
+    incr added
+    incr inserted
+  }
+  estimate_parasitics -placement
+  puts $balance_report [format "balance round %d: %d branches, target %.1f ps, step %.1f ps, %d delay buffers added" \
+    $round [llength $branches] $target $step $inserted]
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# report each branch's arrival
+report_worst_slack -max -digits 1
+foreach branch [find_branches $root_net] {
+  set root [lindex $branch 0]
+  set name [expr {$root eq "" ? "(on a shared net)" : [$root getName]}]
+  set arrival [branch_arrival [lindex $branch 1]]
+  if {$arrival ne ""} {
+    puts $balance_report [format "%-48s %5d sinks, mean %.1f ps" $name [llength [lindex $branch 1]] $arrival]
+  }
+}
+close $balance_report
+puts "cts: $added delay buffers balance the gated branches"
