@@ -416,6 +416,31 @@ No port accepts a transfer while the logic behind it is in reset. What a port
 does in the first cycle after each reset is given in *Lovebird-LRO interface*,
 section First access after a reset.
 
+The constraints hold these exceptions, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Path
+     - Modes
+     - Reason
+   * - reset pins to every load
+     - func
+     - The resets assert asynchronously at the synchronizers, so each pin has
+       a 1 ns bound instead of a recovery check and no removal check. Release
+       is synchronized in each domain.
+   * - reset pins to the synchronizers' own flops
+     - shift
+     - In test mode the multiplexer after each synchronizer selects the pin,
+       and the synchronizers' flops feed only that multiplexer's other input
+       and are on no scan chain, so nothing observes their state. The removal
+       check at them is waived, and every other reset load stays timed.
+   * - ``clk_ref`` to the tick synchronizer's first stage
+     - func, shift
+     - The clocks are asynchronous. The delay is bounded to one core period,
+       and the crossing has no hold relation.
+
 
 Slice port budgets
 ==================

@@ -86,6 +86,26 @@ load_ff = 10
 # scan chains stitched in layout
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_slice*.u_slice/scan_in*" = 0 }
 stage = "layout"
-reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+reason = "the chains are stitched by location after global placement, through the slices' scan inputs, and the RTL ties scan_out low"
+
+# clock-domain and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["tick_toggle_reg"]
+reason = "the reference divider toggles once per tick and the time base takes the level through a two-stage synchronizer, then detects its edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+modes = ["func"]
+reason = "asynchronous reset input, released in clk_core by the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ref_n"]
+to = ["u_ref_reset.stage1_reg", "u_ref_reset.stage2_reg"]
+modes = ["func"]
+reason = "asynchronous reset input, released in clk_ref by the two-stage reset synchronizer"
