@@ -546,9 +546,9 @@ module lro_tb;
   logic [15:0] serials[SLICES*FLOWS];
 
   function automatic void feed_flows(int slice_low, int slice_high, int flow_low, int flow_step, int flow_count,
-                                     int length_low, int length_high, logic rtp, int depth = 4);
+                                     int length_low, int length_high, logic rtp, int depth = 4, int slice_step = 1);
     while (ingress_queue.size() < depth) begin
-      int slice = $urandom_range(slice_high, slice_low);
+      int slice = slice_low + slice_step * $urandom_range((slice_high - slice_low) / slice_step);
       int flow = flow_low + flow_step * $urandom_range(flow_count - 1);
       int length = $urandom_range(length_high, length_low);
       send(flow_beat(slice, flow, length, 0, rtp, serials[slice*FLOWS+flow]));
@@ -743,6 +743,10 @@ module lro_tb;
 
   // Mark full, partial and idle windows for power
   task automatic run_power();
+    longint full_accepts[SLICES];
+    longint partial_accepts[SLICES];
+    longint full_total = 0;
+    longint partial_total = 0;
     max_cycles = 120000;
     startup(4096);
     config_write(REG_TIMEOUT, 8);
@@ -755,26 +759,51 @@ module lro_tb;
       @(posedge clk_core);
     end
     figure("power_full_start_ns", longint'($realtime));
+    full_accepts = accepted_slice;
     repeat (5000) begin
       feed_flows(0, SLICES - 1, 0, 16, 32, 1472, 1472, 1'b1, 2);
       @(posedge clk_core);
     end
     figure("power_full_end_ns", longint'($realtime));
+    foreach (full_accepts[s]) begin
+      full_accepts[s] = accepted_slice[s] - full_accepts[s];
+      full_total += full_accepts[s];
+      if (full_accepts[s] == 0) fail($sformatf("full load: slice %0d accepted no header", s));
+    end
+    figure("full_headers_per_kcycle", full_total * 1000 / 5000);
 
-    note("partial load, 0.149 headers per cycle on two slices");
+    // Feed both slices from one call. A second call with a smaller depth would
+    // find the ingress queue never empty and starve its slice.
+    note("partial load, 0.149 headers per cycle on slices 2 and 6");
     ingress_rate = 149;
     repeat (12000) begin
-      feed_flows(2, 2, 0, 16, 32, 1472, 1472, 1'b1, 1);
-      feed_flows(6, 6, 0, 16, 32, 1472, 1472, 1'b1, 2);
+      feed_flows(2, 6, 0, 16, 32, 1472, 1472, 1'b1, 2, 4);
       @(posedge clk_core);
     end
     figure("power_partial_start_ns", longint'($realtime));
+    partial_accepts = accepted_slice;
     repeat (5000) begin
-      feed_flows(2, 2, 0, 16, 32, 1472, 1472, 1'b1, 1);
-      feed_flows(6, 6, 0, 16, 32, 1472, 1472, 1'b1, 2);
+      feed_flows(2, 6, 0, 16, 32, 1472, 1472, 1'b1, 2, 4);
       @(posedge clk_core);
     end
     figure("power_partial_end_ns", longint'($realtime));
+
+    // check that both slices carry the partial load and the other six none
+    foreach (partial_accepts[s]) begin
+      partial_accepts[s] = accepted_slice[s] - partial_accepts[s];
+      partial_total += partial_accepts[s];
+      if (s != 2 && s != 6 && partial_accepts[s] != 0) begin
+        fail($sformatf("partial load: idle slice %0d accepted %0d headers", s, partial_accepts[s]));
+      end
+    end
+    figure("partial_inserts_slice2", partial_accepts[2]);
+    figure("partial_inserts_slice6", partial_accepts[6]);
+    figure("partial_headers_per_kcycle", partial_total * 1000 / 5000);
+    if (partial_accepts[2] == 0 || partial_accepts[6] == 0 || 3 * partial_accepts[2] < partial_accepts[6] ||
+        3 * partial_accepts[6] < partial_accepts[2]) begin
+      fail($sformatf("partial load: slice 2 accepted %0d headers and slice 6 %0d, not both loaded",
+                     partial_accepts[2], partial_accepts[6]));
+    end
 
     note("traffic stopped, draining");
     drain_queue();
