@@ -288,3 +288,12 @@ four-state:
 runs-route-pictures: $(BUILD_ROOT)/lro_slice/final.png $(BUILD_ROOT)/lro_top/final.png
 	convert $(BUILD_ROOT)/lro_slice/final.png -resize 600x -colors 64 runs/lro_slice_route.png
 	convert $(BUILD_ROOT)/lro_top/final.png -resize 1200x -colors 64 runs/lro_top_route.png
+
+# idle and partial-load power ratios on the routed netlists, and the check of
+# the ratio script against spoiled reports of the last run
+.PHONY: power-ratio power-ratio-selftest
+power-ratio:
+	BUILD_ROOT=$(BUILD_ROOT) POWER_THREADS=3 bash scripts/power_ratio.sh
+
+power-ratio-selftest:
+	BUILD_ROOT=$(BUILD_ROOT) bash scripts/power_ratio.sh selftest
