@@ -297,3 +297,11 @@ power-ratio:
 
 power-ratio-selftest:
 	BUILD_ROOT=$(BUILD_ROOT) bash scripts/power_ratio.sh selftest
+
+# proof of the shift-mode reset exception on the top's netlist, and its
+# failure in functional mode
+.PHONY: reset-bypass
+reset-bypass:
+	BUILD_ROOT=$(BUILD_ROOT) $(STA) -no_splash -exit scripts/reset_bypass.tcl
+	! BUILD_ROOT=$(BUILD_ROOT) TEST_MODE=0 $(STA) -no_splash -exit scripts/reset_bypass.tcl > $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log 2>&1
+	@grep "reset bypass: FAIL" $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log

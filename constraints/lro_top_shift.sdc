@@ -72,7 +72,7 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_ref] -to $tick_sy
 set_false_path -hold -from [get_clocks clk_ref] -to $tick_sync
 
 # Find the reset synchronizers' own flops
-set reset_sync_flops [get_cells {u_core_reset.stage* u_ref_reset.stage*}]
+set reset_sync_flops [get_cells {u_core_reset.stage*_reg u_ref_reset.stage*_reg}]
 # In test mode the synchronizers' outputs are deselected and their flops are on no chain, so nothing observes their
 # state and the reset pins need no removal check at them. Every other reset load stays timed from the pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_ref_n}] -to $reset_sync_flops

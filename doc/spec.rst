@@ -436,6 +436,9 @@ The constraints hold these exceptions, each with its reason:
        and the synchronizers' flops feed only that multiplexer's other input
        and are on no scan chain, so nothing observes their state. The removal
        check at them is waived, and every other reset load stays timed.
+       ``make reset-bypass`` shows on the top's netlist that no path leaves
+       these flops under shift mode's case analysis, and that 564 endpoints
+       are reached in functional mode.
    * - ``clk_ref`` to the tick synchronizer's first stage
      - func, shift
      - The clocks are asynchronous. The delay is bounded to one core period,
