@@ -305,3 +305,12 @@ reset-bypass:
 	BUILD_ROOT=$(BUILD_ROOT) $(STA) -no_splash -exit scripts/reset_bypass.tcl
 	! BUILD_ROOT=$(BUILD_ROOT) TEST_MODE=0 $(STA) -no_splash -exit scripts/reset_bypass.tcl > $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log 2>&1
 	@grep "reset bypass: FAIL" $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log
+
+# IR map at 1.25 times the workload power from the sign-off's voltage files,
+# and its check against spoiled inputs
+.PHONY: ir-map ir-map-selftest
+ir-map:
+	python3 scripts/ir_map.py --signoff $(BUILD_ROOT)/signoff --out $(BUILD_ROOT)/ir_map
+
+ir-map-selftest:
+	python3 tests/cases/ir_map_cases.py --out $(BUILD_ROOT)/ir_map/selftest

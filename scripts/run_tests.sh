@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Test command: bench, mutants, coverage, four-state run, early sign-off, the slice flow and its scan shift
+# Test command: bench, mutants, coverage, four-state run, IR map self-test, early sign-off, the slice flow and its scan shift
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,6 +61,7 @@ slice_coverage_job=$!
 flow() {
   local ok=0
   step four_state bash scripts/four_state.sh || ok=1
+  step ir_map_selftest python3 tests/cases/ir_map_cases.py --out build/ir_map/selftest || ok=1
   step place_slice make ci-place LEVEL=lro_slice NUM_THREADS="$threads" || return 1
   step floorplan_slice env DATABASE=build/lro_slice/place_global.odb LEVEL=lro_slice \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || ok=1
