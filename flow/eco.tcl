@@ -50,6 +50,37 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
   -skip_last_gasp
 
+# Swap the driver of every pin over its slew limit to SLVT, which has the
+# same footprint and a faster edge, since rebuffering would move wires.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_swaps 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    utl::error FLW 8 "no pin $pin_name in the slew report"
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regsub {_ASAP7_75t_[LR]$} [$master getName] _ASAP7_75t_SL fast_name]} {
+    continue
+  }
+  set fast [[ord::get_db] findMaster $fast_name]
+  if {$fast ne "NULL" && [$fast getWidth] == [$master getWidth]} {
+    $inst swapMaster $fast
+    incr slew_swaps
+  }
+}
+puts "eco: $slew_swaps drivers swapped to SLVT for slew"
+
 # stop if any instance was added, moved or joined to other nets
 set changed {}
 dict for {name state} [instance_state $block] {
