@@ -84,13 +84,23 @@ A dash means that the run did not reach the stage that gives the figure.
    * - top route
      - 092c6b3
      - lro_top
-     - GDS (no sign-off run)
+     - GDS (first full sign-off run in ``top_signoff.rst``)
      - -36.9
      - -71.8
      - -10.6 (FF)
      - 0 (GRT)
      - 0 router violations
      - 8,446
+   * - top clock balance
+     - d6b7e3e
+     - lro_top
+     - GDS, sign-off run without the rule check
+     - +0.5
+     - 0
+     - -7.0 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 8,276
 
 Records:
 
@@ -104,3 +114,8 @@ Records:
   outline proposed at 53%.
 - ``top_route.rst``: the top's placement, clock tree, route and GDS on the
   routed slice views, its own timing, layout check and flat timing.
+- ``top_signoff.rst``: the first full sign-off run of the top and the fixes
+  that it called for.
+- ``top_clock_balance.rst``: the top rebuilt with its gated clock branches
+  balanced, register names kept by synthesis and the routed slice LEF, with
+  its flat timing, power ratios and sign-off run.

@@ -11,9 +11,14 @@ registers and keeps the time base.
 
 The design has two levels: `lro_slice`, hardened once with its five SRAMs, and
 `lro_top`, which places it eight times. The slice is routed to GDS and signed
-off (SIGNOFF PASS at commit db8bd39). The top is placed, clock-tree built and
-routed to GDS on the slice's routed views (commit 092c6b3, run "top route"), with no full sign-off run of the top yet. The block as a whole is **not
-signed off**. What is open is listed in `signoff/pending`.
+off (SIGNOFF PASS at commit db8bd39). The top was routed to GDS on the slice's
+routed views (commit 092c6b3, run "top route") and given its first full
+sign-off run, which failed on IR drop, timing, slew and three naming and view
+faults (record `runs/top_signoff.rst`). It was then rebuilt with its gated
+clock branches balanced and those faults fixed (commit d6b7e3e, run "top clock
+balance"), and signed off again without the layout rule check, which the first
+run passed. The block as a whole is **not signed off**. What is open is listed
+in `signoff/pending`.
 
 The RTL is frozen as it stands at commit 1e48fe9, the last change to `rtl/` and
 `models/`. A later change to the RTL needs a reason from a report, a review or
@@ -49,22 +54,26 @@ sign-off figure.
 | slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW); drop 0.39% (2.7 mV) | db8bd39, slice route record |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers, LVS and routing pass | db8bd39, slice route record |
 | slice utilization | 53% routed | 45.8% routed (core 96.12 x 108.54 um); 53% needs a core of 96.12 x 99.36 um, proposed below | db8bd39, slice route record |
-| top sign-off | SIGNOFF PASS | not run yet: routed with no router violation and streamed; every check of the top is in `signoff/pending` | 092c6b3, top route record |
-| top `clk_core` (func) | setup and hold >= 0 | own extraction: setup -36.9 ps at SS on two clock-gate enables, hold -10.6 ps at FF | 092c6b3, top route record |
-| top clock tree | balanced against the slices' insertion, clock-pin slew at TT within 60 ps | balanced but slow: top registers 551 to 734 ps at SS, slices' registers 588 to 621 ps (mean), 182 ps spread over all registers; slew 167 ps at TT | 092c6b3, top route record (flat timing) |
-| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | fails on hold: func setup +3.3 ps at SS, hold -26.9 ps at SS and -49.7 ps at FF; shift hold -20.9 and -40.5 ps | 092c6b3, `make flat-timing` sessions, top route record |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the first full run. Open: rtl, macros, ir, slack, electrical, clocks. Every other check passes, equiv and crossings after fixes of the configuration, and sdc, constrained and exceptions in a run of their own after their session was stopped | 092c6b3, top sign-off record (`runs/signoff.csv`) |
+| top clock tree (sign-off) | port-register skew within 50 ps at SS, clock-pin slew within 60 ps at TT | port skew 62.9 ps, slew 166.8 ps on 104 pins | 092c6b3, top sign-off record |
+| top `clk_core` (func, shift) | setup and hold >= 0 | setup -36.5 ps at SS (egress clock-gate enable), hold -9.5 ps at FF, shift-mode removal -46.9 ps at the reset synchronizers | 092c6b3, top sign-off record |
+| top power and IR | IR drop at most 1.8% from the bumps to the slice pins at the workload's power | 136.33 mW at TT; drop 2.19% on VDD, 2.24% on VSS | 092c6b3, top sign-off record |
+| top slew | at most 320 ps | 14 pins over, worst 386.4 ps at SS | 092c6b3, top sign-off record |
+| top clock tree | balanced against the slices' insertion, clock-pin slew at TT within 60 ps | 10,992 of 11,337 clock pins within 20 ps of the mean (589.5 ps) at SS, slice pins 8.7 ps apart flat; slew 44.2 ps at TT (the first top: 551 to 734 ps, 166.8 ps) | d6b7e3e, top clock balance record |
+| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | func setup -4.0 ps at SS (egress clock-gate enable), hold +3.1 ps at SS and -10.9 ps at FF (TNS -50.8 ps); shift hold +10.3 ps at SS and -3.4 ps at FF (the first top: hold -26.9 and -49.7 ps, TNS -13,075 ps) | d6b7e3e, `make flat-timing`, top clock balance record |
 | headers accepted | at least 1000 per kcycle | 1000 | db8bd39, `+test=workload` in the slice's sign-off run |
 | inserts into one slice | at least 500 per kcycle | 500 | db8bd39, `+test=single_slice` in the slice's sign-off run |
 | closing-header latency | at most 14 cycles | 13 | db8bd39, `+test=latency` in the slice's sign-off run |
-| cells, 8 slices and top | about 214,000 | 180,800 at synthesis (slice 17,644, top 38,903); 234,875 routed (slice 22,007, top 58,819, with taps, ties and 6,149 hold buffers at the top) | 20593bf, trial placement; 092c6b3, top route record |
-| top outline | 2:1, two rows of four, channels at most 12 um | 571.32 x 285.66 um, channels at most 11.88 um | 092c6b3, layout check on the routed top |
-| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no cell, fill, pin or signal wire inside the routed top | 092c6b3, layout check on the routed top |
-| SLVT share | at most 25% of cells | slice 3.8%, top 1.2%, routed | db8bd39 and 092c6b3, layout check on the routed databases |
+| cells, 8 slices and top | about 214,000 | 180,800 at synthesis (slice 17,644, top 38,903); 232,079 routed (slice 22,007, top 56,023 with 7,791 taps, 5,725 hold buffers and 219 clock delay buffers) | 20593bf, trial placement; d6b7e3e, top clock balance record |
+| top outline | 2:1, two rows of four, channels at most 12 um | 571.32 x 285.66 um, channels at most 11.88 um | d6b7e3e, layout check on the routed top |
+| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no cell, fill, pin or signal wire inside the routed top | d6b7e3e, layout check on the routed top |
+| SLVT share | at most 25% of cells | slice 3.8%, top 1.1%, routed | db8bd39 and d6b7e3e, layout check on the routed databases |
 | mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 90% (27 of 30) | db8bd39, slice sign-off run; 88a3922, `make test` from a clean clone |
 | mutants, control draw | at least 70% | slice 95% (19 of 20); top 80% (16 of 20) | db8bd39, slice sign-off run; 88a3922, `make test` from a clean clone |
 | RTL line and branch coverage | 90% | slice 99.56% lines, 99.68% branches; top 99.69% lines, 99.78% branches | 88a3922, `make test` from a clean clone (coverage of each level) |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains of 1,702; top 3 chains of 12,846 through the slices and one `clk_ref` chain of 11; shift simulation passes at both levels | 3736954, scan record |
-| power ratios, IR at 1.25 times peak | idle at most 15%, partial load at most 40% of full | not measured: no script yet | |
+| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **fail**: idle 19.6% (3.40 of 17.37 mW), partial 40.5% (7.04 mW); the first top read 23.7% and 45.7% | routed netlists of d6b7e3e and db8bd39, `make power-ratio`, top clock balance record |
+| IR at 1.25 times peak | at most 3% per rail | **fail**: 3.21% on VDD, 3.15% on VSS (top 2.74% and 2.65% at a slice, plus the slice's 0.47% and 0.49%) | 092c6b3, `make ir-map` on the top sign-off record's run |
 
 `SLICES` is 8. With eight slices the design has 180,800 cells against the
 planned 214,000, 16% below it, and six slices would give 144,000. Eight is
@@ -93,6 +102,9 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make bump-sources` | the bumps' feed points for the top's IR analysis, written to `signoff/lro_top.bumps.toml` |
 | `make picture LEVEL=...`, `make runs-route-pictures` | pictures of the placed and routed levels |
 | `make four-state` | the four-state reset simulation of the top in Icarus Verilog |
+| `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
+| `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
+| `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 
 `signoff run signoff/lro_slice.toml` and `signoff run signoff/lro_top.toml`
@@ -147,13 +159,22 @@ stage reruns when the content of its inputs changes.
   inside a block a few picoseconds worse than the block alone.
 - The ECO stage only swaps threshold voltages. Rebuffering on a routed database
   stopped with RSZ-0074, and rerouting changed nets rerouted the whole slice.
-- The top's clock tree is slow and wide. It reaches the top's registers at 551
-  to 734 ps at SS and the slices' at 588 to 621 ps (mean), 182 ps of spread
-  over all registers, with a clock-pin slew of 167 ps at TT against 60 ps. Hold
-  repair added 6,149 buffers, and flat timing still misses hold in both modes.
-  The top needs the planned trunk along the spine (run record "top route").
-- The top has no full sign-off run yet. Its own timing on extracted wires
-  misses setup by 36.9 ps and hold by 10.6 ps, and a few data nets exceed the
-  slew limit.
-- The power ratios (idle and partial load against full load) and the IR map at
-  1.25 times peak have no script yet.
+- Standard-cell power at idle is 19.6% of full load against 15%, and partial
+  load 40.5% against 40%. Most idle power is the top's ungated clock tree,
+  which runs from the root to about a hundred clock gates along the spine and
+  to 310 ungated registers (3.1 mW of 4.15 mW on the first top). Meeting the
+  ratio needs fewer, earlier gates at the top, which is an RTL change.
+- IR drop misses its limit on both rails: 2.19% and 2.24% at the workload's
+  power against 1.8% from the bumps to the slice pins. The M7 straps that land
+  on the slices and the M8 and M9 mesh need more metal.
+- The balancing of the top's clock branches aims at the SS arrival. Branches
+  whose delay is mostly wire are relatively slower at FF, so hold repair at FF
+  left -19.6 ps on scan inputs after the tree stage of the rebuilt top, and
+  flat timing still misses hold at FF by 10.9 ps. Global route's repair added
+  hold buffers again (5,725 in all against 6,149 on the first top).
+- Flat timing and the top alone miss setup by 4 to 6 ps on the egress
+  register's clock-gate enable, which `descriptor_ready` drives from the east
+  pins across about 180 um, since half of the egress register is placed near
+  the merge tree.
+- `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
+  that read both levels' netlists and parasitics.
