@@ -185,3 +185,39 @@ their RTL names:
      - 19.6% (limit 15%)
 
 The first top read 23.7% and 45.7% (partial with the corrected bench).
+
+Sign-off run
+============
+
+``signoff run signoff/lro_top.toml --record`` ran on this top with every
+check but the layout rule check (``drc``), ``coverage`` and ``mutants``, which
+do not depend on the layout and pass in the test command. A rule check of its
+own was started beside it and stopped after 32 of its 337 windows, since it
+would not have ended before this record; the first top passed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Check
+     - Verdict
+     - Finding
+   * - lock, size, design, bench, structure, equiv, rtl, gatesim, grid, power,
+       crossings, placement, macros, lvs, parasitics, corners
+     - pass
+     - rtl and macros pass with the fixes of 46b146c; equiv and crossings
+       with those of 2f5f4ee
+   * - ir
+     - open
+     - 2.19% on VDD at ``g_slice[7]`` and 2.12% on VSS at ``g_slice[6]``,
+       against 1.8%. ``make ir-map`` gives 3.21% and 3.14% at 1.25 times,
+       against 3%.
+   * - slack
+     - open
+     - Setup and the shift-mode removal pass. Hold misses on three endpoints
+       from ``scan_in[1]`` into a scan input: -0.8 ps at SS, -2.8 ps at TT
+       and -7.0 ps at FF.
+   * - electrical
+     - open
+     - 4 pins over the 320 ps slew limit at SS, worst 360.9 ps at
+       ``place6375/A``.

@@ -54,11 +54,11 @@ sign-off figure.
 | slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW); drop 0.39% (2.7 mV) | db8bd39, slice route record |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 DRC markers, LVS and routing pass | db8bd39, slice route record |
 | slice utilization | 53% routed | 45.8% routed (core 96.12 x 108.54 um); 53% needs a core of 96.12 x 99.36 um, proposed below | db8bd39, slice route record |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the first full run. Open: rtl, macros, ir, slack, electrical, clocks. Every other check passes, equiv and crossings after fixes of the configuration, and sdc, constrained and exceptions in a run of their own after their session was stopped | 092c6b3, top sign-off record (`runs/signoff.csv`) |
+| top sign-off | SIGNOFF PASS | not signed off. First full run: open rtl, macros, ir, slack, electrical and clocks; every other check passes, equiv and crossings after fixes of the configuration, and sdc, constrained and exceptions in a run of their own after their session was stopped. Rebuilt top, run without the rule check: rtl and macros pass, ir, slack and electrical stay open | 092c6b3, top sign-off record (`runs/signoff.csv`); d6b7e3e, top clock balance record |
 | top clock tree (sign-off) | port-register skew within 50 ps at SS, clock-pin slew within 60 ps at TT | port skew 62.9 ps, slew 166.8 ps on 104 pins | 092c6b3, top sign-off record |
-| top `clk_core` (func, shift) | setup and hold >= 0 | setup -36.5 ps at SS (egress clock-gate enable), hold -9.5 ps at FF, shift-mode removal -46.9 ps at the reset synchronizers | 092c6b3, top sign-off record |
-| top power and IR | IR drop at most 1.8% from the bumps to the slice pins at the workload's power | 136.33 mW at TT; drop 2.19% on VDD, 2.24% on VSS | 092c6b3, top sign-off record |
-| top slew | at most 320 ps | 14 pins over, worst 386.4 ps at SS | 092c6b3, top sign-off record |
+| top `clk_core` (func, shift) | setup and hold >= 0 | setup and shift-mode removal pass; hold -0.8 ps at SS, -2.8 ps at TT, -7.0 ps at FF on three scan-input endpoints (the first top: setup -36.5 ps, hold -9.5 ps, removal -46.9 ps) | d6b7e3e, top clock balance record (sign-off run) |
+| top power and IR | IR drop at most 1.8% from the bumps to the slice pins at the workload's power | **fail**: 2.19% on VDD, 2.12% on VSS; 136.33 mW at TT on the first top | d6b7e3e, top clock balance record; 092c6b3, top sign-off record |
+| top slew | at most 320 ps | 4 pins over, worst 360.9 ps at SS (the first top: 14 pins, 386.4 ps) | d6b7e3e, top clock balance record (sign-off run) |
 | top clock tree | balanced against the slices' insertion, clock-pin slew at TT within 60 ps | 10,992 of 11,337 clock pins within 20 ps of the mean (589.5 ps) at SS, slice pins 8.7 ps apart flat; slew 44.2 ps at TT (the first top: 551 to 734 ps, 166.8 ps) | d6b7e3e, top clock balance record |
 | flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | func setup -4.0 ps at SS (egress clock-gate enable), hold +3.1 ps at SS and -10.9 ps at FF (TNS -50.8 ps); shift hold +10.3 ps at SS and -3.4 ps at FF (the first top: hold -26.9 and -49.7 ps, TNS -13,075 ps) | d6b7e3e, `make flat-timing`, top clock balance record |
 | headers accepted | at least 1000 per kcycle | 1000 | db8bd39, `+test=workload` in the slice's sign-off run |
@@ -73,7 +73,7 @@ sign-off figure.
 | RTL line and branch coverage | 90% | slice 99.56% lines, 99.68% branches; top 99.69% lines, 99.78% branches | 88a3922, `make test` from a clean clone (coverage of each level) |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains of 1,702; top 3 chains of 12,846 through the slices and one `clk_ref` chain of 11; shift simulation passes at both levels | 3736954, scan record |
 | power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **fail**: idle 19.6% (3.40 of 17.37 mW), partial 40.5% (7.04 mW); the first top read 23.7% and 45.7% | routed netlists of d6b7e3e and db8bd39, `make power-ratio`, top clock balance record |
-| IR at 1.25 times peak | at most 3% per rail | **fail**: 3.21% on VDD, 3.15% on VSS (top 2.74% and 2.65% at a slice, plus the slice's 0.47% and 0.49%) | 092c6b3, `make ir-map` on the top sign-off record's run |
+| IR at 1.25 times peak | at most 3% per rail | **fail**: 3.21% on VDD, 3.14% on VSS (top 2.74% and 2.65% at a slice, plus the slice's 0.47% and 0.49%) | d6b7e3e, `make ir-map` on the sign-off run of the top clock balance record |
 
 `SLICES` is 8. With eight slices the design has 180,800 cells against the
 planned 214,000, 16% below it, and six slices would give 144,000. Eight is
@@ -164,7 +164,7 @@ stage reruns when the content of its inputs changes.
   which runs from the root to about a hundred clock gates along the spine and
   to 310 ungated registers (3.1 mW of 4.15 mW on the first top). Meeting the
   ratio needs fewer, earlier gates at the top, which is an RTL change.
-- IR drop misses its limit on both rails: 2.19% and 2.24% at the workload's
+- IR drop misses its limit on both rails: 2.19% and 2.12% at the workload's
   power against 1.8% from the bumps to the slice pins. The M7 straps that land
   on the slices and the M8 and M9 mesh need more metal.
 - The balancing of the top's clock branches aims at the SS arrival. Branches
