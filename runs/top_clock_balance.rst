@@ -221,3 +221,9 @@ would not have ended before this record; the first top passed it.
      - open
      - 4 pins over the 320 ps slew limit at SS, worst 360.9 ps at
        ``place6375/A``.
+
+The checks ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``levels``, ``goals`` and ``record`` had not reported when this record was
+written, so the run wrote no figures to ``runs/signoff.csv``, and the
+``clocks`` row of ``signoff/pending`` still gives the first top's figures.
+The own clock report above gives this top's tree.
