@@ -26,3 +26,8 @@ fakeram_256x128 = 2.4
 fakeram_256x64 = 1.4
 fakeram7_256x32 = 0.8
 fakeram7_64x28 = 0.4
+
+# Outline fixed at RTL freeze: 53% utilization, die 98.28 x 101.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 9978

@@ -68,3 +68,8 @@ min = 500
 [[goal]]
 figure = "bench_close_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 2:1, die 534.60 x 267.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 142900
