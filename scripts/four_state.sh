@@ -14,11 +14,11 @@ verdict_fail() {
   exit 1
 }
 
-for tool in iverilog vvp python3; do
+for tool in iverilog vvp; do
   command -v "$tool" > /dev/null || verdict_fail "$tool not found"
 done
 rm -rf "$out/models" "$out/rtl" "$out/lro_top_x_tb.vvp"
-mkdir -p "$out/models" "$out/rtl"
+mkdir -p "$out/models"
 
 # copy the kit SRAM models without the write OR and the timing block
 # The kit models OR the write data into the old word, so a write of zeros leaves
@@ -43,7 +43,7 @@ awk '/^`ifdef _udp_def_altos_latch_$/ { latch = 1 }
 grep -q "^primitive altos_latch " "$out/models/ICGx1_ASAP7_75t_R.v" || verdict_fail "altos_latch not found in $cells"
 grep -q "^module ICGx1_ASAP7_75t_R " "$out/models/ICGx1_ASAP7_75t_R.v" || verdict_fail "ICGx1_ASAP7_75t_R not found in $cells"
 
-# rewrite the timer for Icarus, with an optional replacement of one source
+# the design's own sources, with an optional replacement of one
 sources=()
 replaced=0
 for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; do
@@ -51,10 +51,6 @@ for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; do
     echo "four-state: $file replaced by $FOUR_STATE_REPLACE"
     file=$FOUR_STATE_REPLACE
     replaced=1
-  fi
-  if [ "$(basename "$file")" = lro_slice_timer.sv ]; then
-    python3 tests/four_state/icarus_rewrite.py "$file" "$out/rtl/lro_slice_timer.sv" || verdict_fail "rewrite of $file failed"
-    file=$out/rtl/lro_slice_timer.sv
   fi
   sources+=("$file")
 done

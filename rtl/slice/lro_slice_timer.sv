@@ -511,8 +511,9 @@ module lro_slice_timer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  // One process a bank, so that each member is written at a constant index.
+  for (genvar b = 0; b < 2; b++) begin : g_push_bank
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         push_head_q[b].valid <= 1'b0;
       end else if (state == STATE_SWAP_SWITCH) begin
@@ -523,10 +524,8 @@ module lro_slice_timer
         push_head_q[b].valid <= 1'b0;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    always_ff @(posedge clk) begin
       if (state == STATE_SWAP_SWITCH) begin
         push_head_q[b].flow <= wheel_head[b].flow;
       end else if (relink_push_bank[b]) begin
@@ -558,7 +557,12 @@ module lro_slice_timer
   always_ff @(posedge clk) begin
     if (state == STATE_SWAP_SWITCH) begin
       back_bucket <= push_bucket_q;
-      for (int b = 0; b < 2; b++) begin
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_back_bank
+    always_ff @(posedge clk) begin
+      if (state == STATE_SWAP_SWITCH) begin
         back_head[b].valid <= insert_push_bank[b] || push_head_q[b].valid;
         back_head[b].flow <= insert_push_bank[b] ? insert_flow : push_head_q[b].flow;
       end
@@ -610,8 +614,13 @@ module lro_slice_timer
       STATE_HEAD_WRITE: begin
         wheel_write = 1'b1;
         wheel_write_data = plan_head;
-        wheel_write_data[relink_flow[0]].valid = 1'b1;
-        wheel_write_data[relink_flow[0]].flow = relink_flow;
+        // an unknown bank writes neither head
+        case (relink_flow[0])
+          1'b0: wheel_write_data[0] = {1'b1, relink_flow};
+          1'b1: wheel_write_data[1] = {1'b1, relink_flow};
+          default: begin
+          end
+        endcase
         wheel0_enable = !plan_bucket.level;
         wheel1_enable = plan_bucket.level;
       end
@@ -686,15 +695,6 @@ module lro_slice_timer
       if (engine_either) begin
         assert (engine_flow[0] != engine_flow_other[0]);
       end
-      // every list and push head stays in its own bank
-      for (int b = 0; b < 2; b++) begin
-        if (walking[b]) begin
-          assert (walk_flow[b][0] == b[0]);
-        end
-        if (push_head_q[b].valid) begin
-          assert (push_head_q[b].flow[0] == b[0]);
-        end
-      end
       if (operation_write && engine_word.linked) begin
         assert (engine_word.link[0] == operation_flow[0]);
       end
@@ -704,6 +704,20 @@ module lro_slice_timer
       if (state == STATE_IDLE && state_next == STATE_IDLE && jump && !jump_pending_next) begin
         assert (walk_time_next == time_now);
         assert (push_time_next == time_now);
+      end
+    end
+  end
+
+  // every list and push head stays in its own bank
+  for (genvar b = 0; b < 2; b++) begin : g_bank_invariants
+    always_ff @(posedge clk) begin
+      if (rst_n && !init_active) begin
+        if (walking[b]) begin
+          assert (walk_flow[b][0] == b[0]);
+        end
+        if (push_head_q[b].valid) begin
+          assert (push_head_q[b].flow[0] == b[0]);
+        end
       end
     end
   end

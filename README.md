@@ -22,7 +22,15 @@ in `signoff/pending`.
 
 The RTL is frozen as it stands at commit 1e48fe9, the last change to `rtl/` and
 `models/`. A later change to the RTL needs a reason from a report, a review or
-a failing test, given in its commit message and listed here. The outlines
+a failing test, given in its commit message and listed here:
+
+- The slice timer's per-bank push and write-back registers are written from
+  one process a bank, and a relink writes a whole list head, so that Icarus
+  compiles the unit as it stands. The four-state run, which simulated a
+  mechanical rewrite of the unit, now simulates the frozen design's own files.
+  The netlist's function is unchanged.
+
+The outlines
 proposed for the freeze, at 53% slice utilization, are derived in the
 specification (Floorplan, Outlines at RTL freeze):
 
@@ -149,10 +157,8 @@ stage reruns when the content of its inputs changes.
 - The slice's descriptor ready depends on the partner slice's valid through two
   gates in the first merge stage, and so crosses the slice boundary twice. A
   development run of flat timing on placed netlists put it at -16.7 ps.
-- The four-state Icarus run simulates a mechanical rewrite of the timer unit,
-  because Icarus cannot compile one of its constructs, and it reads two
-  internal nets (the slice gate enables and gated clocks) to see the power-on
-  hazard of the gates, which the ports cannot show.
+- The four-state Icarus run reads two internal nets (the slice gate enables
+  and gated clocks) to see the power-on hazard of the gates, which the ports cannot show.
 - The routed slice is at 45.8% utilization against the 53% target. The 53%
   outline is proposed from a global-route trial and not yet signed off.
 - The slice's hold slack at FF is +2.0 ps alone. Flat timing can read hold
