@@ -17,7 +17,8 @@ set macro_libs [lmap name {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakera
 }]
 set target_utilization 0.53
 set cell_growth 1.15
-set port_band 24.3
+# the port band above the banks gives the frozen 96.12 x 99.36 um core (53%)
+set port_band 15.12
 set core_margin 1.08
 set macro_halo 1.08
 set timer_channel 16.0
