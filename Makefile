@@ -307,10 +307,53 @@ reset-bypass:
 	@grep "reset bypass: FAIL" $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log
 
 # IR map at 1.25 times the workload power from the sign-off's voltage files,
-# and its check against spoiled inputs
+# and its check against spoiled inputs; IR_PICTURE=runs/lro_top_ir_map.png
+# also writes the picture of the top's rails for the documents
 .PHONY: ir-map ir-map-selftest
 ir-map:
-	python3 scripts/ir_map.py --signoff $(BUILD_ROOT)/signoff --out $(BUILD_ROOT)/ir_map
+	python3 scripts/ir_map.py --signoff $(BUILD_ROOT)/signoff --out $(BUILD_ROOT)/ir_map $(if $(IR_PICTURE),--picture $(IR_PICTURE))
 
 ir-map-selftest:
 	python3 tests/cases/ir_map_cases.py --out $(BUILD_ROOT)/ir_map/selftest
+
+# routed top views for the chip, each corner in a session of its own, from
+# the constraints without driving cells, as for the slice
+$(BUILD_ROOT)/lro_top/views.stamp: $(BUILD_ROOT)/lro_top/final.spef FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/lro_top/final.odb $(BUILD_ROOT)/lro_top/final.spef flow/top_views.tcl flow/setup.tcl \
+	  flow/lro_top/settings.tcl $(SDC_lro_top) $(SLICE_ROUTED_VIEWS)
+
+$(BUILD_ROOT)/lro_top/views/model.sdc: $(BUILD_ROOT)/lro_top/views.stamp
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC_lro_top) > $@
+
+$(BUILD_ROOT)/lro_top/views/lro_top_%.lib: $(BUILD_ROOT)/lro_top/views/model.sdc
+	LEVEL=lro_top BUILD=$(BUILD_ROOT)/lro_top SDC=$< CORNER=$* \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/lro_top/logs/views_$*.log flow/top_views.tcl
+
+$(BUILD_ROOT)/lro_top/views/lro_top.lef: $(BUILD_ROOT)/lro_top/views/lro_top_SS.lib
+
+.PHONY: top-views
+top-views: $(BUILD_ROOT)/lro_top/views/lro_top.lef $(foreach corner,SS TT FF,$(BUILD_ROOT)/lro_top/views/lro_top_$(corner).lib)
+
+# hand-off views of both levels with their manifest
+HANDOFF_INPUTS = $(foreach level,lro_slice lro_top,$(BUILD_ROOT)/$(level)/final.gds $(BUILD_ROOT)/$(level)/final.v \
+  $(BUILD_ROOT)/$(level)/final.spef $(BUILD_ROOT)/$(level)/views/$(level).lef \
+  $(foreach corner,SS TT FF,$(BUILD_ROOT)/$(level)/views/$(level)_$(corner).lib))
+
+.PHONY: handoff
+handoff: $(HANDOFF_INPUTS)
+	BUILD_ROOT=$(BUILD_ROOT) bash scripts/handoff.sh
+
+# scan shift through every chain of a routed level
+SCAN_STAGE ?= final
+.PHONY: scan-shift
+scan-shift: $(BUILD_ROOT)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter lro_top,$(LEVEL)),$(BUILD_ROOT)/lro_slice/$(SCAN_STAGE).odb)
+	SCAN_STAGE=$(SCAN_STAGE) tclsh scripts/scan_shift.tcl $(LEVEL) $(BUILD_ROOT)
+
+# Rebuild both levels to GDS, sign them off and run the project's own checks,
+# going on past a failure. Under make -n the script lists its steps.
+RECORD ?= 0
+.PHONY: signoff
+signoff:
+	+BUILD_ROOT=$(BUILD_ROOT) NUM_THREADS=$(NUM_THREADS) RECORD=$(RECORD) MAKE="$(MAKE)" \
+	  DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) bash scripts/signoff_all.sh

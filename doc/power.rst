@@ -1,0 +1,270 @@
+==========================
+Lovebird-LRO power and IR
+==========================
+
+The power of the block is measured on the routed netlists of both levels at
+TT, with the activity of the self-checking testbench and the parasitics that
+the flow extracted from each level's layout. Three windows of one bench run
+give full load, partial load and idle, and their standard-cell power is held to
+the limits of the specification (Sign-off targets): idle at most 15% and
+partial load at most 40% of full load. The workload run gives the peak power
+for the IR analysis, and the IR map scales that analysis to 1.25 times peak,
+where the drop must stay within 3% per rail.
+
+Every figure on this page comes from the last routed top, built with the flow
+of commit d6b7e3e in a die of 571.32 x 285.66 um on the routed slice of commit
+db8bd39 (98.28 x 110.70 um), run "top clock balance" in ``runs/``. The frozen
+outlines (slice 98.28 x 101.52 um, top 534.60 x 267.30 um) have not been routed
+yet, and the next release run of ``make signoff`` replaces these figures.
+
+The SRAMs have a typical view only, and their power in the kit's Liberty and
+the SRAM power estimates of the requirements are not measured on silicon or
+on a transistor model. Every figure below that contains SRAM power, and every
+IR figure, is therefore an estimate and is marked so.
+
+
+Activity
+========
+
+The bench run ``+test=power`` of the top-level testbench (``run_power`` in
+``tb/lro_tb.sv``) sets the timeout to 8 us and then offers three loads in a
+row. Each load runs first to a steady state and then for a window of 5,000
+cycles, whose edges the run prints as ``FIGURE power_WINDOW_start_ns`` and
+``_end_ns``. Its packets are RTP over UDP with 1,472-byte payloads, spread
+over 32 flows of each loaded slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 18 34
+
+   * - Window
+     - Offered headers
+     - Window (ns)
+     - Measured in the window
+   * - full load
+     - 0.595 per cycle over every slice, after 3,000 cycles
+     - 3,325 to 8,325
+     - 595 headers per thousand cycles
+   * - partial load
+     - 0.149 per cycle on slices 2 and 6, after 12,000 cycles
+     - 20,325 to 25,325
+     - 149 headers per thousand cycles, 382 inserts into slice 2 and 363 into
+       slice 6, none into the other six
+   * - idle
+     - none, 500 cycles after every descriptor has drained, wheel ticking
+     - 33,581 to 38,581
+     - no header
+
+``make power-ratio`` (``scripts/power_ratio.sh``) builds the RTL and the bench
+in Verilator with SAIF tracing, runs the power test once to read the window
+edges, and then traces it from time 0 to each edge. Each trace ends exactly at
+its edge (``build/power/trace/at_NS.saif``), and a window's activity is the
+difference of the toggle counts and high times of the traces at its two
+edges. ``scripts/power_ratio.tcl`` then links the top with the slice's
+netlist in OpenSTA, reads the extracted parasitics of the top and of every
+slice instance, and sets the window's activity on these pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Pins
+     - Annotated
+     - Of
+   * - register outputs, paired with the trace by their RTL names
+     - 38,553 registers
+     - 38,553
+   * - SRAM outputs
+     - 3,040
+     - 3,040
+   * - enable and gated clock of the RTL's clock gates
+     - 16
+     - 16
+   * - inputs
+     - 675
+     - 675
+
+These are 42,284 pins, 5.6% of the 748,639 pins of the flat netlist. The
+others take the activity that the timer propagates from them through the
+logic. The same figures hold for all three windows, and the parasitics were
+read without a warning. The check ``scripts/power_ratio_check.tcl`` fails a
+window with fewer than 95% of the registers annotated, an SRAM output, clock
+gate pin or input left out, or a parasitics warning. Activity comes from a
+simulation without cell delays, so glitch power is not counted.
+
+
+Power ratios
+============
+
+``make power-ratio`` on the routed netlists named above gave these figures at
+TT. Standard-cell power is the sequential, combinational and clock groups of
+the report. SRAM power is the macro group, taken from the kit's typical SRAM
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 15 12 12 15 15 17
+
+   * - Window
+     - Standard cells (mW)
+     - of which clock (mW)
+     - Ratio to full load
+     - SRAMs (mW, estimate)
+     - SRAM ratio (estimate)
+     - Limit, verdict
+   * - full load
+     - 17.372
+     - 8.394
+     -
+     - 52.206
+     -
+     -
+   * - partial load
+     - 7.038
+     - 4.122
+     - 40.5%
+     - 19.056
+     - 36.5%
+     - 40%, **fail**
+   * - idle
+     - 3.404
+     - 2.587
+     - 19.6%
+     - 6.237
+     - 11.9%
+     - 15%, **fail**
+
+With the SRAMs the totals are 69.58, 26.09 and 9.64 mW (estimates), which puts
+partial load at 37.5% and idle at 13.9% of full load. The limits apply to
+standard-cell power alone, so both ratios fail. The SRAMs' leakage of 5.16 mW
+(estimate) is the same in every window.
+
+The same reports give each slice instance's power, and with the SRAMs taken
+out they split the standard-cell power between the levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Window
+     - Top's own cells (mW)
+     - Eight slices' cells (mW)
+     - Top's share
+   * - full load
+     - 9.77
+     - 7.60
+     - 56%
+   * - partial load
+     - 4.67
+     - 2.37
+     - 66%
+   * - idle
+     - 2.94
+     - 0.46
+     - 86%
+
+At idle the slices are gated between ticks and take little, and three
+quarters of the standard-cell power is in the clock group. The idle ratio is
+therefore set by the top's own cells, and since the slices take only 0.46 mW
+in all, at least 2.1 mW of the top's 2.94 mW is clock power.
+
+
+Peak power
+==========
+
+The sign-off's power check takes the bench run ``+test=workload``, which offers
+one header per cycle over all slices, 1.68 times line rate, while every open
+flow expires at once. That is above the peak workload of the requirements,
+line rate spread over all slices during a mass timer expiry, so its power
+stands for the peak. The configuration sets no window, so the power is the
+mean over the whole run of 24,266 ns, from the reset to the end of the drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Level
+     - Power at TT (mW)
+     - Source
+   * - slice, each
+     - 16.07 (estimate), of which SRAMs 14.84
+     - sign-off run of the slice at commit db8bd39
+   * - top, own cells
+     - 8.01
+     - sign-off run of the top clock balance record, per-instance power
+   * - top with eight slices
+     - 136.6 (estimate)
+     - the same run; its IR analysis reads 0.137 W
+
+The mean over the whole run includes about 10 us of drain after the
+mass-expiry window, at lower activity. The power of that window alone has not
+been measured, so the peak may lie above the figure used here. This is an open
+point of the IR analysis.
+
+
+IR drop at 1.25 times peak
+==========================
+
+The sign-off's IR check solves the static drop of each rail at the peak power
+above, with the supplies at 0.7 V fed at the bumps (the top's points on the M9
+straps, ``signoff/lro_top.bumps.toml``) and at the slice's M6 pins. In a
+resistive grid the drop is proportional to the current, and at a fixed supply
+the current is proportional to the power. The drop at 1.25 times peak is
+therefore 1.25 times each drop of that analysis, and the limit of 3% at 1.25
+times peak is 2.4% at peak. The specification (Floorplan, Power grid and IR
+drop) gives 0.6% of it to the slice and 1.8% to the top, which are 0.75% and
+2.25% at 1.25 times. The drops of the two levels add, since every slice is a
+single node of the top's analysis.
+
+``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
+sign-off runs, scales every drop by 1.25, paints the slice's own map into each
+slice area of the top on top of the drop at that slice's pins, and judges the
+worst total against 3%. On the sign-off run of the top clock balance record
+and the slice's run of commit db8bd39 it gave these drops (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 26 22 16
+
+   * - Rail
+     - Inside the slice
+     - At the slice pins (top)
+     - Worst total
+     - Limit, verdict
+   * - VDD
+     - 0.47% (3.29 mV)
+     - 2.74% (19.15 mV), ``g_slice[7]``
+     - 3.21% (22.44 mV)
+     - 3%, **fail**
+   * - VSS
+     - 0.49% (3.44 mV)
+     - 2.65% (18.57 mV), ``g_slice[6]``
+     - 3.14% (22.01 mV)
+     - 3%, **fail**
+
+The worst drop lies at the pins of slice 7, the easternmost slice of the
+south row, and for VSS at slice 6 beside it. Inside the slice it lies at the
+level-1 wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the
+slice), among the wheel and ring SRAMs in the south centre. The four slices
+east of the centre line read 2.47% to 2.74% at their pins on both rails, the
+four to the west 1.17% to 2.32%. The top's own cells stay within their budget
+on VDD (1.90%, in the south edge channel) but not on VSS, where they reach
+2.49% at a clock delay buffer in the spine just east of the centre line
+(``delaybuf_90_clk_core``). At peak power the same analysis reads 2.19% on VDD
+and 2.12% on VSS at the slice pins, against 1.8%.
+
+.. figure:: ../runs/lro_top_ir_map.png
+
+   Static drop of the top at 1.25 times peak, VDD above and VSS below, each
+   slice area painted with the drop at its pins plus the slice's own map. The
+   cross marks the worst total, and the tick on the colour bar the 3% limit.
+
+The picture is a generated file, written by ``make ir-map
+IR_PICTURE=runs/lro_top_ir_map.png`` (``scripts/ir_map.py --picture``) and
+committed with its generator. ``make signoff`` writes it again from its own
+sign-off runs. The full maps of both levels and rails are in
+``build/ir_map/``.
+
+The grid from the bumps to the slice pins needs more metal, in the M7 straps
+that land on the slices and in the M8 and M9 meshes. The drop is listed as
+open in ``signoff/pending``.

@@ -1,0 +1,333 @@
+#!/usr/bin/env bash
+# Full sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+root=${BUILD_ROOT:-build}
+threads=${NUM_THREADS:-8}
+make_tool=${MAKE:-make}
+selection=" ${SIGNOFF_STEPS:-} "
+dry_run=${DRY_RUN:-}
+out=$root/signoff_all
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
+began=$(date +%s)
+
+names=()
+declare -A verdict_of minutes_of figures_of log_of ran_of
+
+# Record a verdict and its figures for the summary
+verdict() {
+  verdict_of[$current]=$1
+  figures_of[$current]=$2
+  echo "signoff all: $current $1${2:+: $2}"
+}
+
+# Give a file's last line that matches a pattern, or nothing
+last_match() {
+  [ -f "$2" ] && grep -E "$1" "$2" | tail -1
+}
+
+# Check that files exist and are not empty, naming the first one missing and
+# the step's last error line
+need_files() {
+  local file
+  for file in "$@"; do
+    if [ ! -s "$file" ]; then
+      verdict FAIL "missing or empty $file${step_log:+; $(grep -E 'FAIL|ERROR' "$step_log" | grep -vE '^(make|[A-Z -]+$)' | tail -1)}"
+      return 1
+    fi
+  done
+}
+
+# List what make would run for a step, leaving out the stamps and the
+# commands that an earlier step has listed
+show_commands() {
+  "$@" -n 2>&1 | sed -e ':join' -e '/\\$/N; s/\\\n[[:space:]]*/ /; t join' | grep -v 'flow/stamp.sh' |
+    awk '!seen[$0]++' | grep -vxF -f "$listed" | tee -a "$listed" | cut -c1-200 | sed 's/^/    /'
+}
+
+# Tell whether SIGNOFF_STEPS, when given, names a step
+selected() {
+  [ "$selection" = "  " ] || [[ $selection == *" $1 "* ]]
+}
+
+# Run one step: its name, the steps that must have passed (ran:STEP for one
+# that must only have run), the check of its results, and its command. A step
+# whose needs are not met is not run and fails. A need left out by
+# SIGNOFF_STEPS counts as met, so that a run can resume after the builds,
+# though the summary then fails for the steps left out.
+step() {
+  current=$1
+  local needs=$2 check=$3
+  shift 3
+  names+=("$current")
+  log_of[$current]=$out/logs/$current.log
+  minutes_of[$current]=-
+  step_log=
+  if ! selected "$current"; then
+    verdict "NOT RUN" "not in SIGNOFF_STEPS"
+    return
+  fi
+  if [ -n "$dry_run" ]; then
+    echo "step $current (needs: ${needs:-nothing}): $*"
+    [ "$1" = "$make_tool" ] && show_commands "$@"
+    verdict_of[$current]=PASS
+    return
+  fi
+  local need
+  for need in $needs; do
+    if [[ $need == ran:* ]]; then
+      need=${need#ran:}
+      if [ -z "${ran_of[$need]:-}" ] && [ "${verdict_of[$need]:-}" != "NOT RUN" ]; then
+        verdict FAIL "not run, because $need did not run"
+        return
+      fi
+    elif [ "${verdict_of[$need]:-}" != PASS ] && [ "${verdict_of[$need]:-}" != "NOT RUN" ]; then
+      verdict FAIL "not run, because $need did not pass"
+      return
+    fi
+  done
+  echo "signoff all: $current started at $(date +%H:%M), log ${log_of[$current]}"
+  step_log=${log_of[$current]}
+  local start=$(date +%s)
+  "$@" > "${log_of[$current]}" 2>&1
+  local status=$?
+  ran_of[$current]=1
+  minutes_of[$current]=$(( ($(date +%s) - start + 30) / 60 ))
+  "$check" "$status" "${log_of[$current]}"
+}
+
+# build of one level to GDS
+check_build() {
+  local level=${current#build_}
+  local report=$root/$level/reports/final_timing.txt
+  [ "$1" = 0 ] || { verdict FAIL "make exited with $1, $(grep -E '\*\*\*|ERROR' "$2" | tail -1)"; return; }
+  need_files "$root/$level/final.gds" "$root/$level/final.odb" "$root/$level/final.v" "$root/$level/final.spef" \
+    "$report" || return
+  local setup hold
+  setup=$(awk '$1 == "worst" && $3 == "max" { print $4 }' "$report" | tail -1)
+  hold=$(awk '$1 == "worst" && $3 == "min" { print $4 }' "$report" | tail -1)
+  [ -n "$setup" ] && [ -n "$hold" ] || { verdict FAIL "no worst slack in $report"; return; }
+  verdict PASS "GDS written; own extraction: setup $setup ps, hold $hold ps (worst corner)"
+}
+
+# routed views of one level
+check_views() {
+  local level=${current#views_}
+  [ "$1" = 0 ] || { verdict FAIL "make exited with $1"; return; }
+  need_files "$root/$level/views/$level.lef" "$root/$level/views/${level}_SS.lib" "$root/$level/views/${level}_TT.lib" \
+    "$root/$level/views/${level}_FF.lib" || return
+  verdict PASS "LEF and SS, TT, FF Liberty"
+}
+
+# hand-off folder
+check_handoff() {
+  [ "$1" = 0 ] || { verdict FAIL "$(last_match 'HANDOFF FAIL' "$2")"; return; }
+  need_files "$root/handoff/manifest.txt" || return
+  [ "$(tail -1 "$2")" = "HANDOFF PASS" ] || { verdict FAIL "no HANDOFF PASS in $2"; return; }
+  local files
+  files=$(grep -cE '^[0-9]+ [0-9a-f]{64} ' "$root/handoff/manifest.txt")
+  verdict PASS "$files files, $(grep -m1 '^commit ' "$root/handoff/manifest.txt"), $(grep -m1 '^tracked files' "$root/handoff/manifest.txt")"
+}
+
+# one level's sign-off run; only SIGNOFF PASS passes, and OPEN is kept apart
+check_signoff() {
+  local level=${current#signoff_}
+  local report=$root/signoff/$level/report.json
+  local line
+  line=$(last_match '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$2")
+  need_files "$report" || return
+  [ -n "$line" ] || { verdict FAIL "no SIGNOFF verdict in $2 (exit $1)"; return; }
+  local figures
+  figures=$(python3 - "$report" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+figures = report.get("figures", {})
+words = [f"verdict {report.get('verdict')}"]
+for name, label, scale, unit in (("setup_slack_ns", "setup", 1000, "ps"), ("hold_slack_ns", "hold", 1000, "ps"),
+                                 ("power_mw", "power", 1, "mW"), ("ir_drop_pct", "IR", 1, "%")):
+    if name in figures:
+        words.append(f"{label} {figures[name] * scale:.2f} {unit}")
+failed = sorted(name for name, check in report.get("checks", {}).items() if check.get("status") not in ("pass", "n/a"))
+words.append("not passed: " + (" ".join(failed) if failed else "none"))
+print(", ".join(words))
+EOF
+) || { verdict FAIL "unreadable $report"; return; }
+  case $line in
+    "SIGNOFF PASS") [ "$1" = 0 ] && verdict PASS "$figures" || verdict FAIL "exit $1 after $line" ;;
+    "SIGNOFF OPEN") verdict OPEN "$figures" ;;
+    *) verdict FAIL "$line; $figures" ;;
+  esac
+}
+
+# scan shift through every chain of one routed level
+check_scan() {
+  local level=${current#scan_}
+  local work=$root/$level/scan_shift_final
+  need_files "$work/simulate.log" || return
+  local chains
+  chains=$(grep -cE 'bits checked' "$work/simulate.log")
+  [ "$chains" -gt 0 ] || { verdict FAIL "no chain result in $work/simulate.log"; return; }
+  local figure
+  figure="$chains chains, $(grep -E 'bits checked' "$work/simulate.log" | awk '{ s += $(NF - 1) } END { print s }') wrong bits"
+  if [ "$1" = 0 ] && [ "$(tail -1 "$2")" = "SCAN SHIFT PASS" ]; then
+    verdict PASS "$figure"
+  else
+    verdict FAIL "$figure; $(last_match '^scan shift: ' "$2")"
+  fi
+}
+
+# four-state reset run
+check_four_state() {
+  local counts
+  counts=$(last_match 'design assertion failures' "$2")
+  [ -n "$counts" ] || { verdict FAIL "no assertion count in $2 (exit $1)"; return; }
+  if [ "$1" = 0 ] && [ "$(tail -1 "$2")" = "FOUR-STATE PASS" ]; then
+    verdict PASS "${counts#four-state: }"
+  else
+    verdict FAIL "$(last_match 'FOUR-STATE' "$2"); ${counts#four-state: }"
+  fi
+}
+
+# flat timing, four mode and corner pairs
+check_flat() {
+  local lines=() mode corner line failed=0
+  for mode in func shift; do
+    for corner in SS FF; do
+      line=$(last_match "^flat $mode $corner: (PASS|FAIL) " "$root/lro_top/logs/flat_${mode}_$corner.log")
+      [ -n "$line" ] || { verdict FAIL "no verdict for $mode $corner in $root/lro_top/logs/flat_${mode}_$corner.log"; return; }
+      [[ $line == *": PASS "* ]] || failed=1
+      lines+=("$mode $corner $(sed -E 's/.*(setup WNS [-0-9.]+).*(hold WNS [-0-9.]+).*/\1, \2/' <<< "$line")")
+    done
+  done
+  local figure
+  figure=$(printf '%s; ' "${lines[@]}")
+  [ "$1" = 0 ] && [ $failed = 0 ] && verdict PASS "${figure%; } ps" || verdict FAIL "${figure%; } ps"
+}
+
+# layout checks of both routed databases
+check_layout() {
+  local level line failed=0 figure=""
+  for level in lro_slice lro_top; do
+    line=$(last_match '^floorplan check: [0-9]+ checks' "$root/$level/reports/layout_checks.txt")
+    [ -n "$line" ] || { verdict FAIL "no check count in $root/$level/reports/layout_checks.txt"; return; }
+    [[ $line == *", 0 failed, 0 skipped" ]] || failed=1
+    figure="$figure$level ${line#floorplan check: }; "
+    [ $failed = 0 ] || figure="$figure$(grep -m3 '^FAIL' "$root/$level/reports/layout_checks.txt" | tr '\n' ' ')"
+  done
+  [ "$1" = 0 ] && [ $failed = 0 ] && verdict PASS "${figure%; }" || verdict FAIL "${figure%; }"
+}
+
+# idle and partial-load power ratios
+check_power() {
+  local report=$root/power/power_ratio.txt
+  need_files "$report" || return
+  local ratios
+  ratios=$(grep -oE '(idle|partial) is [0-9.]+% of full load \(limit [0-9]+%\)' "$report" | paste -sd';' | sed 's/;/; /g')
+  [ -n "$ratios" ] || { verdict FAIL "no ratios in $report"; return; }
+  if [ "$1" = 0 ] && [ "$(tail -1 "$report")" = "POWER RATIO PASS" ]; then
+    verdict PASS "${ratios%;}"
+  else
+    verdict FAIL "${ratios%;}"
+  fi
+}
+
+# IR map at 1.25 times peak and its picture
+check_ir() {
+  local report=$root/ir_map/summary.txt
+  need_files "$report" "$root/ir_map/lro_top_VDD.png" "$root/ir_map/lro_top_VSS.png" "$picture" || return
+  local totals
+  totals=$(grep -oE 'lro_top (VDD|VSS): worst total [0-9.]+%' "$report" | sed 's/: worst total//' | paste -sd, | sed 's/,/, /g')
+  [ -n "$totals" ] || { verdict FAIL "no worst totals in $report"; return; }
+  if [ "$1" = 0 ] && [ "$(tail -1 "$2")" = "IR MAP PASS" ]; then
+    verdict PASS "$totals against 3%"
+  else
+    verdict FAIL "$totals against 3%; $(last_match '^(IR MAP|ir_map: ERROR)' "$2")"
+  fi
+}
+
+# proof of the shift-mode reset exception
+check_reset_bypass() {
+  local line
+  line=$(last_match '^reset bypass: (PASS|FAIL)' "$2")
+  [ -n "$line" ] || { verdict FAIL "no verdict in $2 (exit $1)"; return; }
+  [ "$1" = 0 ] && [[ $line == *PASS* ]] && verdict PASS "${line#reset bypass: PASS }" || verdict FAIL "${line#reset bypass: }"
+}
+
+# The sign-off configurations name files under build/, so they judge other
+# files when the build root is elsewhere.
+if [ -n "$dry_run" ]; then
+  listed=$(mktemp)
+  trap 'rm -f "$listed"' EXIT
+else
+  mkdir -p "$out/logs"
+fi
+commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
+echo "signoff all: commit $commit, build root $root, $threads threads${record:+, recording runs/signoff.csv}"
+signoff_ready=1
+if [ "$(realpath -m "$root")" != "$(realpath -m build)" ]; then
+  echo "signoff all: the sign-off configurations read build/, not $root"
+  signoff_ready=0
+fi
+picture=runs/lro_top_ir_map.png
+levels_make=("$make_tool" --no-print-directory BUILD_ROOT="$root" NUM_THREADS="$threads")
+
+# build the slice, its routed views and the top, each to GDS
+step build_lro_slice "" check_build "${levels_make[@]}" gds LEVEL=lro_slice
+step views_lro_slice "build_lro_slice" check_views "${levels_make[@]}" views
+step build_lro_top "views_lro_slice" check_build "${levels_make[@]}" gds LEVEL=lro_top
+step views_lro_top "build_lro_top" check_views "${levels_make[@]}" top-views
+step handoff "build_lro_slice views_lro_slice build_lro_top views_lro_top" check_handoff "${levels_make[@]}" handoff
+
+# project checks on the routed netlists and databases, ahead of the long
+# sign-off runs
+step scan_lro_slice "build_lro_slice" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_slice
+step scan_lro_top "build_lro_slice build_lro_top" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_top
+step four_state "" check_four_state "${levels_make[@]}" four-state
+step flat_timing "build_lro_slice build_lro_top" check_flat "${levels_make[@]}" flat-timing
+step layout_checks "build_lro_slice build_lro_top" check_layout "${levels_make[@]}" layout-checks
+step reset_bypass "build_lro_top" check_reset_bypass "${levels_make[@]}" reset-bypass
+step power_ratio "build_lro_slice build_lro_top" check_power "${levels_make[@]}" power-ratio
+
+# sign-off runs, the slice first, since the top's levels check reads its run
+if [ $signoff_ready = 1 ] || [ -n "$dry_run" ]; then
+  step signoff_lro_slice "build_lro_slice" check_signoff \
+    signoff run signoff/lro_slice.toml --out "$root/signoff/lro_slice" -j "$threads" "${record[@]}"
+  step signoff_lro_top "build_lro_top" check_signoff \
+    signoff run signoff/lro_top.toml --out "$root/signoff/lro_top" -j "$threads" "${record[@]}"
+else
+  for current in signoff_lro_slice signoff_lro_top; do
+    names+=("$current")
+    minutes_of[$current]=-
+    if selected "$current"; then
+      verdict FAIL "not run, because the build root is not build/"
+    else
+      verdict "NOT RUN" "not in SIGNOFF_STEPS"
+    fi
+  done
+fi
+
+# IR map from the sign-off runs' voltage files
+step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${levels_make[@]}" ir-map IR_PICTURE="$picture"
+
+if [ -n "$dry_run" ]; then
+  exit 0
+fi
+
+# summary
+elapsed=$(( $(date +%s) - began ))
+status=0
+for name in "${names[@]}"; do
+  [ "${verdict_of[$name]}" = PASS ] || status=1
+done
+{
+  echo "Sign-off of commit $commit, build root $root, $threads threads"
+  printf '%-18s %-8s %7s  %s\n' step verdict minutes figures
+  for name in "${names[@]}"; do
+    printf '%-18s %-8s %7s  %s\n' "$name" "${verdict_of[$name]}" "${minutes_of[$name]}" "${figures_of[$name]}"
+  done
+  echo "run time $((elapsed / 3600)) h $((elapsed % 3600 / 60)) min; logs in $out/logs"
+  [ $status = 0 ] && echo "SIGNOFF ALL PASS" || echo "SIGNOFF ALL FAIL"
+} | tee "$out/summary.txt"
+exit $status
