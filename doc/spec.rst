@@ -300,14 +300,15 @@ Power grid and IR drop
 Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
 The M5 straps cross the SRAMs' M4 supply pins. The top repeats that grid in the
 spine and the end columns, adds M7 straps that land on the slices' M6 pins, and
-adds meshes on M8 and M9. M7 stops at the keep-out, and M8 and M9 pass over it.
+adds a mesh on M8 and M9. M7 stops at the keep-out, and M8 and M9 pass over it.
+
 Bumps sit on a 50 um grid over the whole die in a VDD and VSS checkerboard.
 The first bump is 25 um from the southwest corner in x and y, and VDD bumps are
-those whose column and row indices add up to an even number. A pair of VDD and
-VSS straps on M9 is centred under every bump column, and a pair on M8 under
-every bump row, so each bump feeds the strap of its net below its 16 um pad.
-The present die of 571.32 x 285.66 um has 66 bumps. Their feed points for the
-IR analysis are generated from the top's grid by ``make bump-sources``.
+those whose column and row indices add up to an even number. The die of 534.60
+x 267.30 um has 11 columns and 5 rows of bumps, 28 on VDD and 27 on VSS. Each
+16 um pad feeds every M9 strap of its net that lies wholly under it. The feed
+points for the IR analysis are generated from the top's grid by
+``make bump-sources``.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times the peak
 workload's power. Static drop scales with current, so this is 2.4% at peak
@@ -324,32 +325,187 @@ one header per cycle over all slices during a mass expiry, which is above the
 line-rate peak. The hand-off map at 1.25 times peak is the same analysis with
 the power scaled by 1.25, against 3%.
 
+**Currents.** The sign-off power of the routed top in run "top clock balance"
+is 16.07 mW in each slice and 8.01 mW in the top's own cells, 136.56 mW in all.
+At 0.7 V a slice draws 22.96 mA and each rail carries 195.1 mA. A slice draws
+2.3 uA/um², 13 times the density of the top's own cells. A bump serves the 5,000
+um² square between its four nearest neighbours of the same net, so a bump over
+the slices carries 11.5 mA, against 7.0 mA on average over the die.
+
+**Sizes.** M8 and M9 carry no signals, so their straps have the largest width
+that the layout rules allow, 2 um with 1 um of spacing. A VSS and a VDD strap
+form a pair every 6.25 um, eight pairs to the bump pitch, and every bump row
+and column lies midway between the two straps of a pair, so each pad covers
+two straps of its own net. Each rail then has 1.25 ohm/sq on each of M8 and
+M9, five times less than with the 1.6 um pairs every 25 um of the first grid.
+M7 keeps 0.544 um straps, the widest in its width table, in pairs every 10.908
+um, which is ten pairs to a slice and its channel. The analysis reports a
+slice's drop at the middle of its M6 pins and draws part of the slice's current
+there, so one pair is centred on every slice. The pairs take 15% of the M7
+tracks, while the signals of the routed top in run "top clock balance" used
+258 um of M7 wire in all. The via arrays are pdngen's, with the cut pitches
+that the layout rules need: 0.08 um for V6 and 0.078 um for V7 (45 nm
+spacing), and 0.114 um for V8 (57 nm).
+
+The low grid of the spine and the channels stops 0.54 um from a slice, two
+rows closer than the rows themselves. With the rows' own halo of 1.08 um, the
+M5 straps ended short of the first row beside each slice, and the rails of
+that row ran the width of a slice to the next channel without a via to M5.
+On the routed top of run "top clock balance" the clock balance buffers sat in
+such a row at the middle of the spine and read 13.94 mV (1.99%) on VSS.
+
+The table follows a bump's current to the middle of a slice's pins at the
+workload's power. Sheet resistances are 0.401 ohm/sq on M7 to M9 and 0.38
+ohm/sq on M6, and a cut is 8.2 ohm on V6 and V7 and 6.3 ohm on V8, the kit's
+values that sign-off uses. Currents are the largest of each kind in the
+estimate below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 14 16 14
+
+   * - Segment
+     - Structure
+     - Resistance
+     - Current
+     - Drop (mV)
+   * - M9 and M8 mesh
+     - 1.05 ohm/sq a rail with M7 and the slice pins, spreading from two
+       straps under a pad (about 6 um radius) to the edge of the bump's 5,000
+       um² (39.9 um radius): I R (ln(39.9 / 6) - 1/2) / 2 pi
+     - 0.23 ohm
+     - 11.5 mA a bump
+     - 2.7
+   * - V8 (M8 to M9)
+     - 17 x 18 cuts at each crossing
+     - 0.021 ohm
+     - 0.45 mA
+     - 0.01
+   * - V7 (M8 to M7)
+     - 26 x 7 cuts at each crossing
+     - 0.045 ohm
+     - 1.1 mA
+     - 0.05
+   * - M7 on a slice's centre line
+     - 0.544 um, 6.25 um between M8 straps, current drawn along it
+     - 4.6 ohm
+     - 1.8 mA
+     - 1.0
+   * - V6 (M7 to a slice pin)
+     - 3 x 7 cuts at each crossing
+     - 0.39 ohm
+     - 2.1 mA
+     - 0.8
+   * - slice pin
+     - 0.288 um of M6, 0.5 um from the strap to the pin's middle
+     - 0.66 ohm
+     - 0.5 mA
+     - 0.3
+   * - total
+     -
+     -
+     -
+     - 4.8 (0.69%)
+
+**Estimate before routing.** Sign-off's ``ir`` check needs the routed database,
+so the grid is judged earlier with OpenROAD's ``analyze_power_grid``
+(``scripts/ir_estimate.tcl``) on the
+placed database: the bumps' feed points as the only sources, the resistances
+above, each slice as a sink of 16.07 mW at its pins, and the top's cells with
+their powers from the sign-off run, scaled to 8.01 mW in all because placement
+lacks the clock tree and the hold buffers. On the routed top of run "top clock
+balance" the same analysis gives sign-off's VDD figures exactly (15.32 mV), and
+on its placed database it gives the same slice drops within 0.03 mV. The top's
+cells read up to 4.1 mV less there on VSS, because the clock balance buffers
+are not yet placed. The present outline was placed with the placed view of the
+53% slice. At 1.25 times, the slice's own 0.47% (VDD) and 0.49% (VSS) from run
+"slice route" are added, as the hand-off map does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 12 12 20
+
+   * - Grid and database
+     - VDD slice pins
+     - VDD top cells
+     - VSS slice pins
+     - VSS top cells
+     - 1.25 times peak with the slice (VDD, VSS)
+   * - first grid, routed top of "top clock balance" (sign-off)
+     - 2.19%
+     - 1.52%
+     - 2.12%
+     - 1.99%
+     - 3.21%, 3.14%
+   * - first grid, placed top of "top clock balance"
+     - 2.19%
+     - 1.51%
+     - 2.12%
+     - 1.40%
+     -
+   * - this grid, routed top of "top clock balance"
+     - 0.58%
+     - 0.44%
+     - 0.55%
+     - 0.40%
+     - 1.20%, 1.18%
+   * - first grid, present outline, placed
+     - 2.37%
+     - 1.65%
+     - 2.40%
+     - 1.68%
+     - 3.43%, 3.49%
+   * - this grid, present outline, placed
+     - 0.63%
+     - 0.39%
+     - 0.65%
+     - 0.42%
+     - 1.26%, 1.30%
+
+The third row puts this grid on the routed database of the earlier outline,
+clock tree and hold buffers included. Its worst VSS cell at the clock balance
+buffers reads 1.92 mV, down from 13.94 mV. The slice pins of the present
+outline stay within 1.8% with 8 mV to spare. Sign-off's ``ir`` check and
+``make ir-map`` on the routed top give the figures of record.
+
 Clock distribution
 ------------------
 
 ``clk_core`` enters on the south edge at the centre line, rises 104 um in the
 centre channel to the middle of the spine, and spreads along the spine in a
-balanced tree to the port registers at both ends, the spine registers and the
-eight slice gates. Each slice's gate stands in the spine beside the slice's
-clock pin.
+balanced tree to the coarse clock gates of the top's groups, the eight slice
+gates and the few registers that run free (Clock gating and power). Each
+slice's gate stands in the spine beside the slice's clock pin. Below each
+coarse gate the tree builder gives the gated net a tree of its own, whose sinks
+are that group's registers and the fine gates that synthesis added.
 
 The top's tree is balanced against the slices' insertion delay as their timing
 views give it. The spine registers beside a slice's pins therefore clock at the
 same mean time as the slice's own registers, and the slice's gate receives the
-clock earlier by the gate delay and the slice's insertion delay. The slice's
-tree must keep its insertion delay within 350 ps at SS, because the status
-budget below counts on it.
+clock earlier by the gate delay, the delay buffers below it and the slice's
+insertion delay. The slice's tree must keep its insertion delay within 350 ps
+at SS, because the status budget below counts on it.
 
-The tree builder balances the branches behind the top's clock gates only
-coarsely, because each gated net gets a tree of its own. After the tree, the
-flow therefore treats every clock-gate input, and every buffer below which
-only registers hang, as a branch. It upsizes or splits leaf buffers whose
-registers see more than 50 ps of slew at SS, and then adds delay buffers
-ahead of each branch that lies more than half a buffer's delay earlier than
-the latest branch, counting a slice's registers at its clock pin plus the
-insertion delay of its slow view. Each slice's gate is an ``ICGx4`` rather
-than the RTL's ``ICGx1``, since the slice's clock pin and its wire load the
-gate as much as a whole leaf.
+The tree builder balances the gated branches only coarsely, because each gated
+net gets a tree of its own. After the tree, the flow upsizes or splits leaf
+buffers whose registers see more than 50 ps of slew at SS, and then adds
+``BUFx2`` delay buffers to each branch that lies more than half a buffer's
+delay earlier than the latest branch. A slice's registers count at its clock
+pin plus the insertion delay of its slow view. The delay goes on the gated
+side of the coarse gates, so that it stops with its group:
+
+- A coarse gate with fine gates below it is passed through. Each fine gate
+  under it is a branch and takes its delay ahead of its clock input, and so
+  does each buffer under it that drives only registers.
+- A coarse gate with only registers or a slice pin below it, which includes
+  every slice gate, takes its delay on its output.
+- A fine gate on the free-running tree (the ingress register's) takes its
+  delay ahead of its clock input. Its enable comes from ``ingress_tvalid``
+  and has no slack to give to an earlier gate clock.
+
+Registers on a net that also feeds a gate are not moved. Each slice's gate is
+an ``ICGx4`` rather than the RTL's ``ICGx1``, since the slice's clock pin and
+its wire load the gate as much as a whole leaf.
 
 ``clk_ref`` enters beside ``clk_core`` and reaches only the divider and the
 synchronizer's source register. The project's scripts report skew and insertion

@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Bumps sit on a 50 um checkerboard that starts 25 um from the die's corner,
 # VDD where the row and column indices add up to an even number. Each 16 um
-# pad feeds the M9 strap of its net that runs under it, at points 2 um apart.
+# pad feeds every M9 strap of its net that runs wholly under it, at points
+# 2 um apart along the pad.
 set pitch 50.0
 set pad 16.0
 set step 2.0
@@ -40,10 +41,11 @@ foreach name {VDD VSS} {
   }
 }
 
-# place feed points on the strap under each bump
+# place feed points on the straps under each bump
 set points [dict create VDD {} VSS {}]
 set missed 0
 set bumps 0
+set fed_straps 0
 for {set column 0} {$pitch / 2 + $column * $pitch < $die_width} {incr column} {
   for {set row 0} {$pitch / 2 + $row * $pitch < $die_height} {incr row} {
     set x [expr {$pitch / 2 + $column * $pitch}]
@@ -54,7 +56,7 @@ for {set column 0} {$pitch / 2 + $column * $pitch < $die_width} {incr column} {
     foreach strap [dict get $straps $name] {
       lassign $strap left bottom right top
       set centre [expr {($left + $right) / 2}]
-      if {abs($centre - $x) > $pad / 2 || $y < $bottom || $y > $top} {
+      if {$left < $x - $pad / 2 || $right > $x + $pad / 2 || $y < $bottom || $y > $top} {
         continue
       }
       for {set offset [expr {-$pad / 2 + $step / 2}]} {$offset < $pad / 2} {set offset [expr {$offset + $step}]} {
@@ -63,9 +65,9 @@ for {set column 0} {$pitch / 2 + $column * $pitch < $die_width} {incr column} {
           dict lappend points $name [format {["M9", %.3f, %.3f]} $centre $point_y]
         }
       }
-      set found 1
-      break
+      incr found
     }
+    incr fed_straps $found
     if {!$found} {
       puts [format "FAIL no %s strap under the bump at %.1f %.1f" $name $x $y]
       incr missed
@@ -85,5 +87,5 @@ foreach name {VDD VSS} {
   puts $file "sources.$name = \[\n  [join [dict get $points $name] ",\n  "],\n\]"
 }
 close $file
-puts [format "bump sources: %d bumps on a %.0f x %.0f um die, %d VDD and %d VSS feed points, written to %s" \
-  $bumps $die_width $die_height [llength [dict get $points VDD]] [llength [dict get $points VSS]] $output]
+puts [format "bump sources: %d bumps on a %.2f x %.2f um die, %d straps under the pads, %d VDD and %d VSS feed points, written to %s" \
+  $bumps $die_width $die_height $fed_straps [llength [dict get $points VDD]] [llength [dict get $points VSS]] $output]
