@@ -72,7 +72,8 @@ $(BUILD_ROOT)/%/floorplan.odb: $(BUILD_ROOT)/%/floorplan.stamp
 
 # global placement
 $(BUILD_ROOT)/%/place_global.stamp: $(BUILD_ROOT)/%/floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/floorplan.odb flow/place_global.tcl flow/scan.tcl $(OPENROAD_SETUP) $(SDC_$*) \
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/floorplan.odb flow/place_global.tcl flow/scan.tcl $(wildcard flow/$*/regions.tcl) \
+	  $(OPENROAD_SETUP) $(SDC_$*) \
 	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS) $(BUILD_ROOT)/lro_slice/reports/scan_chains.txt) \
 	  SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 

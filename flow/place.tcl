@@ -14,10 +14,11 @@ source flow/timing.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout with the test controls free, so that
-# the scan enable tree is built, then time them held low again.
+# the scan enable tree is built, then time them held low again. A level can
+# ask for margins on the limits, since long nets come out slower once routed.
 set test_controls [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_controls
-repair_design
+repair_design {*}[expr {[info exists place_repair_margins] ? $place_repair_margins : {}}]
 set_case_analysis 0 $test_controls
 estimate_parasitics -placement
 

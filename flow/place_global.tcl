@@ -15,8 +15,20 @@ set_case_analysis 0 $test_controls
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
+# fix the egress stage at its pins where the level names it
+if {[info exists egress_cells]} {
+  source flow/$level/regions.tcl
+}
+
 # place, driven by timing and routability
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# leave the egress stage to legalization and repair
+if {[info exists egress_cells]} {
+  foreach inst $egress_members {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # stitch the scan chains by location
 source flow/scan.tcl

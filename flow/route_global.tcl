@@ -20,7 +20,7 @@ global_route -congestion_iterations $congestion_iterations -critical_nets_percen
 # M3 are far slower than the placement estimate, and the gated clock branches
 # in the bank channels lose the skew that the tree had.
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}[expr {[info exists route_repair_margins] ? $route_repair_margins : {}}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations $congestion_iterations

@@ -69,6 +69,11 @@ proc nearest_order {x y elements {branch ""}} {
 # penalty of a step to another clock branch
 set branch_penalty [ord::microns_to_dbu 5.0]
 
+# check the lockup latch of a level that asks for one
+if {[info exists scan_lockup_cell] && [[ord::get_db] findMaster $scan_lockup_cell] eq "NULL"} {
+  utl::error FLW 33 "no lockup latch cell $scan_lockup_cell"
+}
+
 # collect the scan flops by clock port
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -166,6 +171,31 @@ proc element_output {element} {
   return $net
 }
 
+# clock net of an element
+proc element_clock {element} {
+  set object [lindex $element 3]
+  if {[lindex $element 4] eq "flop"} {
+    return [[$object findITerm CLK] getNet]
+  }
+  return [[$object findITerm clk_core] getNet]
+}
+
+# Insert a lockup latch behind an element, on the element's own clock. The
+# latch holds the launched bit until that clock falls, so a step into a later
+# clock branch keeps half a period of hold.
+proc lockup_latch {element net name} {
+  global scan_lockup_cell
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [element_clock $element]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  $latch setLocation [lindex $element 6] [lindex $element 7]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 # input pin of an element
 proc element_input {element} {
   set object [lindex $element 3]
@@ -177,8 +207,13 @@ proc element_input {element} {
 }
 
 # stitch each chain from its scan_in port to its scan_out port
-set table [list [format "%-5s %-12s %-12s %-8s %6s %7s %-9s %8s %8s" chain input output clock flops length \
-  inverting branches wire_um]]
+# the lockups column only where the level inserts lockup latches
+set header [format "%-5s %-12s %-12s %-8s %6s %7s %-9s %8s %8s" chain input output clock flops length \
+  inverting branches wire_um]
+if {[info exists scan_lockup_cell]} {
+  append header [format " %7s" lockups]
+}
+set table [list $header]
 set orders {}
 foreach chain $chains {
   lassign $chain index clock chain_flops slices
@@ -191,25 +226,37 @@ foreach chain $chains {
   }
   lappend order {*}[nearest_order $x $y $slices]
 
-  # join the port, the elements and the output buffer
+  # join the port, the elements and the output buffer, with a lockup latch
+  # where the chain steps to another clock branch
   set net [$input getNet]
+  set order_listing {}
   set length 0
   set wire 0
   lassign [pin_xy $input] x y
   set branches 0
   set branch [lindex $order 0 8]
+  set previous ""
+  set lockups {}
   foreach element $order {
     set pin [element_input $element]
     $pin disconnect
+    if {[lindex $element 8] ne $branch} {
+      incr branches
+      set branch [lindex $element 8]
+      if {[info exists scan_lockup_cell]} {
+        set name scan_lockup_${index}_[llength $lockups]
+        set net [lockup_latch $previous $net $name]
+        lappend lockups $name
+        lappend order_listing "  $name lockup"
+      }
+    }
     $pin connect $net
     set net [element_output $element]
     incr length [lindex $element 5]
     set wire [expr {$wire + abs([lindex $element 1] - $x) + abs([lindex $element 2] - $y)}]
     lassign [lrange $element 6 7] x y
-    if {[lindex $element 8] ne $branch} {
-      incr branches
-      set branch [lindex $element 8]
-    }
+    lappend order_listing "  [lindex $element 0] [lindex $element 5]"
+    set previous $element
   }
   set out_net [$output getNet]
   set driver ""
@@ -235,20 +282,22 @@ foreach chain $chains {
   }
 
   set inverting [expr {$length % 2 ? "yes" : "no"}]
-  lappend table [format "%-5s %-12s %-12s %-8s %6d %7d %-9s %8d %8.0f" $index [$input getName] [$output getName] \
+  set row [format "%-5s %-12s %-12s %-8s %6d %7d %-9s %8d %8.0f" $index [$input getName] [$output getName] \
     $clock [llength $chain_flops] $length $inverting $branches [ord::dbu_to_microns $wire]]
-  lappend orders $index $order
+  if {[info exists scan_lockup_cell]} {
+    append row [format " %7d" [llength $lockups]]
+  }
+  lappend table $row
+  lappend orders $index $order_listing
 }
 
 # report the chains, then every chain in shift order
 puts [join $table \n]
 set report [open $build/reports/scan_chains.txt w]
 puts $report [join $table \n]
-foreach {index order} $orders {
+foreach {index listing} $orders {
   puts $report "\nchain $index"
-  foreach element $order {
-    puts $report "  [lindex $element 0] [lindex $element 5]"
-  }
+  puts $report [join $listing \n]
 }
 close $report
 

@@ -26,7 +26,9 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
 set platform [expr {[info exists env(PLATFORM_DIR)] ? $env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set threads [expr {[info exists env(NUM_THREADS)] ? min($env(NUM_THREADS), 4) : 4}]
-set work [file normalize $build_root/$level/scan_shift]
+# Take the netlists of the placed databases, or of another stage (SCAN_STAGE=final)
+set stage [expr {[info exists env(SCAN_STAGE)] ? $env(SCAN_STAGE) : "place"}]
+set work [file normalize $build_root/$level/scan_shift[expr {$stage eq "place" ? "" : "_$stage"}]]
 if {$netlist ne ""} {
   set work [file normalize $build_root/$level/scan_shift_[file rootname [file tail $netlist]]]
 }
@@ -57,9 +59,12 @@ proc read_chains {report} {
   set file [open $report]
   set chains {}
   foreach line [split [read $file] \n] {
-    if {[regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(yes|no)\s} $line -> chain input output clock flops \
-           length inverting]} {
-      lappend chains [list $chain $length [expr {$inverting eq "yes"}] $clock]
+    if {[regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(yes|no)\s+\d+\s+\d+(?:\s+(\d+))?} $line -> chain input \
+           output clock flops length inverting lockups]} {
+      if {$lockups eq ""} {
+        set lockups 0
+      }
+      lappend chains [list $chain $length [expr {$inverting eq "yes"}] $clock $lockups]
     }
   }
   close $file
@@ -69,11 +74,11 @@ proc read_chains {report} {
   return $chains
 }
 
-# write the netlists from the placed databases; the top reads the slice's
+# write the netlists from the stage's databases; the top reads the slice's
 set netlists {}
 set levels [expr {$level eq "lro_top" ? {lro_slice lro_top} : {lro_slice}}]
 foreach name $levels {
-  set database $build_root/$name/place.odb
+  set database $build_root/$name/$stage.odb
   if {$name eq $level && $netlist ne ""} {
     if {![file exists $netlist]} {
       fail "no netlist $netlist"
@@ -82,12 +87,12 @@ foreach name $levels {
     continue
   }
   if {![file exists $database]} {
-    fail "no placed database $database"
+    fail "no $stage database $database"
   }
   set script $work/write_$name.tcl
   set file [open $script w]
   puts $file "read_db $database"
-  puts $file "write_verilog -remove_cells TAPCELL_ASAP7_75t_R $work/$name.v"
+  puts $file "write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER*} $work/$name.v"
   close $file
   run write_$name openroad -no_init -no_splash -exit $script
   lappend netlists $work/$name.v
@@ -119,6 +124,20 @@ run cells yosys -q -s $script
 
 # build the simulation
 set chains [read_chains $build_root/$level/reports/scan_chains.txt]
+
+# Count the lockup latches of the level's netlist against the chain report.
+# They add no shift stage, so the bit counts stay as the flops give them.
+set file [open [lindex $netlists end]]
+set latches [llength [regexp -all -inline {\mDLL\w+\s+scan_lockup_\w+} [read $file]]]
+close $file
+set reported 0
+foreach chain $chains {
+  incr reported [lindex $chain 4]
+}
+puts "scan shift: $latches lockup latches in the netlist, $reported in the chain report"
+if {$latches != $reported} {
+  fail "the netlist and the chain report differ in lockup latches"
+}
 set defines [list +define+SCAN_CHAINS=[llength $chains]]
 if {$level eq "lro_top"} {
   lappend defines +define+SCAN_TOP
@@ -133,8 +152,9 @@ run verilate verilator --binary --timing -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-
 # shift every chain at once
 set plusargs {}
 foreach chain $chains {
-  lassign $chain index length inverting clock
-  puts "scan shift: chain $index on $clock, $length flops, [expr {$inverting ? "inverting" : "non-inverting"}]"
+  lassign $chain index length inverting clock lockups
+  puts "scan shift: chain $index on $clock, $length flops, $lockups lockup latches,\
+    [expr {$inverting ? "inverting" : "non-inverting"}]"
   lappend plusargs +length$index=$length +invert$index=$inverting
 }
 puts "scan shift: simulate"

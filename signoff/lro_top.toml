@@ -90,6 +90,12 @@ hold = { scan_en = 0, test_mode = 0, "g_slice*.u_slice/scan_in*" = 0 }
 stage = "layout"
 reason = "the chains are stitched by location after global placement, through the slices' scan inputs, and the RTL ties scan_out low"
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the stitching puts a negative-level latch on the launching clock branch wherever a scan chain steps to another gated branch or across a slice's clock pin, so that the shifted bit is held for half a period, and each latch feeds one scan input only"
+
 # clock-domain and reset crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -29,6 +29,12 @@ set top_routing_layer M7
 set place_density 0.50
 set setup_margin 20
 set tie_separation 1.0
+set egress_cells {u_egress.* descriptor_*_reg egress_event_reg}
+set egress_region_utilization 0.3
+set egress_region_height 20
+set egress_cone_limit 64
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set place_repair_margins {-slew_margin 25 -cap_margin 20}
 
 # clock tree
 set repair_corners {SS FF}
@@ -56,6 +62,7 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
 set critical_nets 10
 set route_end_iteration 64
+set route_repair_margins {-slew_margin 20 -cap_margin 20}
 
 # finish
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
