@@ -378,6 +378,69 @@ def draw_map(path, grid, zoom, lines, rectangles, worst, supply):
     canvas.save(path)
 
 
+# Picture for the documents
+
+# Read back a map that Canvas.save wrote, with no filter on any row
+def read_map(path):
+    try:
+        with open(path, "rb") as handle:
+            data = handle.read()
+    except OSError:
+        raise InputError(f"missing map {path}")
+    if not data.startswith(b"\x89PNG\r\n\x1a\n"):
+        raise InputError(f"{path} is not a PNG file")
+    position = 8
+    header = None
+    compressed = b""
+    while position < len(data):
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        body = data[position + 8:position + 8 + length]
+        if kind == b"IHDR":
+            header = struct.unpack(">IIBBBBB", body)
+        elif kind == b"IDAT":
+            compressed += body
+        position += 12 + length
+    if header is None or header[2:5] != (8, 3, 0):
+        raise InputError(f"{path} is not an 8-bit palette picture of this script")
+    width, height = header[:2]
+    raw = zlib.decompress(compressed)
+    canvas = Canvas(width, height)
+    for row in range(height):
+        start = row * (width + 1)
+        if raw[start] != 0:
+            raise InputError(f"{path}: row {row} is filtered")
+        canvas.pixels[row * width:(row + 1) * width] = raw[start + 1:start + 1 + width]
+    return canvas
+
+
+# Stack the maps under a caption and halve the result. The maps draw text and
+# bins in blocks of two pixels on even coordinates, so every other pixel keeps them whole.
+def write_picture(path, maps, caption):
+    sources = [read_map(source) for source in maps]
+    margin = 12
+    line_height = 18
+    width = max([canvas.width for canvas in sources] + [2 * margin + 12 * max(len(line) for line in caption)])
+    width += width % 2
+    top = margin + line_height * len(caption)
+    height = top + sum(canvas.height for canvas in sources)
+    height += height % 2
+    full = Canvas(width, height)
+    for number, line in enumerate(caption):
+        full.text(margin, margin + number * line_height, line)
+    y = top
+    for canvas in sources:
+        for row in range(canvas.height):
+            start = (y + row) * width
+            full.pixels[start:start + canvas.width] = canvas.pixels[row * canvas.width:(row + 1) * canvas.width]
+        y += canvas.height
+    small = Canvas(width // 2, height // 2)
+    for row in range(small.height):
+        line = full.pixels[2 * row * width:(2 * row + 1) * width]
+        small.pixels[row * small.width:(row + 1) * small.width] = line[::2]
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    small.save(path)
+
+
 # Summary
 
 def describe(drop, supply):
@@ -398,6 +461,7 @@ def main():
     parser.add_argument("--slice", default="lro_slice")
     parser.add_argument("--limits", default=os.path.join(here, "signoff"), help="folder of LEVEL.limits.toml")
     parser.add_argument("--supply", type=float, help="supply in V (default: the kit's TT libraries)")
+    parser.add_argument("--picture", help="also write both rails of the top, halved, to this PNG file")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -408,6 +472,17 @@ def main():
         print("IR MAP ERROR")
         return 2
     progress(f"done in {time.time() - started:.1f} s")
+    if arguments.picture:
+        maps = [os.path.join(arguments.out, f"{arguments.top}_{rail}.png") for rail in RAILS]
+        caption = [f"Written by scripts/ir_map.py --picture from {arguments.signoff}",
+                   f"{arguments.top}: {' above, '.join(RAILS)} below"]
+        try:
+            write_picture(arguments.picture, maps, caption)
+        except InputError as error:
+            print(f"ir_map: ERROR {error}", flush=True)
+            print("IR MAP ERROR")
+            return 2
+        progress(f"picture {arguments.picture}")
     print("\n".join(report))
     if failures:
         for failure in failures:
