@@ -494,11 +494,14 @@ delay earlier than the latest branch. A slice's registers count at its clock
 pin plus the insertion delay of its slow view. The delay goes on the gated
 side of the coarse gates, so that it stops with its group:
 
-- A coarse gate with fine gates below it is passed through. Each fine gate
-  under it is a branch and takes its delay ahead of its clock input, and so
+- A coarse gate with fine gates below it is passed through. Delay that every
+  branch below it needs is added once, on the gate's output. Beyond that,
+  each fine gate under it takes its delay ahead of its clock input, and so
   does each buffer under it that drives only registers.
 - A coarse gate with only registers or a slice pin below it, which includes
-  every slice gate, takes its delay on its output.
+  every slice gate, takes its delay on its output. A slice gate takes at most
+  100 ps there, because that delay counts against the status budget (Slice
+  port budgets), and any more ahead of its clock input.
 - A fine gate on the free-running tree (the ingress register's) takes its
   delay ahead of its clock input. Its enable comes from ``ingress_tvalid``
   and has no slack to give to an earlier gate clock.
@@ -649,10 +652,11 @@ the pin, which need about 160 ps. The margins are split so that either side can
 grow without a new budget.
 
 **Clock gate enable.** The gate is clocked ahead of the slice's registers by the
-gate's delay (35 ps at SS) and the slice's insertion delay (at most 350 ps),
-with 20 ps of derate on that path. The enable then crosses the wire and the OR
-of the enable terms (120 ps) and meets the gate's enable setup (65 ps). That is
-590 ps, and the budget of 700 ps keeps 110 ps for the top. The slice has 270 ps,
+gate's delay (35 ps at SS), the balance delay below the gate (at most 100 ps,
+Clock distribution) and the slice's insertion delay (at most 350 ps), with 20
+ps of derate on that path. The enable then crosses the wire and the OR of the
+enable terms (120 ps) and meets the gate's enable setup (65 ps). That is 690
+ps, and the budget of 700 ps keeps 10 ps for the top. The slice has 270 ps,
 which covers a register next to the pin and its wire, and nothing more. Both
 status outputs must therefore come straight from a register placed at the pin.
 
@@ -1080,6 +1084,107 @@ clock edges through reset and its sweep, and does not lose the edge after a
 wake-up. At power-on the reset term holds the gate open while ``status_busy`` is
 still unknown.
 
+Coarse clock gates of the top
+-----------------------------
+
+The top's registers are divided into groups, and each group takes its clock
+from a ``lro_clock_gate`` of its own on the free-running tree. Synthesis still
+adds its fine gates below these coarse gates (Yosys ``clockgate``, four or
+more flip-flops on one enable), so a register that loads only now and then is
+gated twice. Each coarse enable is the OR of the synchronized core reset
+(asserted) and the terms in the table. Every term is true in the cycle before
+each edge at which a register of its group can change, so a group's registers
+hold exactly the values that a free-running clock would give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 22 25 36
+
+   * - Group
+     - Gate
+     - Registers
+     - Enable terms besides the reset
+   * - ingress pipeline
+     - ``u_front/u_pipeline_gate``
+     - parse and hash registers, the advance register (``ingress_tready``)
+     - ``ingress_valid``, ``parse_valid``, ``hash_valid``, advance low
+   * - steering queue and spine paths of slice *i*
+     - ``g_slice[i].u_spine_gate``
+     - ``u_queue``, ``u_insert_spine``, ``u_refill_spine``
+     - a header or flush issued to the queue, the queue not empty, the insert
+       spine register full, a refill beat pending for the slice, the refill
+       spine register full
+   * - merge pair *j*
+     - ``g_pair[j].u_merge_gate``
+     - the stage of slices *j* and *j* + 4
+     - a record from either slice, the stage's output full
+   * - merge group *k*
+     - ``g_group[k].u_merge_gate``
+     - the stage of pairs *k* and *k* + 2
+     - a record from either pair, the stage's output full
+   * - egress
+     - ``u_egress_gate``
+     - the egress register, ``egress_event``, ``egress_fields``
+     - a record from either group, ``response_valid``, ``descriptor_valid``,
+       ``egress_event``
+   * - configuration
+     - ``u_config_gate``
+     - configuration registers, counters, response, ``all_init_done``
+     - ``all_init_done`` low, a header or configuration packet issued,
+       ``egress_event``, ``response_valid``
+   * - refill
+     - ``u_refill/u_refill_gate``
+     - both beat registers, ``refill_ready``, the pointer counts
+     - ``refill_ready``, a beat moving to a spine path, a pointer returned at
+       egress, ``all_init_done`` with the second beat register empty
+   * - time base
+     - ``u_time.u_count_gate``
+     - the time base except its synchronizer
+     - a tick or a time write, and the tick and event registers in the two
+       cycles after it
+
+Eighteen flip-flops run free: the four of the two reset synchronizers, the
+two stages of the tick synchronizer, ``ingress_valid``, and the divider and
+its toggle on ``clk_ref``. The synchronizers must sample every edge, and the
+divider counts on every ``clk_ref`` edge. The ingress register's data sit
+behind a fine gate on the free-running tree.
+
+No coarse enable takes an interface input of the top. ``ingress_tvalid``, ``refill_valid`` and
+``descriptor_ready`` arrive 400 to 480 ps after the port registers' clock, too
+late for a gate that is clocked near the root. Registered signals stand in for
+them: ``ingress_valid`` wakes the ingress pipeline one edge ahead of the parse
+register, a refill beat is accepted only while ``refill_ready`` is high, and
+the egress register can only unload while ``descriptor_valid`` is high. The
+refill distributor therefore runs on every edge while ``refill_ready`` is high
+and stops when it holds two beats that no slice can take.
+
+**Wake-up.** Each group's first edge after a pause is the edge that captures
+the event that woke it, so the coarse gates add no cycle to any path. A
+closing header still leaves 12 or 13 edges after the edge that accepts it
+(Close latency), within the limit of 14.
+
+**Enable timing.** A coarse gate is clocked ahead of the registers that launch
+its enable terms by the tree below it, the balance delay below it included.
+The enable path therefore has the period less that lead, the gate's enable
+setup and the uncertainty, so only registered signals, their decode and the OR
+reach it. The reset term is the longest of these paths, because it comes
+through the buffer tree of the synchronized core reset.
+
+**Reset.** Every enable holds the reset term, so each gate passes every edge
+while the synchronized core reset is asserted, and every gated register takes
+its synchronous reset however its gate stood when the reset began. The
+synchronizer asserts its output asynchronously, so at power-on the term is
+known before the first edge while the other terms are still unknown, and every
+gated clock is known. In ``test_mode`` the reset pin drives the term directly.
+A reference reset alone touches only the divider and its toggle. The extra tick
+that it can cause reaches the time base as an ordinary tick and opens the time
+base's gate through the tick term.
+
+**Scan.** Each coarse gate's test enable is ``scan_en``, as is every fine
+gate's after the scan step, so in ``shift`` every gate passes the shift clock
+whatever its functional enable. The gates hold no state on a chain, and the
+chains cross gated branches as Design for test describes.
+
 Power windows
 -------------
 
@@ -1114,10 +1219,14 @@ Power plan
 
 All registers are clock-gated in synthesis (Yosys ``clockgate`` with
 ``ICGx1_ASAP7_75t_R``, its test enable joined to ``scan_en`` in the scan step).
-The whole-slice gates stop a slice that has no work. At idle a slice is clocked
-for the tick and the walk of an empty bucket, a few cycles in each thousand, so
-idle power is mostly the top's clock tree, time base and leakage. SLVT cells are
-limited to 25% of the cells at each level and are placed on the bank loop first.
+The whole-slice gates stop a slice that has no work, and the top's coarse gates
+stop each of its groups. At idle a slice is clocked for the tick and the walk of
+an empty bucket, a few cycles in each thousand, and of the top's groups only
+the time base runs, for three cycles at each tick. Idle power is then mostly the
+free-running tree up to the gates, the slices' ticks and leakage. At partial
+load on slices 2 and 6 the spine groups of the other six slices, merge pairs 0,
+1 and 3 and merge group 1 stay shut. SLVT cells are limited to 25% of the cells
+at each level and are placed on the bank loop first.
 
 
 Latency and rates

@@ -89,6 +89,12 @@ module lro_top
   logic [15:0]                   egress_fields;
   logic                          pointer_returned;
 
+  // coarse clock gates
+  logic                          config_enable;
+  logic                          config_clock;
+  logic                          egress_enable;
+  logic                          egress_clock;
+
   assign scan_out = 4'd0;
 
   // synchronize the resets
@@ -116,6 +122,7 @@ module lro_top
   lro_top_time u_time (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .toggle      (tick_toggle),
     .write       (time_write),
     .write_value (time_value),
@@ -126,8 +133,24 @@ module lro_top
     .time_event  (time_event)
   );
 
+  // Gate the configuration registers and counters. Every change to them comes from an issued
+  // header or configuration packet, an egress transfer or a pending response.
+  assign config_enable = !core_reset_n
+                      || !all_init_done
+                      || issue_header
+                      || issue_configuration
+                      || egress_event
+                      || response_valid;
+
+  lro_clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clock)
+  );
+
   // wait for every slice to finish its sweep
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge config_clock) begin
     if (!core_reset_n) begin
       all_init_done <= 1'b0;
     end else begin
@@ -141,6 +164,7 @@ module lro_top
   ) u_front (
     .clk                    (clk_core),
     .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
     .ingress_tdata          (ingress_tdata),
     .ingress_tkeep          (ingress_tkeep),
     .ingress_tuser          (ingress_tuser),
@@ -166,7 +190,7 @@ module lro_top
 
   // hold the configuration
   lro_top_config u_config (
-    .clk                    (clk_core),
+    .clk                    (config_clock),
     .rst_n                  (core_reset_n),
     .issue_header           (issue_header),
     .issue_configuration    (issue_configuration),
@@ -198,6 +222,7 @@ module lro_top
   ) u_refill (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .all_init_done (all_init_done),
     .refill_data   (refill_data),
     .refill_valid  (refill_valid),
@@ -223,13 +248,30 @@ module lro_top
     logic [63:0]             spine_refill_data;
     logic                    enable;
     logic                    slice_clock;
+    logic                    spine_enable;
+    logic                    spine_clock;
     logic [1:0]              slice_scan_out;
+
+    // gate the queue and both spine paths of the slice
+    assign spine_enable = !core_reset_n
+                       || issue_queues[i]
+                       || queue_valid
+                       || spine_insert_valid
+                       || refill_pending[i]
+                       || spine_refill_valid;
+
+    lro_clock_gate u_spine_gate (
+      .clk         (clk_core),
+      .enable      (spine_enable),
+      .test_enable (scan_en),
+      .gated_clk   (spine_clock)
+    );
 
     // queue behind the steering
     lro_top_queue #(
       .WIDTH (INSERT_WIDTH)
     ) u_queue (
-      .clk         (clk_core),
+      .clk         (spine_clock),
       .rst_n       (core_reset_n),
       .write_valid (issue_queues[i]),
       .write_data  (insert_record),
@@ -243,7 +285,7 @@ module lro_top
     lro_skid #(
       .WIDTH (INSERT_WIDTH)
     ) u_insert_spine (
-      .clk       (clk_core),
+      .clk       (spine_clock),
       .rst_n     (core_reset_n),
       .in_valid  (queue_valid),
       .in_ready  (queue_ready),
@@ -256,7 +298,7 @@ module lro_top
     lro_skid #(
       .WIDTH (64)
     ) u_refill_spine (
-      .clk       (clk_core),
+      .clk       (spine_clock),
       .rst_n     (core_reset_n),
       .in_valid  (refill_send[i]),
       .in_ready  (refill_path_ready[i]),
@@ -320,6 +362,8 @@ module lro_top
     logic [INPUTS-1:0]                   valid;
     logic [INPUTS-1:0]                   ready;
     logic [INPUTS-1:0][RECORD_WIDTH-1:0] data;
+    logic                                merge_enable;
+    logic                                merge_clock;
 
     assign valid[0] = slice_descriptor_valid[j];
     assign data[0] = slice_descriptor_data[j];
@@ -331,11 +375,21 @@ module lro_top
       assign slice_descriptor_ready[j + PAIRS] = ready[1];
     end
 
+    // run the stage while a record arrives or waits in it
+    assign merge_enable = !core_reset_n || valid != '0 || pair_valid[j];
+
+    lro_clock_gate u_merge_gate (
+      .clk         (clk_core),
+      .enable      (merge_enable),
+      .test_enable (scan_en),
+      .gated_clk   (merge_clock)
+    );
+
     lro_top_merge #(
       .INPUTS (INPUTS),
       .WIDTH  (RECORD_WIDTH)
     ) u_merge (
-      .clk       (clk_core),
+      .clk       (merge_clock),
       .rst_n     (core_reset_n),
       .in_valid  (valid),
       .in_ready  (ready),
@@ -353,6 +407,8 @@ module lro_top
     logic [INPUTS-1:0]                   valid;
     logic [INPUTS-1:0]                   ready;
     logic [INPUTS-1:0][RECORD_WIDTH-1:0] data;
+    logic                                merge_enable;
+    logic                                merge_clock;
 
     assign valid[0] = pair_valid[k];
     assign data[0] = pair_data[k];
@@ -364,11 +420,21 @@ module lro_top
       assign pair_ready[k + GROUPS] = ready[1];
     end
 
+    // run the stage while a record arrives or waits in it
+    assign merge_enable = !core_reset_n || valid != '0 || egress_valid[k];
+
+    lro_clock_gate u_merge_gate (
+      .clk         (clk_core),
+      .enable      (merge_enable),
+      .test_enable (scan_en),
+      .gated_clk   (merge_clock)
+    );
+
     lro_top_merge #(
       .INPUTS (INPUTS),
       .WIDTH  (RECORD_WIDTH)
     ) u_merge (
-      .clk       (clk_core),
+      .clk       (merge_clock),
       .rst_n     (core_reset_n),
       .in_valid  (valid),
       .in_ready  (ready),
@@ -384,12 +450,23 @@ module lro_top
   assign egress_data[GROUPS] = response_data;
   assign response_ready = egress_ready[GROUPS];
 
+  // The egress gate runs while descriptor_valid is high and leaves out descriptor_ready, which
+  // arrives too late for a gate near the clock root.
+  assign egress_enable = !core_reset_n || egress_valid != '0 || descriptor_valid || egress_event;
+
+  lro_clock_gate u_egress_gate (
+    .clk         (clk_core),
+    .enable      (egress_enable),
+    .test_enable (scan_en),
+    .gated_clk   (egress_clock)
+  );
+
   // descriptor_ready drives the egress load enable unregistered, so egress runs at full rate.
   lro_top_merge #(
     .INPUTS (GROUPS + 1),
     .WIDTH  (RECORD_WIDTH)
   ) u_egress (
-    .clk       (clk_core),
+    .clk       (egress_clock),
     .rst_n     (core_reset_n),
     .in_valid  (egress_valid),
     .in_ready  (egress_ready),
@@ -399,8 +476,9 @@ module lro_top
     .out_data  (descriptor_data)
   );
 
-  // note each transfer for the counters and pointer counts
-  always_ff @(posedge clk_core) begin
+  // Note each transfer for the counters and pointer counts. The fields load only on gated edges,
+  // which include every transfer, and are read only with egress_event.
+  always_ff @(posedge egress_clock) begin
     if (!core_reset_n) begin
       egress_event <= 1'b0;
     end else begin
@@ -408,7 +486,7 @@ module lro_top
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge egress_clock) begin
     egress_fields <= descriptor_data[15:0];
   end
 

@@ -6,6 +6,7 @@ module lro_top_front
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [511:0]            ingress_tdata,
   input  logic [63:0]             ingress_tkeep,
@@ -67,6 +68,8 @@ module lro_top_front
 
   logic                      advance;
   logic                      issue;
+  logic                      pipeline_enable;
+  logic                      pipeline_clk;
 
   // ingress register
   logic                      ingress_valid;
@@ -154,6 +157,18 @@ module lro_top_front
     end
   end
 
+  // Gate the parse and hash stages and the advance register. The ingress register stays on the
+  // ungated clock, because ingress_tvalid arrives too late for a gate near the clock root, so a
+  // header wakes these stages from ingress_valid one edge ahead of its parse edge.
+  assign pipeline_enable = !rst_n || !advance || ingress_valid || parse_valid || hash_valid;
+
+  lro_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // parse the headers
   lro_top_parse u_parse (
     .data                   (ingress_data),
@@ -195,7 +210,7 @@ module lro_top_front
   );
 
   // register the parse results
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       parse_valid <= 1'b0;
     end else if (advance) begin
@@ -203,7 +218,7 @@ module lro_top_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance && ingress_valid) begin
       parse_configuration <= parsed_configuration;
       parse_complete <= parsed_complete;
@@ -243,7 +258,7 @@ module lro_top_front
   assign flush = parse_configuration && parse_complete && parse_opcode == 8'(OPCODE_WRITE) && parse_address == REG_CONTROL && parse_write_data[2];
 
   // register the hash results
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       hash_valid <= 1'b0;
     end else if (advance) begin
@@ -251,7 +266,7 @@ module lro_top_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance && parse_valid) begin
       hash_configuration <= parse_configuration;
       hash_flush <= flush;
@@ -289,7 +304,7 @@ module lro_top_front
 
   // The whole pipeline moves or holds as one. The decision is registered a cycle early from the
   // queues' next fill, so ingress_tready never waits on the hash of the header in front.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n) begin
       advance <= 1'b0;
     end else begin

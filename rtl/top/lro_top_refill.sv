@@ -4,6 +4,7 @@ module lro_top_refill #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              all_init_done,
 
   input  logic [63:0]       refill_data,
@@ -33,12 +34,26 @@ module lro_top_refill #(
   logic [8:0]        count [SLICES];
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] lowest;
+  logic              refill_enable;
+  logic              refill_clk;
 
   // buffer two beats at the pins
   assign accept = refill_valid && refill_ready;
   assign move = head_valid && eligible != '0;
 
-  always_ff @(posedge clk) begin
+  // Gate the distributor while it can neither accept, send nor count a return. The enable leaves
+  // out refill_valid, which arrives too late for a gate near the clock root, and takes the
+  // registered refill_ready in its place.
+  assign refill_enable = !rst_n || refill_ready || move || return_valid || (all_init_done && !spare_valid);
+
+  lro_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (refill_enable),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (!head_valid || move) begin
@@ -46,7 +61,7 @@ module lro_top_refill #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge refill_clk) begin
     if ((!head_valid || move) && (spare_valid || accept)) begin
       head_data <= spare_valid ? spare_data : refill_data;
     end
@@ -54,7 +69,7 @@ module lro_top_refill #(
 
   assign spare_valid_next = head_valid && !move && (spare_valid || accept);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge refill_clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
     end else begin
@@ -62,13 +77,13 @@ module lro_top_refill #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge refill_clk) begin
     if (accept && head_valid && !move) begin
       spare_data <= refill_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge refill_clk) begin
     if (!rst_n) begin
       refill_ready <= 1'b0;
     end else begin
@@ -107,7 +122,7 @@ module lro_top_refill #(
 
     assign returned = return_valid && return_slice == 3'(s);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge refill_clk) begin
       if (!rst_n) begin
         count[s] <= 9'd0;
       end else if (send[s] != returned) begin

@@ -4,6 +4,7 @@ module lro_top_time
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 toggle,
   input  logic                 write,
   input  logic [TIME_BITS-1:0] write_value,
@@ -18,6 +19,8 @@ module lro_top_time
   logic toggle_seen;
   logic tick;
   logic ticked;
+  logic count_enable;
+  logic count_clk;
 
   // bring the tick toggle across
   lro_sync u_sync (
@@ -27,7 +30,7 @@ module lro_top_time
     .data_out (toggle_synced)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
     end else begin
@@ -37,8 +40,18 @@ module lro_top_time
 
   assign tick = toggle_synced != toggle_seen;
 
+  // gate all but the synchronizer between ticks and writes
+  assign count_enable = !rst_n || tick || write || ticked || event_early || time_tick || time_event;
+
+  lro_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // count microseconds, a write takes precedence over a tick
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= '0;
       ticked <= 1'b0;
@@ -55,7 +68,7 @@ module lro_top_time
   end
 
   // register the time for the slices
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       time_now <= '0;
       time_tick <= 1'b0;

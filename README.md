@@ -29,6 +29,12 @@ a failing test, given in its commit message and listed here:
   compiles the unit as it stands. The four-state run, which simulated a
   mechanical rewrite of the unit, now simulates the frozen design's own files.
   The netlist's function is unchanged.
+- The top's clock gating is restructured into coarse gates near the clock
+  root, one for each spine group, enabled by the activity that the group can
+  see, with the synthesis gates below them. The power-ratio report of run
+  "top clock balance" read idle 19.6% and partial load 40.5% of full load,
+  against limits of 15% and 40%, with most of the idle power in the tree above
+  the synthesis gates and in 310 ungated registers.
 
 The outlines
 proposed for the freeze, at 53% slice utilization, are derived in the
