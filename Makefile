@@ -116,7 +116,7 @@ OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl $(SETTINGS)
 # clock tree, repair at the slow and fast corners, detailed placement
 $(BUILD_ROOT)/lro_top/cts.stamp: $(SLICE_ROUTED_VIEWS)
 $(BUILD_ROOT)/%/cts.stamp: $(BUILD_ROOT)/%/place.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/place.odb flow/cts.tcl flow/clock_balance.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/place.odb flow/cts.tcl $(if $(filter lro_top,$*),flow/clock_balance.tcl) $(OPENROAD_CORNERS) $(SDC_$*) \
 	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/cts.odb: $(BUILD_ROOT)/%/cts.stamp

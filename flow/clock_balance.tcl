@@ -2,8 +2,9 @@
 
 # The tree builder balances the branches behind the top's clock gates and the
 # slices' clock pins only coarsely (110 ps apart at the top). Each branch
-# that cannot be reached from a shared buffer gets delay buffers ahead of its
-# root pin here, until its registers' mean arrival meets the latest branch.
+# that cannot be reached from a shared buffer gets delay buffers here, until
+# its registers' mean arrival meets the latest branch. The delay goes on the
+# gated side of the RTL's coarse gates, so that it stops with its group.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -24,6 +25,11 @@ proc is_buffer {inst} {
 
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_coarse_gate {inst} {
+  global clock_balance_gate_pattern
+  return [expr {[is_gate $inst] && [string match $clock_balance_gate_pattern [$inst getName]]}]
 }
 
 # Register and slice clock pins below a net, through buffers. The tree
@@ -67,26 +73,38 @@ proc has_gate {net} {
   return 0
 }
 
-# Find the branches: each gate's input, and each buffer input below which
-# only registers hang. Registers on a net that also feeds gates stay fixed.
-proc find_branches {net} {
+# Find the branches as {root sinks side owner}. The tree is followed through
+# buffers and through coarse gates with gates below them, and the output of
+# such a gate becomes the owner of the branches below it. A coarse gate with
+# only registers or a slice below takes its delay on its output, and a
+# synthesis gate or a buffer that drives only registers takes it ahead of its
+# input. Synthesis gates keep their delay above them because their enables
+# have little slack to give. Registers on a net that also feeds gates stay fixed.
+proc find_branches {net {owner ""}} {
   set branches {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_gate $inst]} {
-      lappend branches [list $iterm [cone_sinks [[$inst findITerm GCLK] getNet]]]
+    if {[is_coarse_gate $inst]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {[has_gate $output]} {
+        lappend branches {*}[find_branches $output [$inst findITerm GCLK]]
+      } else {
+        lappend branches [list [$inst findITerm GCLK] [cone_sinks $output] below $owner]
+      }
+    } elseif {[is_gate $inst]} {
+      lappend branches [list $iterm [cone_sinks [[$inst findITerm GCLK] getNet]] above $owner]
     } elseif {[is_buffer $inst]} {
       set output [[$inst findITerm Y] getNet]
       if {[has_gate $output]} {
-        lappend branches {*}[find_branches $output]
+        lappend branches {*}[find_branches $output $owner]
       } else {
-        lappend branches [list $iterm [cone_sinks $output]]
+        lappend branches [list $iterm [cone_sinks $output] above $owner]
       }
     } else {
-      lappend branches [list "" [list $iterm]]
+      lappend branches [list "" [list $iterm] fixed $owner]
     }
   }
   return $branches
@@ -191,14 +209,16 @@ for {set round 0} {$round < 4} {incr round} {
   puts $balance_report "leaf round $round: $changed slow leaves upsized or split"
 }
 
-# Add delay ahead of early branches until each meets the branch that was
-# latest after the tree. A branch takes another buffer only while it lies
-# more than half a buffer's delay early, so that no branch overshoots.
+# Add delay to early branches until each meets the branch that was latest
+# after the tree. A branch takes another buffer only while it lies more than
+# half a buffer's delay early, so that no branch overshoots. Delay that every
+# branch below a coarse gate needs goes once on the gate's output.
 set root_net [[[ord::get_db_block] findBTerm $clock_balance_port] getNet]
 set added 0
 set target ""
 set step 15.0
 set before [dict create]
+set slice_delay [dict create]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   report_worst_slack -max -digits 1
   set branches [find_branches $root_net]
@@ -220,23 +240,72 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   }
   set before [dict create]
   set inserted 0
+
+  # find the coarse gates whose branches are all early
+  set earliest [dict create]
   foreach branch $branches arrival $arrivals {
-    set root [lindex $branch 0]
-    if {$root eq "" || $arrival eq "" || $target - $arrival <= $step / 2} {
+    set owner [lindex $branch 3]
+    if {$owner eq "" || $arrival eq ""} {
+      continue
+    }
+    set late [expr {$target - $arrival}]
+    if {![dict exists $earliest $owner] || $late < [dict get $earliest $owner]} {
+      dict set earliest $owner $late
+    }
+  }
+  set shared {}
+  dict for {owner late} $earliest {
+    if {$late > $step / 2} {
+      lappend shared $owner
+      lappend branches [list $owner {} below ""]
+      lappend arrivals [expr {$target - $late}]
+    }
+  }
+
+  foreach branch $branches arrival $arrivals {
+    lassign $branch root sinks side owner
+    if {$owner in $shared && $arrival ne ""} {
+      dict set before [[lindex $sinks 0] getName] $arrival
+    }
+    if {$root eq "" || $arrival eq "" || $target - $arrival <= $step / 2 || $owner in $shared} {
       continue
     }
     set inst [$root getInst]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins [$root getName]] \
+
+    # The delay below a slice gate counts against the slice's status budget,
+    # so any more than that budget allows goes ahead of the gate.
+    if {$side eq "below" && [string match $slice_gate_pattern [$inst getName]]} {
+      set below [expr {[dict exists $slice_delay $inst] ? [dict get $slice_delay $inst] : 0.0}]
+      if {$below + abs($step) > $clock_balance_slice_delay} {
+        set side above
+        set root [$inst findITerm CLK]
+      } else {
+        dict set slice_delay $inst [expr {$below + abs($step)}]
+      }
+    }
+    if {$side eq "below"} {
+      set loads {}
+      foreach iterm [[$root getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [get_pins [$iterm getName]]
+        }
+      }
+    } else {
+      set loads [get_pins [$root getName]]
+    }
+    insert_buffer -buffer_cell $clock_balance_cell -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbal_$added -net_name clkbalnet_$added
-    dict set before [[lindex [lindex $branch 1] 0] getName] $arrival
+    if {[llength $sinks] > 0} {
+      dict set before [[lindex $sinks 0] getName] $arrival
+    }
     incr added
     incr inserted
   }
   estimate_parasitics -placement
-  puts $balance_report [format "balance round %d: %d branches, target %.1f ps, step %.1f ps, %d delay buffers added" \
-    $round [llength $branches] $target $step $inserted]
+  puts $balance_report [format "balance round %d: %d branches, target %.1f ps, step %.1f ps, %d delay buffers added, %d of them shared below a coarse gate" \
+    $round [expr {[llength $branches] - [llength $shared]}] $target $step $inserted [llength $shared]]
   if {$inserted == 0} {
     break
   }
@@ -245,12 +314,51 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 # report each branch's arrival
 report_worst_slack -max -digits 1
 foreach branch [find_branches $root_net] {
-  set root [lindex $branch 0]
+  lassign $branch root sinks side
   set name [expr {$root eq "" ? "(on a shared net)" : [$root getName]}]
-  set arrival [branch_arrival [lindex $branch 1]]
+  set arrival [branch_arrival $sinks]
   if {$arrival ne ""} {
-    puts $balance_report [format "%-48s %5d sinks, mean %.1f ps" $name [llength [lindex $branch 1]] $arrival]
+    puts $balance_report [format "%-48s %-6s %5d sinks, mean %.1f ps" $name $side [llength $sinks] $arrival]
   }
+}
+
+# count the clock buffers on the free-running tree and below the gates
+set buffer_counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_buffer $inst]} {
+    continue
+  }
+  set place ""
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] $clock_balance_port] >= 0} {
+      set place "ungated"
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set above [$driver getInst]
+    if {[is_coarse_gate $above]} {
+      set place "below a coarse gate"
+      break
+    } elseif {[is_gate $above]} {
+      set place "below a synthesis gate"
+      break
+    } elseif {![is_buffer $above]} {
+      break
+    }
+    set net [[$above findITerm A] getNet]
+  }
+  if {$place eq ""} {
+    continue
+  }
+  set kind [expr {[string match clkbal_* [$inst getName]] ? "delay buffers" : "tree buffers"}]
+  dict incr buffer_counts "$kind $place"
+}
+dict for {key count} $buffer_counts {
+  puts $balance_report [format "%-40s %5d" $key $count]
 }
 close $balance_report
 puts "cts: $added delay buffers balance the gated branches"

@@ -46,6 +46,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size {}
 set clock_balance_port clk_core
 set clock_balance_cell BUFx2_ASAP7_75t_L
+set clock_balance_gate_pattern {*u_icg}
+set clock_balance_slice_delay 100
 set clock_balance_tolerance 8
 set clock_balance_rounds 16
 set clock_slew_target 50
