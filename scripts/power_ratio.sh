@@ -4,7 +4,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 root=${BUILD_ROOT:-build}
-out=${POWER_DIR:-$root/power}
+stage=${STAGE:-final}
+case $stage in
+  final) out=${POWER_DIR:-$root/power} ;;
+  cts) out=${POWER_DIR:-$root/power_cts} ;;
+  *) echo "POWER RATIO FAIL unknown stage $stage, expected final or cts"; exit 1 ;;
+esac
 threads=${POWER_THREADS:-3}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export PLATFORM_DIR=${PLATFORM_DIR:-$kit}
@@ -79,15 +84,40 @@ if [ "${1:-}" = selftest ]; then
   exit $status
 fi
 
-# check the tools and the routed netlists
+# check the tools and the netlists: the slice is always routed, the top routed
+# or at the clock-tree stage
 for tool in verilator sta tclsh python3 sha256sum; do
   command -v "$tool" > /dev/null || verdict_fail "$tool not found"
 done
-for file in "$root"/lro_slice/final.v "$root"/lro_slice/final.spef "$root"/lro_top/final.v "$root"/lro_top/final.spef; do
+if [ "$stage" = final ]; then
+  top_inputs="$root/lro_top/final.v $root/lro_top/final.spef"
+else
+  command -v openroad > /dev/null || verdict_fail "openroad not found"
+  top_inputs="$root/lro_top/$stage.odb"
+fi
+for file in "$root"/lro_slice/final.v "$root"/lro_slice/final.spef $top_inputs; do
   [ -s "$file" ] || verdict_fail "$file missing"
 done
 mkdir -p "$out/models" "$out/trace"
 rm -f "$out"/power_*.txt "$out/power_ratio.txt"
+
+# Before routing, take the top's netlist from the stage's database and its
+# wires from placement estimates, in place of the extracted parasitics.
+top_netlist=$root/lro_top/final.v
+top_spef=$root/lro_top/final.spef
+if [ "$stage" != final ]; then
+  top_netlist=$out/lro_top_$stage.v
+  top_spef=$out/lro_top_$stage.spef
+  rm -f "$top_netlist" "$top_spef"
+  echo "power: writing the $stage netlist and estimated parasitics of the top"
+  LEVEL=lro_top BUILD="$root/lro_top" CORNER=TT SDC=constraints/lro_top_func.sdc NUM_THREADS="$threads" \
+    SLICES=${SLICES:-8} STAGE="$stage" TOP_NETLIST="$top_netlist" TOP_SPEF="$top_spef" \
+    openroad -no_init -no_splash -exit -threads "$threads" scripts/power_ratio_stage.tcl > "$out/stage.log" 2>&1 \
+    || verdict_fail "netlist of the $stage stage not written, log $out/stage.log"
+  for file in "$top_netlist" "$top_spef"; do
+    [ -s "$file" ] || verdict_fail "$file not written, log $out/stage.log"
+  done
+fi
 
 # Take the corrected kit SRAM models, because the kit's OR a write into the old word.
 echo "power: preparing the SRAM and clock gate models"
@@ -177,8 +207,9 @@ for edge in $edges; do
 done
 
 # power of every window on both routed netlists
-echo "power: reading the routed netlists at TT"
+echo "power: reading the $stage netlist of the top and the routed slice at TT"
 BUILD_ROOT="$root" POWER_DIR="$out" POWER_WINDOWS="$windows" POWER_CLOCKS="$clocks" SLICES=${SLICES:-8} \
+  TOP_NETLIST="$top_netlist" TOP_SPEF="$top_spef" \
   sta -no_init -no_splash -exit -threads "$threads" scripts/power_ratio.tcl 2>&1 | tee "$out/power.log"
 [ "${PIPESTATUS[0]}" = 0 ] || verdict_fail "power analysis failed, log $out/power.log"
 

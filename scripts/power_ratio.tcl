@@ -1,4 +1,4 @@
-# Power of the routed top by window
+# Power of the top by window
 
 set build_root $::env(BUILD_ROOT)
 set power_dir $::env(POWER_DIR)
@@ -100,9 +100,9 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend liberty_files {*}$macro_libs
 set slice_netlist $build_root/lro_slice/final.v
-set top_netlist $build_root/lro_top/final.v
 set slice_spef $build_root/lro_slice/final.spef
-set top_spef $build_root/lro_top/final.spef
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
 foreach file [list {*}$liberty_files $slice_netlist $top_netlist $slice_spef $top_spef] {
   if {![file isfile $file] || [file size $file] == 0} {
     fail "missing input $file"
@@ -295,6 +295,8 @@ foreach {window start end} $windows {
   puts $channel "clock gate pins [expr {[llength $gate_pins] / 2}] annotated $gate_pins_set"
   puts $channel "inputs [expr {[llength $input_ports] / 2}] annotated $inputs"
   puts $channel "parasitics warnings $spef_warnings"
+  puts $channel "top netlist $top_netlist"
+  puts $channel "top parasitics $top_spef"
   foreach name [lsort -dictionary [concat $missing $unnamed]] {
     puts $channel "  register without trace: $name"
   }
