@@ -73,7 +73,7 @@
       "+test=close_rules",
       "+test=config",
       "+test=backpressure",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=random +seed=1 +ref_ps=64",
       "+test=directed",
       "+test=wrap +ref_ps=64",

@@ -331,6 +331,16 @@ module lro_slice
     end
   end
 
+  // Hold the checks until the first reset. Before it the synchronized reset
+  // and every register are arbitrary. Only the checks read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that idle means idle: with busy low, an edge comes only with an input
   // event, and only the captured input may raise work.
   logic time_tick_seen;
@@ -344,7 +354,7 @@ module lro_slice
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_n && !init_active && !status_busy && !record_valid && !refill_out_valid && !time_jump && !time_tick_seen) begin
+    if (reset_seen && rst_core_n && !init_active && !status_busy && !record_valid && !refill_out_valid && !time_jump && !time_tick_seen) begin
       assert (!flow_busy && !timer_busy && !queue_busy && !ring_busy && !descriptor_valid);
     end
   end

@@ -418,6 +418,16 @@ module lro_slice_flow
 
   assign busy = stage_valid;
 
+  // Hold the checks until the first reset. Before it the synchronized reset
+  // and every register are arbitrary. Only the checks read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // slot checks
   logic [1:0] read_valid;
   logic [7:0] read_address [2];
@@ -430,7 +440,7 @@ module lro_slice_flow
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !init_active) begin
+    if (reset_seen && rst_n && !init_active) begin
       for (int b = 0; b < 2; b++) begin
         // one owner per bank and slot
         assert (!(insert_write[b] && engine_write[b]));

@@ -111,9 +111,19 @@ module lro_slice_ring (
   // a prefetch still to issue is work, because it changes the ring on the next edge
   assign busy = pending || issue;
 
+  // Hold the checks until the first reset. Before it the synchronized reset
+  // and every register are arbitrary. Only the checks read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // prefetch invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert ({1'b0, held_count} + {2'd0, pending} <= 3'd2);
       if (pointer_take) begin
         assert (pointer_valid);

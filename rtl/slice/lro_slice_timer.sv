@@ -667,9 +667,19 @@ module lro_slice_timer
 
   assign busy = (state != STATE_IDLE) || (walking != 2'b00) || level0_pending || (flush_pending != 2'b00) || operation_valid || time_moved || (walk_time != push_time_q) || jump_pending;
 
+  // Hold the checks until the first reset. Before it the synchronized reset
+  // and every register are arbitrary. Only the checks read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // engine invariants
   always_ff @(posedge clk) begin
-    if (rst_n && !init_active) begin
+    if (reset_seen && rst_n && !init_active) begin
       // the wheel never holds a stale copy of the push bucket
       if (state == STATE_HEAD_WRITE) begin
         assert (!(push_loaded_q && (plan_bucket == push_bucket_q)));
@@ -711,7 +721,7 @@ module lro_slice_timer
   // every list and push head stays in its own bank
   for (genvar b = 0; b < 2; b++) begin : g_bank_invariants
     always_ff @(posedge clk) begin
-      if (rst_n && !init_active) begin
+      if (reset_seen && rst_n && !init_active) begin
         if (walking[b]) begin
           assert (walk_flow[b][0] == b[0]);
         end
