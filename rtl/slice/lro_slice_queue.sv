@@ -109,7 +109,8 @@ module lro_slice_queue
   assign need_handles = (head.kind != KIND_DESCRIPTOR) && !handles_sent;
   assign out_valid = head_valid && (need_handles || pointer_valid);
   assign fire = out_valid && out_ready;
-  assign pop_main = fire && (!need_handles || (head.kind == KIND_HANDLES));
+  // No record is written with kind 3, so bit 1 alone marks a handle record.
+  assign pop_main = fire && (!need_handles || head.kind[1]);
   assign pop_handle = fire && need_handles;
   assign pointer_take = fire && !need_handles;
 
@@ -136,7 +137,7 @@ module lro_slice_queue
     if (!rst_n) begin
       handles_sent <= 1'b0;
     end else if (fire) begin
-      handles_sent <= need_handles && (head.kind == KIND_AFTER_HANDLES);
+      handles_sent <= need_handles && !head.kind[1];
     end
   end
 
@@ -241,12 +242,25 @@ module lro_slice_queue
 
   assign busy = (count != 5'd0) || spill_valid || held_valid;
 
+  // Hold the checks until the first reset. Before it the synchronized reset
+  // and every register are arbitrary. Only the checks read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       // flow writes and held records never meet on one edge
       assert (!(insert_event && (spill_valid || held_valid)));
       assert (count <= 5'(DEPTH));
+      if (head_valid) begin
+        assert (head.kind != 2'd3);
+      end
       assert (handle_count <= 4'(HANDLE_DEPTH));
       if (pop_handle) begin
         assert (handle_count != 4'd0);
