@@ -35,10 +35,12 @@ ones that set up each case.
        event waiting at the slice pins and ``status_busy``, which resets to 1 and
        is set by the edge that captures any input valid. The gate's test enable
        is ``scan_en``.
-     - ``+test=resets`` (core reset while slices are gated, lone closing headers
+     - ``+test=resets`` (a start from random register and memory values before
+       the first reset, core reset while slices are gated, lone closing headers
        into gated slices within 14 cycles), the four-state Icarus run (``make
-       four-state``, a core reset while every gate is shut); the shift
-       simulation through the slice chains is not written yet
+       four-state``, a core reset while every gate is shut), and the scan shift
+       simulation through both chains of the placed slice (``make test``, step
+       ``shift_slice``)
    * - DR-2
      - Tenants on VLAN 10 and VLAN 20 send the same UDP five-tuple. Index, slice
        and digest agree, so the second tenant's payload joins the first tenant's
@@ -79,7 +81,8 @@ ones that set up each case.
        is stated in the specification.
      - ``+test=directed`` (reopen near the old deadline), ``+test=backpressure``
        (``descriptor_ready`` low through an expiry), ``+test=config`` (timeout
-       written in traffic), ``+test=random`` (time set near the wrap)
+       written in traffic), ``+test=wrap`` (time set near the wrap, two level-1
+       flows 8,192 us apart)
    * - DR-6
      - The engine reads flow 5 for a relink, an insert writes flow 5's new count,
        and the engine then writes flow 5 from its old copy. The word has no write
@@ -91,8 +94,10 @@ ones that set up each case.
        learns the bucket, reads the head, and then reads and writes the flow
        again in a later slot. Inserts push through the push-head register and do
        not touch the wheel SRAMs.
-     - ``+test=directed`` (relink into the push bucket, all flows must expire),
-       ``+test=random`` (short and level-1 timeouts against the model)
+     - ``+test=directed`` (relink into the push bucket, all flows must expire,
+       and flows reopened between a lagging walk's plan and its relink, which
+       then plans again), ``+test=random`` (short and level-1 timeouts against
+       the model)
    * - DR-7
      - Nine sources need four 2:1 merge levels, and a header that reaches its
        slice in the second cycle of a slot waits one more cycle, so the planned 13
@@ -128,15 +133,18 @@ ones that set up each case.
      - medium
      - The input stage computes ``limit - length``, so the compare runs on the
        stored count beside the add. SLVT cells are allowed on this loop.
-     - placed timing of the bank loop at SS, trial placement record in runs/
+     - placed timing of the bank loop at SS (trial placement record), and
+       setup at SS in the sign-off run of the routed slice at 45.8% (slice route
+       record)
    * - DR-11
      - One header per cycle is 1.68 times the header rate of 400 Gb/s, so an idle
        ratio of 15% measured against it is 22.9% against line rate.
      - medium
      - Full load is 0.595 headers per cycle and partial load 0.149. One header
        per cycle is used only in the workload run, for throughput and the IR peak.
-     - ``+test=power`` (full, partial and idle windows); the power-ratio script
-       on the routed netlists is not written yet
+     - ``+test=power`` (full, partial and idle windows), and ``make
+       power-ratio`` on the routed netlists, which misses both limits: idle
+       19.6% and partial 40.5% (top clock balance record)
    * - SR-1
      - The payload handles of appended segments were stored nowhere, so a
        coalesced descriptor lost or mixed payload.
@@ -160,7 +168,8 @@ ones that set up each case.
      - The last-flow register frees the read cycle of back-to-back inserts to one
        flow, and after 8 slots of waiting the engine takes one slot of the bank.
      - ``+test=directed`` (one even flow at full rate while other flows expire
-       and a flush runs), ``+test=single_slice`` (one flow hammered)
+       and a flush runs, closed flows unlinked under a hammered flow),
+       ``+test=single_slice`` (one flow hammered)
    * - SR-4
      - Coarse ring levels let idle slices take the whole host pool and hang the
        engine.
@@ -169,7 +178,9 @@ ones that set up each case.
        lowest count, so an idle slice holds at most its share. A pool of 8
        buffers cannot hang.
      - ``+test=backpressure`` (one slice and two slices with 64 recycled
-       buffers), ``+test=power`` (partial window)
+       buffers), ``+test=power`` (partial window), ``+test=directed`` (a burst of
+       descriptors on each slice in turn while the others hold 256 pointers,
+       with every ring full again afterwards)
    * - SR-5
      - Bypass descriptors had no defined byte count.
      - medium

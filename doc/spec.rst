@@ -1001,7 +1001,10 @@ in descriptors not yet transferred. A slice can take a beat when its refill path
 is ready and its count is below 256, the size of its ring, so a beat does not
 wait in front of a full ring. Each beat goes to the slice with the lowest count
 among those that can take it, and ties go to the lowest slice number.
-``refill_ready`` is low while no slice can take a beat.
+``refill_ready`` is low while no slice can take a beat. From reset, with no
+descriptor transferred, the block takes 2,050 beats before ``refill_ready``
+falls: 256 for each of the eight slices and one in each of the distributor's
+two beat registers.
 
 **Idle slices hold at most their share.** A slice receives a beat only when its
 count is the lowest among the slices that can take one, so after the beat it

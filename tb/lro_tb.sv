@@ -99,6 +99,7 @@ module lro_tb;
   longint      trace_first = -1;
   longint      trace_end = -1;
   longint      trace_next = 0;
+  int          trace_slice = 0;
 
   // steer the descriptor sink
   int           ready_percent = 100;
@@ -380,11 +381,11 @@ module lro_tb;
     if (given_pointers[pointer] <= last_refill_serial[slice]) begin
       fail($sformatf("slice %0d pointer %h out of ring order", slice, pointer));
     end
-    if (slice == 0 && trace_first >= 0 && given_pointers[pointer] >= trace_first &&
+    if (slice == trace_slice && trace_first >= 0 && given_pointers[pointer] >= trace_first &&
         (trace_end < 0 || given_pointers[pointer] < trace_end)) begin
       if (given_pointers[pointer] != trace_next) begin
-        fail($sformatf("slice 0 used the pointer of refill beat %0d, expected beat %0d", given_pointers[pointer],
-                       trace_next));
+        fail($sformatf("slice %0d used the pointer of refill beat %0d, expected beat %0d", slice,
+                       given_pointers[pointer], trace_next));
       end
       trace_next = given_pointers[pointer] + 1;
     end
@@ -1419,6 +1420,7 @@ module lro_tb;
     end
     ready_percent = 100;
     if (wrap) check_level1_pair();
+    check_move_bucket();
     finish_run(200000);
   endtask
 
@@ -1469,6 +1471,36 @@ module lro_tb;
     end
   endtask
 
+  // Open a level-0 flow on every slice in each microsecond from 32 to 28 before the next level-1 move, with
+  // timeout 30, so that one deadline of each slice lies in the level-0 bucket walked right after the move.
+  // Each must close within half a turn of the wheel, which leaves room for a walk that lags time_now.
+  task automatic check_move_bucket();
+    longint move_time;
+    int     flows[SLICES][5];
+    for (int s = 0; s < SLICES; s++) begin
+      int count = 0;
+      for (int f = 300; count < 5; f++) begin
+        if (!mixed_flow(s, f)) begin
+          flows[s][count] = f;
+          count++;
+        end
+      end
+    end
+    config_write(REG_TIMEOUT, 30);
+    drain_queue();
+    move_time = ((time_low() + 40) / 256 + 1) * 256;
+    note($sformatf("level-0 flows due around the level-1 move at %0d", move_time));
+    for (int k = 0; k < 5; k++) begin
+      wait_time(move_time - 32 + k);
+      for (int s = 0; s < SLICES; s++) send(flow_beat(s, flows[s][k], 100));
+      drain_queue();
+    end
+    wait_time(move_time + 128);
+    for (int k = 0; k < 5; k++) begin
+      for (int s = 0; s < SLICES; s++) expect_closed(s, flows[s][k], "level-0 flow due at the level-1 move");
+    end
+  endtask
+
   // Check that every backlogged slice gets its turn at the merges
   function automatic void check_merge_turns(int window);
     int counts[SLICES];
@@ -1489,15 +1521,14 @@ module lro_tb;
     end
   endfunction
 
-  // Give slice 0 refill beats while it takes a pointer every cycle. With every other slice holding 256
-  // pointers, all beats go to slice 0, so its descriptors must return them in order with none missing.
-  task automatic check_refill_burst();
-    note("refill beats to slice 0 during a burst of its descriptors");
+  // Give one slice refill beats while it takes a pointer every cycle. With every other slice holding 256
+  // pointers, all beats go to that slice, so its descriptors must return them in order with none missing.
+  // Once it has used them up, every slice must hold 256 pointers again and take no more.
+  task automatic check_refill_burst(int slice);
+    note($sformatf("refill beats to slice %0d during a burst of its descriptors", slice));
     cycles(100);
-    if (!(refill_valid && !refill_ready) || given_pointers.size() < SLICES * 256) begin
-      fail($sformatf("refill burst: %0d pointers out and refill_ready %0d, expected every slice full",
-                     given_pointers.size(), refill_ready));
-    end
+    check_rings_full($sformatf("before the burst on slice %0d", slice));
+    trace_slice = slice;
     trace_first = refill_serial;
     trace_next = refill_serial;
     trace_end = -1;
@@ -1505,7 +1536,7 @@ module lro_tb;
     // release a held backlog twice, the second time with the refill beats owed for both
     for (int round = 0; round < 2; round++) begin
       ready_force_low = 1'b1;
-      for (int i = 0; i < 40; i++) send(packet::tcp(table4.key(0, 300 + 40 * round + i)));
+      for (int i = 0; i < 40; i++) send(packet::tcp(table4.key(slice, 300 + 40 * round + i)));
       while (cycle - last_accept_cycle < 200) @(posedge clk_core);
       if (round == 1) refill_hold = 1'b0;
       ready_force_low = 1'b0;
@@ -1515,15 +1546,75 @@ module lro_tb;
     cycles(200);
     trace_end = refill_serial;
     // use up the 256 pointers of the ring, so every traced one comes back
-    note($sformatf("refill beats %0d to %0d went to slice 0, using them up", trace_first, trace_end - 1));
-    for (int i = 0; i < 300; i++) send(packet::tcp(table4.key(0, 100 + i)));
+    note($sformatf("refill beats %0d to %0d went to slice %0d, using them up", trace_first, trace_end - 1, slice));
+    for (int i = 0; i < 300; i++) send(packet::tcp(table4.key(slice, 100 + i)));
     drain_queue();
     wait_drained(4000);
     if (trace_next != trace_end) begin
-      fail($sformatf("slice 0 returned refill beats %0d to %0d, expected up to %0d", trace_first, trace_next - 1,
-                     trace_end - 1));
+      fail($sformatf("slice %0d returned refill beats %0d to %0d, expected up to %0d", slice, trace_first,
+                     trace_next - 1, trace_end - 1));
     end
     trace_first = -1;
+    cycles(100);
+    check_rings_full($sformatf("after the burst on slice %0d", slice));
+  endtask
+
+  // With more pointers in the pool than the rings hold, every ring is full at rest and refill waits with
+  // two beats in the distributor's pin buffer.
+  function automatic void check_rings_full(string what);
+    if (!(refill_valid && !refill_ready) || given_pointers.size() != SLICES * 256 + 2) begin
+      fail($sformatf("%s: %0d pointers out and refill_ready %0d, expected %0d with every slice full", what,
+                     given_pointers.size(), refill_ready, SLICES * 256 + 2));
+    end
+  endfunction
+
+  // Reopen flows between a late walk's plan and its relink. Each flow waits in
+  // bucket start+5 with a deadline of start+22, so the walk plans a relink to
+  // start+22. Reopened in that gap with timeout 255 while the walk lags time_now,
+  // the flow's new deadline lies 256 us or more ahead of the walk, so the relink
+  // finds a level-1 bucket, neither the planned one nor the push register's, and
+  // plans again. Appends to other even flows keep the bank busy, so the engine
+  // waits 8 slots before each visit and each relink. Each flow then takes 27
+  // headers of the stream when it plans twice, and a reopen 13 headers into a
+  // flow's turn falls between its plan and its relink.
+  task automatic check_replan();
+    longint start_time;
+    int     turn;
+    note("flows reopened between a late walk's plan and its relink");
+    config_write(REG_SIZE_LIMIT, 2000);
+    config_write(REG_TIMEOUT, 5);
+    drain_queue();
+    wait_drained(20000);
+    wait_quiet();
+    start_time = time_low();
+    for (int i = 0; i < 16; i++) send(flow_beat(1, 100 + 2 * i, 1500));
+    drain_queue();
+    wait_time(start_time + 2);
+    config_write(REG_TIMEOUT, 20);
+    for (int i = 0; i < 16; i++) send(flow_beat(1, 100 + 2 * i, 1000));
+    drain_queue();
+
+    // load the push register with timeout 255, then hold the slice's queue full over four ticks
+    config_write(REG_TIMEOUT, 255);
+    send(flow_beat(1, 300, 100));
+    drain_queue();
+    ready_force_low = 1'b1;
+    for (int i = 0; i < 24; i++) send(packet::tcp(table4.key(1, 320 + i)));
+    wait_time(start_time + 9);
+    ready_force_low = 1'b0;
+
+    // The first two flows of the list are walked before the stream arrives.
+    for (int i = 0; i < 14 * 27; i++) begin
+      turn = (i - 13) / 27;
+      if (i >= 13 && (i - 13) % 27 == 0) begin
+        send(flow_beat(1, 126 - 2 * turn, 1500));
+      end else begin
+        send(flow_beat(1, 400 + 2 * (i % 8), 10));
+      end
+    end
+    drain_queue();
+    for (int i = 0; i < 16; i++) expect_open(1, 100 + 2 * i, "reopened with timeout 255");
+    flush_and_wait("reopened between plan and relink");
   endtask
 
   // Run the design review cases
@@ -1650,7 +1741,8 @@ module lro_tb;
     for (int i = 0; i < 16; i++) expect_closed(0, 100 + 2 * i, "reopened after its unlink");
     wait_drained(20000);
 
-    check_refill_burst();
+    check_replan();
+    for (int s = 0; s < SLICES; s++) check_refill_burst(s);
     finish_run(40000);
   endtask
 
