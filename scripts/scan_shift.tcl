@@ -122,6 +122,30 @@ puts $file "write_verilog -noattr -blackboxes $work/srams.v"
 close $file
 run cells yosys -q -s $script
 
+# Copy the clock gate model to every clock gate of the kit, since the tree
+# and the ECO resize and swap the synthesis gates.
+set file [open scripts/scan_shift_cells.v]
+set template [read $file]
+close $file
+set gate_names {}
+foreach name [glob $work/asap7sc7p5t_SEQ_*.lib] {
+  set file [open $name]
+  foreach {match cell} [regexp -all -inline {cell \((ICG\w+)\)} [read $file]] {
+    lappend gate_names $cell
+  }
+  close $file
+}
+set gate_names [lsort -unique $gate_names]
+if {"ICGx1_ASAP7_75t_R" ni $gate_names} {
+  fail "no ICGx1_ASAP7_75t_R in the kit's Liberty"
+}
+set file [open $work/gates.v w]
+foreach cell $gate_names {
+  puts $file [string map [list ICGx1_ASAP7_75t_R $cell] $template]
+}
+close $file
+puts "scan shift: [llength $gate_names] clock gate models"
+
 # build the simulation
 set chains [read_chains $build_root/$level/reports/scan_chains.txt]
 
@@ -146,7 +170,7 @@ if {$level eq "lro_top"} {
 # a run of a few thousand cycles takes seconds either way.
 run verilate verilator --binary --timing -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --top-module scan_shift_tb --Mdir $work/obj \
-  --build-jobs $threads {*}$defines $work/cells.v $work/srams.v scripts/scan_shift_cells.v {*}$netlists \
+  --build-jobs $threads {*}$defines $work/cells.v $work/srams.v $work/gates.v {*}$netlists \
   scripts/scan_shift_tb.sv
 
 # shift every chain at once

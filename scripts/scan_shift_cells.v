@@ -1,4 +1,4 @@
-// Clock gate model for the scan shift simulation
+// Clock gate model for the scan shift simulation, copied to each gate size
 
 // The Liberty gives the gate as a state table, which Yosys cannot read, so
 // the gate is written out here as its enable latch and AND gate.
