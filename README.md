@@ -29,6 +29,10 @@ a failing test, given in its commit message and listed here:
   compiles the unit as it stands. The four-state run, which simulated a
   mechanical rewrite of the unit, now simulates the frozen design's own files.
   The netlist's function is unchanged.
+- The slice's assertions are held until the first reset (assertion code
+  only). With random initial values they fired at 1 ns, before reset.
+- The slice queue decodes an entry's kind from bit 1 alone, since no writer
+  sets kind 3. A mutant of the top's draw survived on that unused kind.
 - The top's clock gating is restructured into coarse gates near the clock
   root, one for each spine group, enabled by the activity that the group can
   see, with the synthesis gates below them. The power-ratio report of run
@@ -145,26 +149,37 @@ stage reruns when the content of its inputs changes.
 
 ## Known weaknesses
 
-- The mutation check leaves survivors that no test reaches yet: at the top a
-  digest partial-sum inversion (a constant shift of every digest, not visible at
-  the ports), an unused queue-entry kind, and a timer bookkeeping term whose
-  only effect is on the speed of an idle slice's flush walk; in the slice a
-  list-end term of the walk for an unlinked flow, which an invariant of the
-  wheel rules out, and a one-cycle choice of push time after a tick, which the
-  specification allows.
-- One line of the slice's timer (a planned relink that finds a new deadline and
-  defers again) is not covered. It needs the flow to be reopened in the few
-  cycles between the walk's plan and its relink; no short stimulus hits it.
-- With random register initialization before reset, two RTL assertions (free
-  ring and descriptor queue) fire at 1 ns, before reset. They need a disable
-  term for reset, which is an RTL change after the freeze.
+- The mutation check leaves survivors that no test at the ports can tell
+  apart. At the top: one bit of the digest network's partial sums inverted,
+  which inverts the same digest bit of every header, and digests are only
+  compared with each other; the level-0 walk flag set on every walk step,
+  which only makes the engine detach each bucket again right after its walk.
+  In the control draw: the relink hold flag inverted and the swap rule's
+  "other work" term stuck at 1, which only slow the walks; the timer's busy
+  term stuck at 1, which only holds the slice's clock gate open; and the init
+  term of the swap-timeout update, for which no reason has been found yet. In
+  the slice: a list-end term of the walk for an unlinked flow, which the
+  wheel's invariant rules out (the timer's assertion that a walked flow is
+  linked holds in every run), and a one-cycle choice of push time when an
+  insert's reload meets a tick or a time write, which moves a deadline by
+  1 us only in a case the specification allows.
+- A coarse clock gate's enable term stuck at 1 costs only power, so no bench
+  run at the ports catches it; the power ratios would.
+- The resets run starts from random register and memory values with one
+  fixed seed (`+verilator+rand+reset+2 +verilator+seed+3`). It is one start,
+  not a sweep, and two-state values hide X propagation, which the four-state
+  run covers. The directed case that reopens flows between a lagging walk's
+  plan and its relink is timed to the engine's present slot use.
 - Non-IP bypass traffic all goes to slice 0, flow 0, and one full steering
   queue holds ingress for every slice.
 - The slice's descriptor ready depends on the partner slice's valid through two
-  gates in the first merge stage, and so crosses the slice boundary twice. A
-  development run of flat timing on placed netlists put it at -16.7 ps.
+  gates in the first merge stage, and so crosses the slice boundary twice. Flat
+  timing of the last routed top with its slice (run "top clock balance") puts
+  the worst path through it at +120.1 ps at SS, to the receiving slice's clock
+  gate, so it stays unregistered; the frozen outlines are not yet timed flat.
 - The four-state Icarus run reads two internal nets (the slice gate enables
-  and gated clocks) to see the power-on hazard of the gates, which the ports cannot show.
+  and gated clocks) to see the power-on hazard of the gates, which the ports
+  cannot show.
 - The routed slice is at 45.8% utilization against the 53% target. The 53%
   outline is proposed from a global-route trial and not yet signed off.
 - The slice's hold slack at FF is +2.0 ps alone. Flat timing can read hold
@@ -172,21 +187,21 @@ stage reruns when the content of its inputs changes.
 - The ECO stage only swaps threshold voltages. Rebuffering on a routed database
   stopped with RSZ-0074, and rerouting changed nets rerouted the whole slice.
 - Standard-cell power at idle is 19.6% of full load against 15%, and partial
-  load 40.5% against 40%. Most idle power is the top's ungated clock tree,
-  which runs from the root to about a hundred clock gates along the spine and
-  to 310 ungated registers (3.1 mW of 4.15 mW on the first top). Meeting the
-  ratio needs fewer, earlier gates at the top, which is an RTL change.
-- IR drop misses its limit on both rails: 2.19% and 2.12% at the workload's
-  power against 1.8% from the bumps to the slice pins. The M7 straps that land
-  on the slices and the M8 and M9 mesh need more metal.
+  load 40.5% against 40%, on the last routed top. With the coarse clock gates
+  the clock-tree netlist reads 9.7% and 31.8%; the routed figure is not yet
+  measured.
+- IR drop misses its limit on the last routed top: 2.19% and 2.12% at the
+  workload's power against 1.8%. The redesigned grid reads 0.63% and 0.65% in
+  the estimate before routing (`scripts/ir_estimate.tcl`); sign-off has not yet
+  judged it.
 - The balancing of the top's clock branches aims at the SS arrival. Branches
   whose delay is mostly wire are relatively slower at FF, so hold repair at FF
   left -19.6 ps on scan inputs after the tree stage of the rebuilt top, and
   flat timing still misses hold at FF by 10.9 ps. Global route's repair added
   hold buffers again (5,725 in all against 6,149 on the first top).
 - Flat timing and the top alone miss setup by 4 to 6 ps on the egress
-  register's clock-gate enable, which `descriptor_ready` drives from the east
-  pins across about 180 um, since half of the egress register is placed near
-  the merge tree.
+  register's clock-gate enable on the last routed top, which `descriptor_ready`
+  drives from the east pins across about 180 um. The egress stage is now held
+  at the east pins during placement; the routed result is not yet measured.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
   that read both levels' netlists and parasitics.
