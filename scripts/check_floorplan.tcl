@@ -324,15 +324,16 @@ if {[catch {
 
   if {$level eq "lro_slice"} {
 
-    # Check utilization. The present core was sized for the first route at
-    # 45.8% routed and 40.6% after global placement, below the 53% target,
-    # so the band only catches a core far off either way.
+    # Check utilization against the 53% target. The routed slice must be
+    # within a point below and three above it. Placement lacks the clock
+    # tree and hold buffers, which add five to six points.
     set free_area [expr {$core_area - $macro_area}]
     if {$free_area <= 0 || $cell_area <= 0} { error "no standard-cell area or no free core area" }
     set utilization [expr {100.0 * $cell_area / $free_area}]
-    report "utilization" [expr {$utilization >= 38.0 && $utilization <= 60.0}] \
+    set band [expr {$stage eq "routed" ? {52.0 56.0} : {44.0 56.0}}]
+    report "utilization" [expr {$utilization >= [lindex $band 0] && $utilization <= [lindex $band 1]}] \
       "[format "%.1f%% (cells and taps %.0f um2 over core %.0f less macros %.0f um2, %d fill and decap left out)" \
-        $utilization $cell_area $core_area $macro_area $fill_count], band 38-60%, target 53%"
+        $utilization $cell_area $core_area $macro_area $fill_count], band [join $band -]% $stage, target 53%"
 
     # Check pins on the north edge, on M5
     set total [llength [signal_ports]]
