@@ -192,3 +192,77 @@ Cases that the project found itself are added here with the same columns when
 they change the architecture. The second reading's cases SR-1 to SR-5 were each
 checked on the RTL by the runs named above. The per-bank timer lists that
 followed SR-3 are described in *Lovebird-LRO specification*, Sharing the banks.
+
+
+Coarse clock gates of the top
+=============================
+
+The coarse clock gates of the top (*Lovebird-LRO specification*, Coarse clock
+gates of the top) changed the clock plan after the RTL freeze, so the change
+was checked against the requirements and the plan alone by working cases edge
+by edge through the top's RTL: power-on with both resets asserted from time 0,
+the reset of each domain alone, wake-up from idle for a closing header, a
+configuration packet, a refill beat, a time write and a tick, scan shift, and
+backpressure with long ``descriptor_ready`` stalls and a full steering queue.
+The traces were repeated in a four-state Icarus simulation that ran the top
+twice on the same stimulus, once with its gates working and once with
+``scan_en`` high, and compared the ports and a few internal counts after every
+edge: 120,000 cycles of random traffic with 10 core-only and 8 reference-only
+resets, and 40,000 cycles with a steering queue full for 11,018 of them, gave
+no mismatch. That simulation used a stand-in for the slice written from the
+specification's ``status_busy`` rule and a behavioural latch for the gate. It
+is kept outside the repository, so the slice RTL, the netlists and capture
+mode were not examined by it. Removing an enable term (the pair stage's
+``pair_valid`` or a refill term) made it fail, as it should.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - After an asynchronous assertion of ``rst_core_n``, ``ingress_tready``
+       and ``refill_ready`` stayed high until the next edge, so a header or a
+       refill pointer offered at that edge was accepted and lost. The gates do
+       not cause it; it was in the design before them.
+     - high
+     - Both ready outputs are qualified with the synchronized core reset, which
+       clears at once.
+     - ``+test=resets`` (core reset asserted between edges with both valid
+       inputs high)
+   * - CR-2
+     - At idle the refill group is clocked on every edge while ``refill_ready``
+       is high, and a refill beat opens the spine and slice gates of every
+       slice that could take it for one edge. The power plan said otherwise.
+     - low
+     - The power plan now says so. The gate cannot use ``refill_valid``, which
+       arrives too late for a gate near the root.
+     - ``make power-ratio`` (idle and partial-load ratios)
+   * - CR-3
+     - Enable terms of the slice, spine and pair gates are launched far from
+       their gates (refill distributor, time base, hash register, reset
+       buffer tree, the slices' ``descriptor_valid``), and the gates are
+       clocked ahead of those registers. The port budgets price only the
+       slice's status outputs.
+     - medium
+     - Open. Sign-off times every enable as a clock-gating check; the budgets
+       have no row for these terms yet.
+     - ``signoff run`` slack on the top; flat timing
+   * - CR-4
+     - Yosys ``clockgate`` gives no fine gate to a register whose synchronous
+       reset overrides its load enable, so those registers sit behind their
+       coarse gate alone. No reset is lost, but the specification claimed two
+       levels of gating for them.
+     - low
+     - The specification now says which registers are gated twice.
+     - review only
+   * - CR-5
+     - ``ticked`` and ``time_tick`` are redundant terms of the time base's
+       enable, so a mutant that removes one cannot be told apart at the ports.
+     - low
+     - None. The terms stay, and such a survivor is equivalent.
+     - review only

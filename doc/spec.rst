@@ -1093,8 +1093,10 @@ Coarse clock gates of the top
 The top's registers are divided into groups, and each group takes its clock
 from a ``lro_clock_gate`` of its own on the free-running tree. Synthesis still
 adds its fine gates below these coarse gates (Yosys ``clockgate``, four or
-more flip-flops on one enable), so a register that loads only now and then is
-gated twice. Each coarse enable is the OR of the synchronized core reset
+more flip-flops on one enable), so a register without a reset that loads only
+now and then is gated twice. A register whose synchronous reset overrides its
+load enable gets no fine gate, so it sits behind its coarse gate alone and
+holds its value through a multiplexer. Each coarse enable is the OR of the synchronized core reset
 (asserted) and the terms in the table. Every term is true in the cycle before
 each edge at which a register of its group can change, so a group's registers
 hold exactly the values that a free-running clock would give them.
@@ -1224,11 +1226,15 @@ All registers are clock-gated in synthesis (Yosys ``clockgate`` with
 ``ICGx1_ASAP7_75t_R``, its test enable joined to ``scan_en`` in the scan step).
 The whole-slice gates stop a slice that has no work, and the top's coarse gates
 stop each of its groups. At idle a slice is clocked for the tick and the walk of
-an empty bucket, a few cycles in each thousand, and of the top's groups only
-the time base runs, for three cycles at each tick. Idle power is then mostly the
-free-running tree up to the gates, the slices' ticks and leakage. At partial
-load on slices 2 and 6 the spine groups of the other six slices, merge pairs 0,
-1 and 3 and merge group 1 stay shut. SLVT cells are limited to 25% of the cells
+an empty bucket, a few cycles in each thousand. Of the top's groups the time
+base runs for three cycles at each tick, and the refill distributor runs while
+``refill_ready`` is high, since ``refill_valid`` arrives too late for its gate;
+it stops only once every ring is full and two beats wait at the pins. Idle
+power is then mostly the free-running tree up to the gates, the distributor,
+the slices' ticks and leakage. At partial load on slices 2 and 6 the spine
+groups of the other six slices, merge pairs 0, 1 and 3 and merge group 1 stay
+shut, except that each refill beat opens the spine and slice gates of every
+slice that could take it for one edge. SLVT cells are limited to 25% of the cells
 at each level and are placed on the bank loop first.
 
 

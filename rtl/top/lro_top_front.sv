@@ -312,7 +312,8 @@ module lro_top_front
     end
   end
 
-  assign ingress_tready = advance;
+  // The synchronized reset clears at once, while advance clears at the next edge.
+  assign ingress_tready = advance && rst_n;
 
   // issue to the queues and the registers
   assign issue = advance && hash_valid;

@@ -35,6 +35,7 @@ module lro_top_refill #(
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] lowest;
   logic              refill_enable;
+  logic              ready_q;
   logic              refill_clk;
 
   // buffer two beats at the pins
@@ -85,11 +86,14 @@ module lro_top_refill #(
 
   always_ff @(posedge refill_clk) begin
     if (!rst_n) begin
-      refill_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      refill_ready <= all_init_done && !spare_valid_next;
+      ready_q <= all_init_done && !spare_valid_next;
     end
   end
+
+  // The synchronized reset clears at once, while the register clears at the next edge.
+  assign refill_ready = ready_q && rst_n;
 
   // find the slices that can take a beat
   for (genvar s = 0; s < SLICES; s++) begin : g_eligible

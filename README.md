@@ -33,6 +33,10 @@ a failing test, given in its commit message and listed here:
   only). With random initial values they fired at 1 ns, before reset.
 - The slice queue decodes an entry's kind from bit 1 alone, since no writer
   sets kind 3. A mutant of the top's draw survived on that unused kind.
+- `ingress_tready` and `refill_ready` are qualified with the synchronized core
+  reset, which clears at once. The review of the coarse clock gates (CR-1 in
+  the design review) found that both stayed high until the first edge after
+  an asynchronous core reset, so one beat offered there was lost.
 - The top's clock gating is restructured into coarse gates near the clock
   root, one for each spine group, enabled by the activity that the group can
   see, with the synthesis gates below them. The power-ratio report of run
