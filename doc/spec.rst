@@ -552,16 +552,17 @@ directly.
 **Core reset alone.** All core registers clear. The configuration registers
 return to their reset values, the time restarts at 0, and each slice runs its
 initialization sweep, which writes all words of its five SRAMs to zero in 256
-cycles. ``ingress_tready`` and ``refill_ready`` are low, and
-``descriptor_valid`` is low, from the assertion until all slices report
-``status_init_done``. Both ready outputs rise on the 260th rising edge of
+cycles. ``ingress_tready`` and ``refill_ready`` are low from the assertion
+until all slices report ``status_init_done``. ``descriptor_valid`` falls at
+the first edge after the assertion and stays low until then, so a record that
+the host takes at that edge leaves whole. Both ready outputs rise on the 260th rising edge of
 ``clk_core`` after the release, counting the first edge after it as edge 1. The
 synchronizer takes two of these edges and the sweep 256, one collects the
 slices' ``status_init_done`` and one loads the ready registers. Open
 descriptors are lost, and so are the pointers in the rings and in descriptors
 not yet transferred. The host must treat any pointer that has not come back on
-a transferred descriptor as free again. The reference domain keeps running. Its tick toggle may differ from the cleared synchronizer,
-so one tick can follow within three cycles of the release. Ticks during the
+a transferred descriptor as free again. The reference domain keeps running.
+Its tick toggle may differ from the cleared synchronizer, so one tick can follow within three cycles of the release. Ticks during the
 sweep advance the time but start no walk.
 
 **Reference reset alone.** The divider and the tick toggle clear, so ticks stop,

@@ -120,6 +120,13 @@ module lro_tb;
   longint first_refill_cycle = -1;
   logic   audit_enable = 1'b0;
 
+  // watch both ports across a core reset taken at a set phase
+  real    watch_phase = 0.0;
+  logic   watch_ingress = 1'b0;
+  logic   watch_refill = 1'b0;
+  longint watch_edges = 0;
+  longint watch_released_edges = 0;
+
   // replay the time base
   longint ref_ticks = 0;
   longint ticks_since_ref_reset = 0;
@@ -352,6 +359,36 @@ module lro_tb;
     if (model.errors >= model.error_limit) finish_now();
   end
 
+  // Check that no transfer completes from a core reset assertion until the ready outputs rise
+  always @(posedge clk_core) begin
+    if (watch_ingress || watch_refill) begin
+      watch_edges++;
+      if (rst_core_n) watch_released_edges++;
+      if (watch_edges == 1 && (ingress_tready || refill_ready)) begin
+        fail($sformatf("reset at phase %0.2f: ready at the first edge after the assertion, tready %0d refill_ready %0d",
+                       watch_phase, ingress_tready, refill_ready));
+      end
+      if (watch_ingress) watch_ingress = watch_port("header", ingress_tvalid, ingress_tready);
+      if (watch_refill) watch_refill = watch_port("refill beat", refill_valid, refill_ready);
+    end
+  end
+
+  // Judge one port at an edge of the reset window, and return whether the window stays open
+  function automatic logic watch_port(string what, logic valid, logic ready);
+    if (!valid) begin
+      fail($sformatf("reset at phase %0.2f: %s valid fell at edge %0d after the assertion, so nothing was offered",
+                     watch_phase, what, watch_edges));
+      return 1'b0;
+    end
+    if (!ready) return 1'b1;
+    if (!rst_core_n || watch_released_edges <= ready_edge) begin
+      fail($sformatf("reset at phase %0.2f: %s accepted at edge %0d after the assertion, edge %0d after the release",
+                     watch_phase, what, watch_edges, watch_released_edges));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Check the edge at which a ready output rose
   function automatic void check_ready_edge(string what, longint seen);
     if (seen - release_cycle - 1 != ready_edge) begin
@@ -519,6 +556,10 @@ module lro_tb;
 
   task automatic assert_core_reset();
     @(negedge clk_core);
+    enter_core_reset();
+  endtask
+
+  task automatic enter_core_reset();
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     audit_enable = 1'b0;
@@ -1185,6 +1226,61 @@ module lro_tb;
     finish_run(60000);
   endtask
 
+  // Assert the core reset between two edges with both ports offering a transfer
+  task automatic reset_phases();
+    real phases[5] = '{0.01, 0.25, 0.5, 0.75, 0.99};
+    foreach (phases[i]) begin
+      note($sformatf("core reset at phase %0.2f of the cycle, header and refill beat offered", phases[i]));
+      repeat (64) begin
+        feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+        @(posedge clk_core);
+      end
+      wait_quiet();
+
+      // Find a cycle in which both ports would take a transfer at the next edge.
+      for (int attempt = 0; attempt <= 1000; attempt++) begin
+        feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+        @(posedge clk_core);
+        #(phases[i] * period_ns);
+        if (ingress_tvalid && ingress_tready && refill_valid && refill_ready) break;
+        if (attempt == 1000) fail("no cycle in 1000 with both ports ready and offered");
+      end
+
+      // assert the reset and check the outputs at once
+      watch_phase = phases[i];
+      watch_edges = 0;
+      watch_released_edges = 0;
+      watch_ingress = 1'b1;
+      watch_refill = 1'b1;
+      enter_core_reset();
+      #1ps;
+      if (ingress_tready || refill_ready) begin
+        fail($sformatf("reset at phase %0.2f: ready high 1 ps after the assertion, tready %0d refill_ready %0d",
+                       phases[i], ingress_tready, refill_ready));
+      end
+
+      // hold both offers through the reset and the sweep
+      repeat (20) begin
+        feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+        @(posedge clk_core);
+      end
+      release_core();
+      while ((watch_ingress || watch_refill || waiting_ready) && cycle - release_cycle < 2000) begin
+        feed_flows(0, 1, 0, 1, 64, 100, 1400, 1'b0);
+        @(posedge clk_core);
+      end
+      if (watch_ingress || watch_refill) begin
+        fail($sformatf("reset at phase %0.2f: a port did not take its transfer within 2000 edges of the release",
+                       phases[i]));
+        watch_ingress = 1'b0;
+        watch_refill = 1'b0;
+      end
+      note($sformatf("first transfers at edge %0d after the assertion, edge %0d after the release", watch_edges,
+                     watch_released_edges));
+      audit_enable = 1'b1;
+    end
+  endtask
+
   // Reset each domain alone
   task automatic run_resets();
     longint start_time;
@@ -1225,6 +1321,7 @@ module lro_tb;
     end
     if (refill_serial == 0) fail("no refill beat after reset");
     ingress_rate = 1000;
+    reset_phases();
     config_write(REG_TIMEOUT, 6);
     repeat (2000) begin
       feed_flows(0, SLICES - 1, 0, 1, 512, 100, 1400, 1'b0);
