@@ -13,7 +13,8 @@ Every interface except the clocks, resets and scan is synchronous to
 ``clk_core``. A transfer takes place on a rising edge at which valid and ready
 are both high. A source keeps valid high and its data unchanged until the
 transfer. The block's outputs follow that rule, except that a core reset drops
-``descriptor_valid`` at once and the record it held is lost.
+``descriptor_valid`` at the first edge after its assertion, and a record not
+taken at that edge is lost.
 
 
 Ports
