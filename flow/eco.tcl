@@ -50,6 +50,77 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
   -skip_last_gasp
 
+# Swap each clock gate whose enable still misses setup to the SLVT gate of
+# the same size, whose enable setup is about 20 ps shorter at SS.
+set gate_swaps {}
+foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 200 \
+                -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[string first / [get_full_name $endpoint]] < 0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $endpoint]
+  if {[[$iterm getMTerm] getName] eq "ENA"} {
+    lappend gate_swaps [[$iterm getInst] getName]
+  }
+}
+foreach name [lsort -unique $gate_swaps] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {[regsub {_ASAP7_75t_[LR]$} [$master getName] _ASAP7_75t_SL fast_name]} {
+    set fast [[ord::get_db] findMaster $fast_name]
+    if {$fast ne "NULL" && [$fast getWidth] == [$master getWidth]} {
+      $inst swapMaster $fast
+    }
+  }
+}
+puts "eco: [llength [lsort -unique $gate_swaps]] clock gates swapped to SLVT for their enables"
+
+# Slow the data paths that meet hold by less than the margin at the fast
+# corner, by swapping their logic to a slower threshold voltage where the
+# cell's setup slack allows it. Sign-off reads hold a few picoseconds worse
+# than this session, with its own extraction and derates. The pins are
+# collected before any slack is asked for, since a timing update frees the
+# paths.
+set eco_hold_margin 10
+set eco_hold_setup_floor 40
+set hold_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set outputs {}
+  foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [string first / [get_full_name $pin]] >= 0} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $outputs] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $eco_hold_setup_floor} {
+      continue
+    }
+    set slow_name [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} [$master getName]]
+    set slow [[ord::get_db] findMaster $slow_name]
+    if {$slow_name ne [$master getName] && $slow ne "NULL" && [$slow getWidth] == [$master getWidth]} {
+      $inst swapMaster $slow
+      incr swapped
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold"
+
 # Swap the driver of every pin over its slew limit to SLVT, which has the
 # same footprint and a faster edge, since rebuffering would move wires.
 utl::teeStringBegin
