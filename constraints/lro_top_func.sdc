@@ -27,6 +27,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 5 [get_ports ingress_tready]
 set_load 10 [get_ports {descriptor_data[*] descriptor_valid refill_ready scan_out[*]}]
 
+# Limit every pin's transition to the cells' 320 ps. The slices' timing views
+# carry no limit on their inputs, which the spine nets reached at over 500 ps.
+set_max_transition 320 [current_design]
+
 # Count port budgets from the mean clock arrival at the top's registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
