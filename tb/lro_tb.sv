@@ -83,7 +83,10 @@ module lro_tb;
   longint last_timer_cycle = -1;
   longint last_record_cycle = 0;
   longint last_accept_cycle = 0;
+  logic   gap_watch = 1'b0;
+  longint accept_gap_worst = 0;
   longint latency_worst = -1;
+  longint last_latency = -1;
   int     latency_count = 0;
   longint bypass_first_cycle = -1;
   longint bypass_last_cycle = -1;
@@ -252,6 +255,7 @@ module lro_tb;
       header = model.accept(item.beat.data, item.beat.keep, item.handle, cycle, progress, time_low(), time_high(),
                             item.probe);
       accepted_total++;
+      if (gap_watch && cycle - last_accept_cycle > accept_gap_worst) accept_gap_worst = cycle - last_accept_cycle;
       last_accept_cycle = cycle;
       if (header.kind != KIND_CONFIG && (header.kind == KIND_DATA || header.steer_known)) begin
         accepted_slice[header.slice]++;
@@ -325,6 +329,7 @@ module lro_tb;
       end
       if (model.last_probe) begin
         latency = cycle - model.last_cause_cycle;
+        last_latency = latency;
         latency_count++;
         if (latency > latency_worst) latency_worst = latency;
         $display("[%0t] close latency %0d cycles (reason %0d, slice %0d)", $time, latency, model.last_reason,
@@ -779,8 +784,65 @@ module lro_tb;
       fail($sformatf("%0d latency probes seen, expected %0d", latency_count, 3 * 2 * SLICES));
     end
     figure("close_latency_cycles", latency_worst);
+    check_tick_reload();
     flush_and_wait("latency");
     finish_run(40000);
+  endtask
+
+  // Wait for the falling reference edge three rising edges ahead of a tick, 16 ns before it
+  task automatic wait_before_tick();
+    do @(negedge clk_ref); while (!(ref_release[1] && divider + 12 >= 625 && divider + 8 < 625));
+    @(posedge clk_core);
+  endtask
+
+  // Change the timeout at a set offset from a tick, one offset a round, so that the first push
+  // with the new timeout reaches each slice in every cycle of the reload and walk step that the
+  // tick starts. The next tick must reload the bucket of that last push, so a closing header with
+  // the same timeout waits for no reload.
+  localparam int RELOAD_ROUNDS = 15;
+
+  task automatic check_tick_reload();
+    int     count_before = latency_count;
+    int     timeout;
+    longint first_latency;
+    longint mark;
+    note("the reload after a tick follows the timeout of the last push");
+    config_write(REG_TIMEOUT, 20);
+    for (int s = 0; s < SLICES; s++) send(flow_beat(s, 100, 100));
+    drain_queue();
+    for (int round = 0; round < RELOAD_ROUNDS; round++) begin
+      timeout = 23 + 3 * round;
+      wait_before_tick();
+      cycles(6 + round);
+      config_write(REG_TIMEOUT, timeout);
+      for (int s = 0; s < SLICES; s++) send(flow_beat(s, 110 + round, 100));
+      drain_queue();
+
+      // After the next tick, close the new flow and then a second one with the same timeout on every
+      // slice. The second never waits for a reload, and a reload costs the first at least a slot, so
+      // the first may take at most one cycle more, which the slot phase can give.
+      mark = last_tick_cycle;
+      while (last_tick_cycle == mark) @(posedge clk_core);
+      for (int s = 0; s < SLICES; s++) begin
+        wait_quiet();
+        send(flow_beat(s, 110 + round, 100, 1), 1'b1);
+        drain_queue();
+        cycles(40);
+        first_latency = last_latency;
+        send(flow_beat(s, 100, 100, (round + 1) % 2), 1'b1);
+        drain_queue();
+        cycles(40);
+        if (first_latency > last_latency + 1) begin
+          fail($sformatf("slice %0d, timeout %0d: the first close after a tick took %0d cycles, the next %0d",
+                         s, timeout, first_latency, last_latency));
+        end
+      end
+    end
+    if (latency_count - count_before != 2 * RELOAD_ROUNDS * SLICES) begin
+      fail($sformatf("%0d reload probes seen, expected %0d", latency_count - count_before,
+                     2 * RELOAD_ROUNDS * SLICES));
+    end
+    note($sformatf("%0d rounds of timeout changes after a tick, worst latency %0d", RELOAD_ROUNDS, latency_worst));
   endtask
 
   // Mark full, partial and idle windows for power
@@ -1113,6 +1175,8 @@ module lro_tb;
     wait_drained(60000);
     cycles(200);
 
+    check_alternating_timeouts();
+
     note("counters at rest");
     config_read(REG_HEADERS);
     config_read(REG_BYPASSES);
@@ -1122,6 +1186,21 @@ module lro_tb;
     config_read(REG_CLOSES_TIMER);
     config_read(REG_CLOSES_FLUSH);
     finish_run(40000);
+  endtask
+
+  // Send 500 headers to one slice with the timeout changed before each, alternating 30 and 31, over
+  // about two ticks. Every header needs a reload of the push-head register, and the deadlines must
+  // still follow the time: each descriptor closes no sooner than its accept time plus its timeout,
+  // less the 1 us that a reload right after a tick allows.
+  task automatic check_alternating_timeouts();
+    note("500 headers to slice 6 with the timeout alternating between 30 and 31");
+    wait_quiet();
+    for (int i = 0; i < 500; i++) begin
+      config_write(REG_TIMEOUT, (i % 2 == 0) ? 31 : 30);
+      send(flow_beat(6, i, 100));
+    end
+    drain_queue();
+    wait_drained(60000);
   endtask
 
   // Recycle a small pool and stall the descriptor stream
@@ -1714,6 +1793,57 @@ module lro_tb;
     flush_and_wait("reopened between plan and relink");
   endtask
 
+  // Keep one even flow of a slice at full rate across the walk of a bucket whose even list starts
+  // with a flow to relink and whose odd list holds 60 flows to expire. One odd header in the
+  // stream frees the even bank for a slot, so the engine takes the relink's visit there, and the
+  // relink then waits for the even bank. Meanwhile the walk of the odd list goes on, so the engine
+  // has work and no insert waits: the full queue takes a header every slot until the stream ends.
+  task automatic check_relink_wait(int slice);
+    longint start_time;
+    longint mark;
+    note($sformatf("slice %0d: odd list walked while a relink waits for the hammered even bank", slice));
+    config_write(REG_SIZE_LIMIT, 2000);
+    config_write(REG_TIMEOUT, 5);
+    drain_queue();
+    wait_drained(20000);
+    wait_quiet();
+    start_time = time_low();
+    send(flow_beat(slice, 100, 1500));
+    for (int i = 0; i < 60; i++) send(flow_beat(slice, 201 + 2 * i, 100));
+    drain_queue();
+    wait_time(start_time + 2);
+    config_write(REG_TIMEOUT, 20);
+    send(flow_beat(slice, 100, 1000));
+    drain_queue();
+    wait_time(start_time + 4);
+
+    // hammer flow 400 from the tick before the walk
+    mark = last_tick_cycle;
+    while (last_tick_cycle == mark) begin
+      if (ingress_queue.size() < 4) send(flow_beat(slice, 400, 10));
+      @(posedge clk_core);
+    end
+    for (int i = 0; i < 20; i++) begin
+      if (ingress_queue.size() < 4) send(flow_beat(slice, 400, 10));
+      @(posedge clk_core);
+    end
+    send(flow_beat(slice, 401, 10));
+    gap_watch = 1'b1;
+    accept_gap_worst = 0;
+    for (int i = 0; i < 55; i++) begin
+      if (ingress_queue.size() < 4) send(flow_beat(slice, 400, 10));
+      @(posedge clk_core);
+    end
+    drain_queue(2);
+    gap_watch = 1'b0;
+    note($sformatf("widest gap between accepted headers %0d cycles", accept_gap_worst));
+    if (accept_gap_worst > 2) begin
+      fail($sformatf("slice %0d: a header waited %0d cycles while the odd list had flows to expire", slice,
+                     accept_gap_worst));
+    end
+    flush_and_wait("relink wait");
+  endtask
+
   // Run the design review cases
   task automatic run_directed();
     longint start_time;
@@ -1840,6 +1970,7 @@ module lro_tb;
 
     check_replan();
     for (int s = 0; s < SLICES; s++) check_refill_burst(s);
+    check_relink_wait(4);
     finish_run(40000);
   endtask
 
