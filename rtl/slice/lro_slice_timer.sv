@@ -303,7 +303,10 @@ module lro_slice_timer
     flush_index_next = flush_index;
     swap_last_next = swap_last;
     jump_pending_next = jump;
-    other_work = (walking != 2'b00) || level0_pending || (walk_time != push_time_q) || (flush_pending != 2'b00) || jump;
+    // A tick that the push time has not taken yet counts as other work, so
+    // that a run of insert swaps cannot hold the push time behind.
+    other_work = (walking != 2'b00) || level0_pending || (walk_time != push_time_q) || (flush_pending != 2'b00) || jump ||
+                 time_moved;
 
     case (state)
       STATE_IDLE: begin
