@@ -37,7 +37,16 @@ if {$clock_cluster_size ne ""} {
   lappend cts_args -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 }
+if {[info exists clock_tree_options]} {
+  lappend cts_args {*}$clock_tree_options
+}
 clock_tree_synthesis {*}$cts_args
+
+# Buffer long clock wires where a level sets a length, so that no branch is
+# mostly wire. Wire delay hardly changes from SS to FF while cell delay halves.
+if {[info exists clock_max_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_max_wire_length
+}
 detailed_placement
 
 # leaf nets of one clock net: those below it through buffers that clock registers
