@@ -486,13 +486,20 @@ clock earlier by the gate delay, the delay buffers below it and the slice's
 insertion delay. The slice's tree must keep its insertion delay within 350 ps
 at SS, because the status budget below counts on it.
 
-The tree builder balances the gated branches only coarsely, because each gated
-net gets a tree of its own. After the tree, the flow upsizes or splits leaf
+The tree builder is run without its own insertion-delay balance. Its
+estimate of the trees below the clock gates was far off, and its delay chains
+made the whole tree late (a target of 812 ps at SS, against 631 ps without
+them). Clock wires longer than 60 um are buffered, so that no branch is mostly
+wire. After the tree, the flow gives the registers on a net that also feeds
+clock gates a buffer of their own at their centre, upsizes or splits leaf
 buffers whose registers see more than 50 ps of slew at SS, and then adds
-``BUFx2`` delay buffers to each branch that lies more than half a buffer's
-delay earlier than the latest branch. A slice's registers count at its clock
-pin plus the insertion delay of its slow view. The delay goes on the gated
-side of the coarse gates, so that it stops with its group:
+``BUFx12f`` delay buffers to each branch that lies more than half a buffer's
+delay earlier than the latest branch. ``BUFx12f`` is chosen because its delay
+scales from SS to FF as the tree's own buffers do (a ratio of 1.73, against
+1.82 for ``BUFx2``), so that balanced branches stay close at FF. A slice's
+branch counts at its clock pin plus the insertion delay of its slow view, and
+the scan lockup latches beside the pin are left out of its mean. The delay
+goes on the gated side of the coarse gates, so that it stops with its group:
 
 - A coarse gate with fine gates below it is passed through. Delay that every
   branch below it needs is added once, on the gate's output. Beyond that,
@@ -502,13 +509,22 @@ side of the coarse gates, so that it stops with its group:
   every slice gate, takes its delay on its output. A slice gate takes at most
   100 ps there, because that delay counts against the status budget (Slice
   port budgets), and any more ahead of its clock input.
+- Delay below a coarse gate clocks the gate earlier against the registers that
+  launch its enable. Where the enable's setup slack, with those registers at
+  the target, would fall below zero, the delay goes ahead of the gate instead.
 - A fine gate on the free-running tree (the ingress register's) takes its
   delay ahead of its clock input. Its enable comes from ``ingress_tvalid``
   and has no slack to give to an earlier gate clock.
 
-Registers on a net that also feeds a gate are not moved. Each slice's gate is
-an ``ICGx4`` rather than the RTL's ``ICGx1``, since the slice's clock pin and
-its wire load the gate as much as a whole leaf.
+Each slice's gate is an ``ICGx4`` rather than the RTL's ``ICGx1``, since the
+slice's clock pin and its wire load the gate as much as a whole leaf.
+
+Hold repair after the tree uses the ``HB`` delay cells alone. With the plain
+buffers allowed it took ``BUFx2`` cells of about 12 ps at FF, six of them for
+an input that is 70 ps short. Most of the hold misses before repair are at the
+ingress and refill inputs, whose budgets count from the registers' mean clock
+arrival, so that 5% derates on a 630 ps insertion delay take about 60 ps of
+their hold margin.
 
 ``clk_ref`` enters beside ``clk_core`` and reaches only the divider and the
 synchronizer's source register. The project's scripts report skew and insertion

@@ -1,10 +1,11 @@
 # Clock balance of gated branches
 
-# The tree builder balances the branches behind the top's clock gates and the
-# slices' clock pins only coarsely (110 ps apart at the top). Each branch
-# that cannot be reached from a shared buffer gets delay buffers here, until
-# its registers' mean arrival meets the latest branch. The delay goes on the
-# gated side of the RTL's coarse gates, so that it stops with its group.
+# The top's tree is built without the tree builder's insertion delay balance,
+# whose estimate of the trees below the clock gates was far off and whose
+# delay chains made the whole tree late. Each branch gets delay buffers here
+# instead, until its registers' mean arrival meets the latest branch. The
+# delay goes on the gated side of the RTL's coarse gates, so that it stops
+# with its group, except where a gate's enable needs the later gate clock.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -110,9 +111,20 @@ proc find_branches {net {owner ""}} {
   return $branches
 }
 
-# mean late arrival of a branch's registers, the slices' insertion included
+# Mean late arrival of a branch's registers, the slices' insertion included.
+# A branch that holds a slice counts at the slice alone, since the scan lockup
+# latches beside its pin run far ahead of the slice's own registers.
 proc branch_arrival {sinks} {
   global slice_insertion
+  set slices {}
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend slices $iterm
+    }
+  }
+  if {[llength $slices] > 0} {
+    set sinks $slices
+  }
   set total 0.0
   set count 0
   foreach iterm $sinks {
@@ -133,6 +145,60 @@ proc branch_arrival {sinks} {
   }
   return [expr {$total / $count}]
 }
+
+# nets below a net that feed both clock gates and registers, with those registers
+proc mixed_nets {net} {
+  set found {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {[has_gate $output]} {
+        lappend found {*}[mixed_nets $output]
+      }
+    } elseif {[is_gate $inst]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL" && [has_gate $output]} {
+        lappend found {*}[mixed_nets $output]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] > 0 && [has_gate $net]} {
+    lappend found [list $net $registers]
+  }
+  return $found
+}
+
+# Give the registers on a net that also feeds clock gates a buffer of their
+# own at their centre. The tree builder mixes them when it ignores insertion
+# delay, and the balance could not move them otherwise.
+set root_net [[[ord::get_db_block] findBTerm $clock_balance_port] getNet]
+set separated 0
+if {[info exists clock_balance_register_cell]} {
+  foreach mixed [mixed_nets $root_net] {
+    lassign $mixed net registers
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $registers]
+    insert_buffer -buffer_cell $clock_balance_register_cell -load_pins [lmap iterm $registers {get_pins [$iterm getName]}] \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name clkreg_$separated -net_name clkregnet_$separated
+    incr separated
+  }
+  estimate_parasitics -placement
+}
+puts $balance_report "registers split off $separated nets that also feed clock gates"
 
 # Upsize leaf drivers whose registers see a slow clock edge, and split a
 # leaf that is still slow at the largest size into two halves along its
@@ -209,11 +275,29 @@ for {set round 0} {$round < 4} {incr round} {
   puts $balance_report "leaf round $round: $changed slow leaves upsized or split"
 }
 
+# Predict a coarse gate's enable slack once the registers that launch its
+# worst enable path meet the target, with no more delay ahead of the gate.
+proc enable_outlook {gate target} {
+  set path_end [lindex [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  set slack [expr {[$path_end slack] * 1e12}]
+  set start [lindex [[$path_end path] pins] end]
+  if {[catch {sta::sta_to_db_pin $start} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    return $slack
+  }
+  set launch [branch_arrival [list $iterm]]
+  if {$launch eq ""} {
+    return $slack
+  }
+  return [expr {$slack + $launch - $target}]
+}
+
 # Add delay to early branches until each meets the branch that was latest
 # after the tree. A branch takes another buffer only while it lies more than
 # half a buffer's delay early, so that no branch overshoots. Delay that every
 # branch below a coarse gate needs goes once on the gate's output.
-set root_net [[[ord::get_db_block] findBTerm $clock_balance_port] getNet]
 set added 0
 set target ""
 set step 15.0
@@ -227,9 +311,13 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   foreach branch $branches {
     set arrival [branch_arrival [lindex $branch 1]]
     lappend arrivals $arrival
+    if {$arrival eq ""} {
+      continue
+    }
     set key [[lindex [lindex $branch 1] 0] getName]
-    if {$arrival ne "" && [dict exists $before $key]} {
-      lappend steps [expr {$arrival - [dict get $before $key]}]
+    if {[dict exists $before $key]} {
+      lassign [dict get $before $key] earlier count
+      lappend steps [expr {($arrival - $earlier) / $count}]
     }
   }
   if {[llength $steps] > 0} {
@@ -240,6 +328,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   }
   set before [dict create]
   set inserted 0
+  set enable_moves 0
 
   # find the coarse gates whose branches are all early
   set earliest [dict create]
@@ -254,9 +343,11 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
   }
   set shared {}
+  set shared_counts [dict create]
   dict for {owner late} $earliest {
     if {$late > $step / 2} {
       lappend shared $owner
+      dict set shared_counts $owner [expr {$round == 0 || $step < 5.0 ? 1 : max(1, int($late / $step))}]
       lappend branches [list $owner {} below ""]
       lappend arrivals [expr {$target - $late}]
     }
@@ -265,7 +356,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   foreach branch $branches arrival $arrivals {
     lassign $branch root sinks side owner
     if {$owner in $shared && $arrival ne ""} {
-      dict set before [[lindex $sinks 0] getName] $arrival
+      set count [dict get $shared_counts $owner]
+      dict set before [[lindex $sinks 0] getName] [list $arrival $count]
     }
     if {$root eq "" || $arrival eq "" || $target - $arrival <= $step / 2 || $owner in $shared} {
       continue
@@ -273,39 +365,57 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set inst [$root getInst]
     lassign [$inst getLocation] x y
 
-    # The delay below a slice gate counts against the slice's status budget,
-    # so any more than that budget allows goes ahead of the gate.
-    if {$side eq "below" && [string match $slice_gate_pattern [$inst getName]]} {
-      set below [expr {[dict exists $slice_delay $inst] ? [dict get $slice_delay $inst] : 0.0}]
-      if {$below + abs($step) > $clock_balance_slice_delay} {
-        set side above
-        set root [$inst findITerm CLK]
-      } else {
-        dict set slice_delay $inst [expr {$below + abs($step)}]
-      }
+    # Take as many buffers as fit in the gap at the last round's step, one in
+    # the first round while the step is still a guess.
+    set count [expr {$round == 0 || $step < 5.0 ? 1 : max(1, int(($target - $arrival) / $step))}]
+    if {[llength $sinks] > 0} {
+      dict set before [[lindex $sinks 0] getName] [list $arrival $count]
     }
-    if {$side eq "below"} {
-      set loads {}
-      foreach iterm [[$root getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lappend loads [get_pins [$iterm getName]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      # Delay below a coarse gate clocks the gate early against the registers
+      # that launch its enable, so where the enable would then miss setup the
+      # delay goes ahead of the gate.
+      if {$side eq "below" && [info exists clock_balance_enable_margin] && [is_coarse_gate $inst]} {
+        set outlook [enable_outlook $inst $target]
+        if {$outlook ne "" && $outlook < $clock_balance_enable_margin} {
+          set side above
+          set root [$inst findITerm CLK]
+          incr enable_moves
         }
       }
-    } else {
-      set loads [get_pins [$root getName]]
+
+      # The delay below a slice gate counts against the slice's status budget,
+      # so any more than that budget allows goes ahead of the gate.
+      if {$side eq "below" && [string match $slice_gate_pattern [$inst getName]]} {
+        set below [expr {[dict exists $slice_delay $inst] ? [dict get $slice_delay $inst] : 0.0}]
+        if {$below + abs($step) > $clock_balance_slice_delay} {
+          set side above
+          set root [$inst findITerm CLK]
+        } else {
+          dict set slice_delay $inst [expr {$below + abs($step)}]
+        }
+      }
+
+      if {$side eq "below"} {
+        set loads {}
+        foreach iterm [[$root getNet] getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads [get_pins [$iterm getName]]
+          }
+        }
+      } else {
+        set loads [get_pins [$root getName]]
+      }
+      insert_buffer -buffer_cell $clock_balance_cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbal_$added -net_name clkbalnet_$added
+      incr added
+      incr inserted
     }
-    insert_buffer -buffer_cell $clock_balance_cell -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clkbal_$added -net_name clkbalnet_$added
-    if {[llength $sinks] > 0} {
-      dict set before [[lindex $sinks 0] getName] $arrival
-    }
-    incr added
-    incr inserted
   }
   estimate_parasitics -placement
-  puts $balance_report [format "balance round %d: %d branches, target %.1f ps, step %.1f ps, %d delay buffers added, %d of them shared below a coarse gate" \
-    $round [expr {[llength $branches] - [llength $shared]}] $target $step $inserted [llength $shared]]
+  puts $balance_report [format "balance round %d: %d branches, target %.1f ps, step %.1f ps, %d delay buffers added, %d of them shared below a coarse gate, %d moved ahead of a gate for its enable" \
+    $round [expr {[llength $branches] - [llength $shared]}] $target $step $inserted [llength $shared] $enable_moves]
   if {$inserted == 0} {
     break
   }

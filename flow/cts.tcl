@@ -127,12 +127,27 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 # Repair hold with margin, with delay cells allowed for it alone. The SRAM
 # inputs need about 50 ps more than a register's at every corner.
 unset_dont_use $hold_delay_cells
+
+# Bar the plain buffers from hold repair where a level asks for it. The
+# resizer otherwise takes the smallest buffer, about 12 ps at FF, and an
+# input that is 70 ps short then needs six of them.
+set plain_buffers [get_lib_cells */BUFx*]
+if {[info exists hold_delay_cells_only] && $hold_delay_cells_only} {
+  set_dont_use $plain_buffers
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
   -max_buffer_percent $hold_max_buffer_percent
 set_dont_use $hold_delay_cells
+if {[info exists hold_delay_cells_only] && $hold_delay_cells_only} {
+  unset_dont_use $plain_buffers
+}
+
+# count the hold cells, those inside modules too
 set hold_cells [dict create]
-foreach inst [get_cells hold*] {
-  dict incr hold_cells [get_property $inst ref_name]
+foreach inst [$block getInsts] {
+  if {[string match hold* [lindex [split [$inst getName] /] end]]} {
+    dict incr hold_cells [[$inst getMaster] getName]
+  }
 }
 puts "cts: hold cells $hold_cells"
 

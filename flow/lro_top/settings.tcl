@@ -44,8 +44,12 @@ set slice_gate_pattern {*u_gate.u_icg}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size {}
+set clock_tree_options {-no_insertion_delay}
+set clock_max_wire_length 60
 set clock_balance_port clk_core
-set clock_balance_cell BUFx2_ASAP7_75t_L
+set clock_balance_cell BUFx12f_ASAP7_75t_L
+set clock_balance_register_cell BUFx8_ASAP7_75t_L
+set clock_balance_enable_margin 0
 set clock_balance_gate_pattern {*u_icg}
 set clock_balance_slice_delay 100
 set clock_balance_tolerance 8
@@ -55,6 +59,7 @@ set repair_max_utilization 75
 set hold_margin 10
 set hold_max_buffer_percent 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_delay_cells_only 1
 set legalize_displacement {1000 200}
 
 # routing
