@@ -121,6 +121,18 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# Repair slew and capacitance again where a level gives margins for it, with
+# the test controls free. The tree builder moves clock gates towards their
+# registers, which stretched the top's scan and test enable nets to the gates
+# (over 400 ps of slew at SE) and some enable nets.
+if {[info exists cts_repair_margins]} {
+  set test_controls [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  repair_design {*}$cts_repair_margins
+  set_case_analysis 0 $test_controls
+  estimate_parasitics -placement
+}
+
 # repair setup at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
 

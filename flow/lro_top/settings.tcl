@@ -56,6 +56,7 @@ set clock_balance_tolerance 8
 set clock_balance_rounds 16
 set clock_slew_target 50
 set repair_max_utilization 75
+set cts_repair_margins {-slew_margin 25 -cap_margin 20}
 set hold_margin 10
 set hold_max_buffer_percent 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
