@@ -101,6 +101,36 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 8,276
+   * - slice frozen outline
+     - 921113e
+     - lro_slice
+     - GDS, sign-off run stopped before mutants
+     - +19.5
+     - 0
+     - +6.4 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,961 (with taps)
+   * - slice timer fix
+     - e2f37ef
+     - lro_slice
+     - GDS, full sign-off run
+     - +19.0
+     - 0
+     - +7.3 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,974 (with taps)
+   * - top tree trials
+     - 6694455
+     - lro_top
+     - clock tree and repair
+     - +3.5
+     - 0
+     - +7.2 (FF)
+     - -
+     - -
+     - -
 
 Records:
 
@@ -119,3 +149,10 @@ Records:
 - ``top_clock_balance.rst``: the top rebuilt with its gated clock branches
   balanced, register names kept by synthesis and the routed slice LEF, with
   its flat timing, power ratios and sign-off run.
+- ``slice_frozen.rst``: the slice rebuilt twice in the frozen outline, before
+  and after the timer's swap-rule fix, with its layout check, scan shift and
+  sign-off runs.
+- ``top_clock_tree.rst``: the top's tree built without the builder's latency
+  balance and balanced with delay that tracks across corners.
+- ``top_grid.rst``: the top's power grid designed again from the current it
+  carries.

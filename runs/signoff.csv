@@ -1,6 +1,10 @@
 name,figure,value
 lro_slice,bench_close_latency_cycles,13
+lro_slice,bench_full_headers_per_kcycle,595
 lro_slice,bench_ingress_headers_per_kcycle,1000
+lro_slice,bench_partial_headers_per_kcycle,149
+lro_slice,bench_partial_inserts_slice2,382
+lro_slice,bench_partial_inserts_slice6,363
 lro_slice,bench_power_full_end_ns,8325
 lro_slice,bench_power_full_start_ns,3325
 lro_slice,bench_power_idle_end_ns,38581
@@ -8,18 +12,18 @@ lro_slice,bench_power_idle_start_ns,33581
 lro_slice,bench_power_partial_end_ns,25325
 lro_slice,bench_power_partial_start_ns,20325
 lro_slice,bench_slice_inserts_per_kcycle,500
-lro_slice,cell_area_um2,2917.44
-lro_slice,core_area_um2,10432.9
-lro_slice,die_area_um2,10879.6
+lro_slice,cell_area_um2,2925.99
+lro_slice,core_area_um2,9550.48
+lro_slice,die_area_um2,9977.39
 lro_slice,excepted_endpoints,0
 lro_slice,exceptions,2
-lro_slice,hold_slack_ns,0.002001
+lro_slice,hold_slack_ns,0.002431
 lro_slice,period_ns,1
-lro_slice,power_mw,16.0689
-lro_slice,setup_slack_ns,0.004596
-lro_slice,synth_cells,17639
+lro_slice,power_mw,16.0678
+lro_slice,setup_slack_ns,0.018987
+lro_slice,synth_cells,17754
 lro_slice,timed_endpoints,14738
-lro_slice,wire_length_um,153453
+lro_slice,wire_length_um,148447
 lro_top,bench_close_latency_cycles,13
 lro_top,bench_ingress_headers_per_kcycle,1000
 lro_top,bench_power_full_end_ns,8325
