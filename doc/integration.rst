@@ -12,12 +12,14 @@ area. The ports, beat and record formats and registers are given in
 in *Lovebird-LRO specification*. This page gives what you need to place and
 connect the block.
 
-The outlines below are frozen. The views and figures that go with them come
-from the last routed top (flow of commit d6b7e3e, die 571.32 x 285.66 um, run
-"top clock balance" in ``runs/``) until the next release run of ``make
-signoff`` rebuilds both levels in the frozen outlines. Positions that the pin
-and grid scripts derive from the outline are given here for the frozen one,
-and the exact shapes are those of the hand-off LEF.
+The outlines below are frozen. The slice is signed off in its frozen outline
+(commit e2f37ef, run "slice timer fix" in ``runs/``), and its views are those
+of that run. The top's figures come from the last routed top (flow of commit
+d6b7e3e, die 571.32 x 285.66 um, run "top clock balance") until the top in
+the frozen outline, now routed only globally (run "top frozen"), is finished
+and signed off. Positions that the pin and grid scripts derive from the
+outline are given here for the frozen one, and the exact shapes are those of
+the hand-off LEF.
 
 
 Outline and placement

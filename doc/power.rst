@@ -13,9 +13,11 @@ where the drop must stay within 3% per rail.
 
 Every figure on this page comes from the last routed top, built with the flow
 of commit d6b7e3e in a die of 571.32 x 285.66 um on the routed slice of commit
-db8bd39 (98.28 x 110.70 um), run "top clock balance" in ``runs/``. The frozen
-outlines (slice 98.28 x 101.52 um, top 534.60 x 267.30 um) have not been routed
-yet, and the next release run of ``make signoff`` replaces these figures.
+db8bd39 (98.28 x 110.70 um), run "top clock balance" in ``runs/``. The slice
+in its frozen outline (98.28 x 101.52 um, commit e2f37ef, run "slice timer
+fix") reads the same 16.07 mW at TT in its own sign-off run. The top in its
+frozen outline (534.60 x 267.30 um) is not yet routed, and the next release
+run of ``make signoff`` replaces these figures.
 
 The SRAMs have a typical view only, and their power in the kit's Liberty and
 the SRAM power estimates of the requirements are not measured on silicon or
