@@ -872,8 +872,10 @@ of the last push. Until that reload ends, inserts keep the old push time, so a
 descriptor that opens within those few cycles after a tick gets a deadline 1 us
 earlier than ``time_now`` plus its timeout would give. An insert that needs a
 bucket that is not loaded because the timeout has changed waits for the reload,
-at most four slots. While the register holds a bucket, the SRAM copy of that
-bucket's heads is stale and is not used.
+at most four slots. Two such reloads never follow each other while a tick is
+still to be taken, so the reload after a tick happens within those few cycles
+even when every header needs another bucket. While the register holds a
+bucket, the SRAM copy of that bucket's heads is stale and is not used.
 
 Walk and cascade
 ----------------
