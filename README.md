@@ -47,9 +47,9 @@ Figures come from the commit and run named in each row. Run records are in
 | cells, 8 slices and top | about 214,000 | 181,320 at synthesis (slice 17,754, top 39,288) | e2f37ef and 6694455, synthesis of "slice timer fix" and "top frozen" |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; empty on the last routed top | d6b7e3e, layout check (old outline) |
 | SLVT share | at most 25% of cells | slice 2.9% routed; top 1.1% on the last routed top | e2f37ef, layout check; d6b7e3e |
-| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; 8e18dfb, `signoff run --only design,bench,mutants` on the top |
-| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; 8e18dfb, the same top run |
-| RTL line and branch coverage | 90% | slice 100% lines and branches | e2f37ef, slice sign-off run |
+| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
+| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
+| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11 | e2f37ef; 6694455, "top frozen" placement |
 | power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **fail** on the last routed top: idle 19.6%, partial 40.5%; with the coarse gates the tree-stage netlist read 9.7% and 31.8% | d6b7e3e, `make power-ratio`; 5465bcb, `make power-ratio STAGE=cts` on a tree-stage trial |
 | IR at 1.25 times peak | at most 3% per rail | **fail** on the last routed top: 3.21% on VDD, 3.14% on VSS | d6b7e3e, `make ir-map` (old outline) |
@@ -97,7 +97,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (13.5 minutes on 15 cores at commit 08bbd42; the bench's twelve runs take about 30 s): lock, design, bench, mutants and coverage on both levels, the four-state reset run, the slice's scan shift simulation (and its failure on swapped scan inputs), the slice flow through global placement with its CI checks, the floorplan check (and its failures on a flipped bank and on too many SLVT cells), `signoff run --early` on both levels |
+| `make test` | the test command (12 minutes on 15 cores at commit dd0ce6d; the bench's twelve runs take about 30 s): lock, design, bench, mutants and coverage on both levels, the four-state reset run, the slice's scan shift simulation (and its failure on swapped scan inputs), the slice flow through global placement with its CI checks, the floorplan check (and its failures on a flipped bank and on too many SLVT cells), `signoff run --early` on both levels |
 | `make place LEVEL=lro_slice` | synthesis, floorplan, global and detailed placement of the slice |
 | `make gds LEVEL=lro_slice` | the slice through clock tree, global and detailed route, the ECO, fill and GDS |
 | `make views` | the routed slice's LEF and SS, TT and FF timing models, one OpenROAD session a corner |
