@@ -20,7 +20,17 @@ global_route -congestion_iterations $congestion_iterations -critical_nets_percen
 # M3 are far slower than the placement estimate, and the gated clock branches
 # in the bank channels lose the skew that the tree had.
 estimate_parasitics -global_routing
-repair_design {*}[expr {[info exists route_repair_margins] ? $route_repair_margins : {}}]
+if {[info exists route_repair_margins]} {
+  # Free the test controls for the repair where a level gives margins, as
+  # placement does. Held constant, the scan and test enable nets to the top's
+  # moved clock gates kept up to 375 ps of slew.
+  set test_controls [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_controls
+  repair_design {*}$route_repair_margins
+  set_case_analysis 0 $test_controls
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations $congestion_iterations

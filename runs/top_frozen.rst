@@ -65,3 +65,20 @@ repaired. The setup miss of the tree stage (-20.2 ps at ``u_front/_3945_/ENA``)
 has the same cause. On this run's tree database, a ``repair_design`` with the
 test controls free left no pin over the limit. Commit 26d693c adds it to the
 top's tree stage; this run was built before it and keeps the violations.
+
+The tree stage of commit 26d693c on this run's placement, at six threads
+rather than the pinned eight (run "top tree slew fix"), repaired five nets
+with 10 buffers and left no SE pin over the limit. Its report lists two pins,
+a scan input of the configuration registers driven by a hold cell at 372 ps,
+which the global route's repair treats as any data net. Setup after the stage
+read -14.3 ps at ``u_front/_3945_/ENA`` (-20.2 ps in "top frozen") and hold
++6.1 ps, with the same 1,896 hold cells.
+
+Its global route with the repair of commit 26d693c alone still read four SE
+pins over the limit (up to 374.8 ps), since global route's repair held the
+test controls constant. With the test controls freed there too (commit
+f_route), global route read setup +20.9 ps and hold +9.9 ps with no overflow,
+and no SE pin over the limit. Six other pins were then over it, the input
+``[28]`` of four queue entries of slice 2 and one of slice 6 at up to
+364.7 ps and one placement buffer's input at 363.5 ps, all data nets that the
+stage's setup and hold repairs reach after its slew repair. They are open.
