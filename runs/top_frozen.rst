@@ -77,7 +77,7 @@ read -14.3 ps at ``u_front/_3945_/ENA`` (-20.2 ps in "top frozen") and hold
 Its global route with the repair of commit 26d693c alone still read four SE
 pins over the limit (up to 374.8 ps), since global route's repair held the
 test controls constant. With the test controls freed there too (commit
-f_route), global route read setup +20.9 ps and hold +9.9 ps with no overflow,
+880ae8b), global route read setup +20.9 ps and hold +9.9 ps with no overflow,
 and no SE pin over the limit. Six other pins were then over it, the input
 ``[28]`` of four queue entries of slice 2 and one of slice 6 at up to
 364.7 ps and one placement buffer's input at 363.5 ps, all data nets that the
