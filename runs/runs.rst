@@ -131,6 +131,26 @@ A dash means that the run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - top frozen
+     - 6694455
+     - lro_top
+     - global route (detailed route not finished)
+     - +20.5
+     - 0
+     - +10.0 (FF)
+     - 0 (GRT)
+     - 8,805 after pass 1
+     - 7,341 at placement
+   * - top tree slew fix
+     - 880ae8b
+     - lro_top
+     - global route, on the placement of "top frozen"
+     - +20.9
+     - 0
+     - +9.9 (FF)
+     - 0 (GRT)
+     - -
+     - -
 
 Records:
 
@@ -156,3 +176,5 @@ Records:
   balance and balanced with delay that tracks across corners.
 - ``top_grid.rst``: the top's power grid designed again from the current it
   carries.
+- ``top_frozen.rst``: the top rebuilt in the frozen outline through global
+  route, and the slew repair of the test controls after the tree.

@@ -42,7 +42,11 @@ global-route estimates.
      - +10.0
      - no overflow, M4 at 14.3% of its tracks; 215 more hold buffers
 
-RESULT_ROUTE
+Detailed routing began at 16:47 at eight threads. Its first pass ended with
+8,805 violations after 50 min, and its second was at 70% (6,003 violations)
+at 18:22, when the run was left behind at the session's end. The top in the
+frozen outline therefore has no routed database, own final timing, layout
+check or sign-off run yet.
 
 Slew on the test controls
 =========================
