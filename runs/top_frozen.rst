@@ -44,7 +44,7 @@ global-route estimates.
 
 Detailed routing began at 16:47 at eight threads. Its first pass ended with
 8,805 violations after 50 min, and its second was at 70% (6,003 violations)
-at 18:22, when the run was left behind at the session's end. The top in the
+at 18:22, where the run was stopped. The top in the
 frozen outline therefore has no routed database, own final timing, layout
 check or sign-off run yet.
 
