@@ -39,7 +39,7 @@ Figures come from the commit and run named in each row. Run records are in
 | top clock tree | balanced against the slices' insertion, hold buffers few | target 633.3 ps at SS, 1,896 hold cells at the tree stage (6,356 before the tree's redesign) | 6694455, "top frozen"; "top tree trials" (`runs/top_clock_tree.rst`) |
 | top `clk_core` (func, shift) | setup and hold >= 0 | last top signed off: hold -7.0 ps at FF on three scan inputs | d6b7e3e, "top clock balance" (old outline) |
 | top power and IR | IR drop at most 1.8% at the workload's power | **fail** on the last top signed off: 2.19% on VDD, 2.12% on VSS; the redesigned grid reads 0.63% and 0.65% in the estimate before routing | d6b7e3e, "top clock balance" (old outline); fc3a25b, `scripts/ir_estimate.tcl` (`runs/top_grid.rst`) |
-| top slew | at most 320 ps | last top signed off: 4 pins over, worst 360.9 ps; "top frozen" has six test-control pins up to 427 ps after the tree, fixed in the flow by 26d693c | d6b7e3e, "top clock balance"; 6694455, "top frozen" |
+| top slew | at most 320 ps | last top signed off: 4 pins over, worst 360.9 ps. "top frozen" has six test-control pins up to 427 ps at global route; with the repairs of 26d693c and 880ae8b none, and six data pins up to 364.7 ps left open | d6b7e3e, "top clock balance"; 6694455, "top frozen"; 880ae8b, "top tree slew fix" |
 | flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **fail** on the last routed top: func setup -4.0 ps at SS, hold -10.9 ps at FF; shift hold -3.4 ps at FF | d6b7e3e, `make flat-timing` (old outline) |
 | headers accepted | at least 1000 per kcycle | 1000 | e2f37ef, `+test=workload` in the slice's sign-off run |
 | inserts into one slice | at least 500 per kcycle | 500 | e2f37ef, `+test=single_slice` in the slice's sign-off run |
@@ -190,5 +190,8 @@ stage reruns when the content of its inputs changes.
   budgets count from the registers' mean clock arrival, so that the 5%
   derates on about 630 ps of insertion take about 60 ps of their hold margin
   (record `runs/top_clock_tree.rst`).
+- At the top's global route, six data pins read up to 364.7 ps against the
+  320 ps limit after the stage's setup and hold repairs, which come after its
+  slew repair (run "top tree slew fix").
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
   that read both levels' netlists and parasitics.
