@@ -5,6 +5,11 @@ cd "$(dirname "$0")/.."
 
 root=${BUILD_ROOT:-build}
 threads=${NUM_THREADS:-8}
+# Threads of the sign-off runs, which run in the background: the slice's
+# beside the top's build, the top's beside the project's own checks
+slice_jobs=${SLICE_SIGNOFF_JOBS:-6}
+top_jobs=${TOP_SIGNOFF_JOBS:-10}
+check_threads=${CHECK_THREADS:-4}
 make_tool=${MAKE:-make}
 selection=" ${SIGNOFF_STEPS:-} "
 dry_run=${DRY_RUN:-}
@@ -14,7 +19,7 @@ record=()
 began=$(date +%s)
 
 names=()
-declare -A verdict_of minutes_of figures_of log_of ran_of
+declare -A verdict_of minutes_of figures_of log_of ran_of check_of start_of pid_of
 
 # Record a verdict and its figures for the summary
 verdict() {
@@ -52,50 +57,91 @@ selected() {
   [ "$selection" = "  " ] || [[ $selection == *" $1 "* ]]
 }
 
-# Run one step: its name, the steps that must have passed (ran:STEP for one
-# that must only have run), the check of its results, and its command. A step
-# whose needs are not met is not run and fails. A need left out by
-# SIGNOFF_STEPS counts as met, so that a run can resume after the builds,
-# though the summary then fails for the steps left out.
-step() {
+# Decide whether a step runs: its name, the steps that must have passed
+# (ran:STEP for one that must only have run) and its command. A step whose
+# needs are not met is not run and fails. A need left out by SIGNOFF_STEPS
+# counts as met, so that a run can resume after the builds, though the
+# summary then fails for the steps left out. A need still running in the
+# background is waited for first. Returns 0 when the step is to run.
+prepare_step() {
   current=$1
-  local needs=$2 check=$3
-  shift 3
+  local needs=$2
+  shift 2
   names+=("$current")
   log_of[$current]=$out/logs/$current.log
   minutes_of[$current]=-
   step_log=
   if ! selected "$current"; then
     verdict "NOT RUN" "not in SIGNOFF_STEPS"
-    return
+    return 1
   fi
   if [ -n "$dry_run" ]; then
     echo "step $current (needs: ${needs:-nothing}): $*"
     [ "$1" = "$make_tool" ] && show_commands "$@"
     verdict_of[$current]=PASS
-    return
+    return 1
   fi
-  local need
+  local need name=$current
+  for need in $needs; do
+    finish_step "${need#ran:}"
+  done
+  current=$name
   for need in $needs; do
     if [[ $need == ran:* ]]; then
       need=${need#ran:}
       if [ -z "${ran_of[$need]:-}" ] && [ "${verdict_of[$need]:-}" != "NOT RUN" ]; then
         verdict FAIL "not run, because $need did not run"
-        return
+        return 1
       fi
     elif [ "${verdict_of[$need]:-}" != PASS ] && [ "${verdict_of[$need]:-}" != "NOT RUN" ]; then
       verdict FAIL "not run, because $need did not pass"
-      return
+      return 1
     fi
   done
   echo "signoff all: $current started at $(date +%H:%M), log ${log_of[$current]}"
   step_log=${log_of[$current]}
-  local start=$(date +%s)
-  "$@" > "${log_of[$current]}" 2>&1
-  local status=$?
+  start_of[$current]=$(date +%s)
+}
+
+# Judge a step that has ended, from its exit status
+judge_step() {
+  current=$1
   ran_of[$current]=1
-  minutes_of[$current]=$(( ($(date +%s) - start + 30) / 60 ))
-  "$check" "$status" "${log_of[$current]}"
+  minutes_of[$current]=$(( ($(date +%s) - start_of[$current] + 30) / 60 ))
+  step_log=${log_of[$current]}
+  "${check_of[$current]}" "$2" "${log_of[$current]}"
+}
+
+# Run one step: its name, its needs, the check of its results and its command
+step() {
+  local name=$1 needs=$2 check=$3
+  shift 3
+  check_of[$name]=$check
+  prepare_step "$name" "$needs" "$@" || return 0
+  "$@" > "${log_of[$name]}" 2>&1
+  judge_step "$name" $?
+}
+
+# Start a step in the background, with the same arguments as step; the next
+# step that needs it, or the summary, waits for it and judges it
+background_step() {
+  local name=$1 needs=$2 check=$3
+  shift 3
+  check_of[$name]=$check
+  prepare_step "$name" "$needs" "$@" || return 0
+  "$@" > "${log_of[$name]}" 2>&1 &
+  pid_of[$name]=$!
+  echo "signoff all: $name runs in the background"
+}
+
+# Wait for a background step, if one of that name still runs, and judge it
+finish_step() {
+  local name=$1 status
+  [ -n "${pid_of[$name]:-}" ] || return 0
+  wait "${pid_of[$name]}"
+  status=$?
+  unset "pid_of[$name]"
+  judge_step "$name" $status
 }
 
 # build of one level to GDS
@@ -273,49 +319,63 @@ fi
 picture=runs/lro_top_ir_map.png
 levels_make=("$make_tool" --no-print-directory BUILD_ROOT="$root" NUM_THREADS="$threads")
 
-# build the slice, its routed views and the top, each to GDS
+checks_make=("$make_tool" --no-print-directory BUILD_ROOT="$root" NUM_THREADS="$check_threads")
+
+# Sign-off runs where the build root is build/, and a failed verdict for
+# each where it is not
+signoff_step() {
+  local level=$1 needs=$2 jobs=$3
+  if [ $signoff_ready = 1 ] || [ -n "$dry_run" ]; then
+    background_step "signoff_$level" "$needs" check_signoff \
+      signoff run "signoff/$level.toml" --out "$root/signoff/$level" -j "$jobs" "${record[@]}"
+    return
+  fi
+  current=signoff_$level
+  names+=("$current")
+  minutes_of[$current]=-
+  if selected "$current"; then
+    verdict FAIL "not run, because the build root is not build/"
+  else
+    verdict "NOT RUN" "not in SIGNOFF_STEPS"
+  fi
+}
+
+# the slice to GDS and its routed views
 step build_lro_slice "" check_build "${levels_make[@]}" gds LEVEL=lro_slice
 step views_lro_slice "build_lro_slice" check_views "${levels_make[@]}" views
+
+# the slice's sign-off run beside the top's build, since the top's levels
+# check reads it
+signoff_step lro_slice "build_lro_slice" "$slice_jobs"
+
+# the top to GDS, its views and the hand-off folder
 step build_lro_top "views_lro_slice" check_build "${levels_make[@]}" gds LEVEL=lro_top
 step views_lro_top "build_lro_top" check_views "${levels_make[@]}" top-views
 step handoff "build_lro_slice views_lro_slice build_lro_top views_lro_top" check_handoff "${levels_make[@]}" handoff
 
-# project checks on the routed netlists and databases, ahead of the long
-# sign-off runs
-step scan_lro_slice "build_lro_slice" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_slice
-step scan_lro_top "build_lro_slice build_lro_top" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_top
-step four_state "" check_four_state "${levels_make[@]}" four-state
-step flat_timing "build_lro_slice build_lro_top" check_flat "${levels_make[@]}" flat-timing
-step layout_checks "build_lro_slice build_lro_top" check_layout "${levels_make[@]}" layout-checks
-step reset_bypass "build_lro_top" check_reset_bypass "${levels_make[@]}" reset-bypass
-step power_ratio "build_lro_slice build_lro_top" check_power "${levels_make[@]}" power-ratio
+# the top's sign-off run, once the slice's has ended
+signoff_step lro_top "build_lro_top ran:signoff_lro_slice" "$top_jobs"
 
-# sign-off runs, the slice first, since the top's levels check reads its run
-if [ $signoff_ready = 1 ] || [ -n "$dry_run" ]; then
-  step signoff_lro_slice "build_lro_slice" check_signoff \
-    signoff run signoff/lro_slice.toml --out "$root/signoff/lro_slice" -j "$threads" "${record[@]}"
-  step signoff_lro_top "build_lro_top" check_signoff \
-    signoff run signoff/lro_top.toml --out "$root/signoff/lro_top" -j "$threads" "${record[@]}"
-else
-  for current in signoff_lro_slice signoff_lro_top; do
-    names+=("$current")
-    minutes_of[$current]=-
-    if selected "$current"; then
-      verdict FAIL "not run, because the build root is not build/"
-    else
-      verdict "NOT RUN" "not in SIGNOFF_STEPS"
-    fi
-  done
-fi
+# project checks on the routed netlists and databases beside it
+step scan_lro_slice "build_lro_slice" check_scan "${checks_make[@]}" scan-shift LEVEL=lro_slice
+step scan_lro_top "build_lro_slice build_lro_top" check_scan "${checks_make[@]}" scan-shift LEVEL=lro_top
+step four_state "" check_four_state "${checks_make[@]}" four-state
+step flat_timing "build_lro_slice build_lro_top" check_flat "${checks_make[@]}" flat-timing
+step layout_checks "build_lro_slice build_lro_top" check_layout "${checks_make[@]}" layout-checks
+step reset_bypass "build_lro_top" check_reset_bypass "${checks_make[@]}" reset-bypass
+step power_ratio "build_lro_slice build_lro_top" check_power "${checks_make[@]}" power-ratio
 
-# IR map from the sign-off runs' voltage files
-step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${levels_make[@]}" ir-map IR_PICTURE="$picture"
+# IR map from both sign-off runs' voltage files
+step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${checks_make[@]}" ir-map IR_PICTURE="$picture"
 
 if [ -n "$dry_run" ]; then
   exit 0
 fi
 
-# summary
+# wait for any step still in the background, then the summary
+for name in "${!pid_of[@]}"; do
+  finish_step "$name"
+done
 elapsed=$(( $(date +%s) - began ))
 status=0
 for name in "${names[@]}"; do
