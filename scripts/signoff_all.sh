@@ -5,11 +5,12 @@ cd "$(dirname "$0")/.."
 
 root=${BUILD_ROOT:-build}
 threads=${NUM_THREADS:-8}
-# Threads of the sign-off runs, which run in the background: the slice's
-# beside the top's build, the top's beside the project's own checks
+# Jobs of the sign-off runs, which run in the background: the slice's beside
+# the top's build, the top's beside the project's own checks. The checks keep
+# the pinned thread count, which is part of each stage's inputs: another count
+# would rebuild both levels from global placement.
 slice_jobs=${SLICE_SIGNOFF_JOBS:-6}
 top_jobs=${TOP_SIGNOFF_JOBS:-10}
-check_threads=${CHECK_THREADS:-4}
 make_tool=${MAKE:-make}
 selection=" ${SIGNOFF_STEPS:-} "
 dry_run=${DRY_RUN:-}
@@ -319,7 +320,6 @@ fi
 picture=runs/lro_top_ir_map.png
 levels_make=("$make_tool" --no-print-directory BUILD_ROOT="$root" NUM_THREADS="$threads")
 
-checks_make=("$make_tool" --no-print-directory BUILD_ROOT="$root" NUM_THREADS="$check_threads")
 
 # Sign-off runs where the build root is build/, and a failed verdict for
 # each where it is not
@@ -357,16 +357,16 @@ step handoff "build_lro_slice views_lro_slice build_lro_top views_lro_top" check
 signoff_step lro_top "build_lro_top ran:signoff_lro_slice" "$top_jobs"
 
 # project checks on the routed netlists and databases beside it
-step scan_lro_slice "build_lro_slice" check_scan "${checks_make[@]}" scan-shift LEVEL=lro_slice
-step scan_lro_top "build_lro_slice build_lro_top" check_scan "${checks_make[@]}" scan-shift LEVEL=lro_top
-step four_state "" check_four_state "${checks_make[@]}" four-state
-step flat_timing "build_lro_slice build_lro_top" check_flat "${checks_make[@]}" flat-timing
-step layout_checks "build_lro_slice build_lro_top" check_layout "${checks_make[@]}" layout-checks
-step reset_bypass "build_lro_top" check_reset_bypass "${checks_make[@]}" reset-bypass
-step power_ratio "build_lro_slice build_lro_top" check_power "${checks_make[@]}" power-ratio
+step scan_lro_slice "build_lro_slice" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_slice
+step scan_lro_top "build_lro_slice build_lro_top" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_top
+step four_state "" check_four_state "${levels_make[@]}" four-state
+step flat_timing "build_lro_slice build_lro_top" check_flat "${levels_make[@]}" flat-timing
+step layout_checks "build_lro_slice build_lro_top" check_layout "${levels_make[@]}" layout-checks
+step reset_bypass "build_lro_top" check_reset_bypass "${levels_make[@]}" reset-bypass
+step power_ratio "build_lro_slice build_lro_top" check_power "${levels_make[@]}" power-ratio
 
 # IR map from both sign-off runs' voltage files
-step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${checks_make[@]}" ir-map IR_PICTURE="$picture"
+step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${levels_make[@]}" ir-map IR_PICTURE="$picture"
 
 if [ -n "$dry_run" ]; then
   exit 0
