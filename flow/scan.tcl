@@ -206,6 +206,67 @@ proc element_input {element} {
   return [$object findITerm scan_in\[[string index $kind end]\]]
 }
 
+# The one flop that a synchronizer's first stage feeds through logic, or ""
+# when it feeds none or more than one. Scan inputs are not followed.
+proc sync_second_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  set flops {}
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend flops $load
+          }
+        } elseif {![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set flops [lsort -unique $flops]
+  return [expr {[llength $flops] == 1 ? [lindex $flops 0] : ""}]
+}
+
+# Put each synchronizer's second stage right behind its first in the chain,
+# on the first stage's branch, so that the first stage feeds that one flop and
+# nothing else: no other flop's scan input and no lockup latch. The shift path
+# between them is the functional path, which hold repair covers.
+proc keep_synchronizers {order} {
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set element [lindex $order $index]
+    if {[lindex $element 4] ne "flop" || ![string match *sync*stage1* [lindex $element 0]]} {
+      continue
+    }
+    set second [sync_second_stage [lindex $element 3]]
+    if {$second eq ""} {
+      utl::error FLW 34 "synchronizer stage [lindex $element 0] feeds no flop or more than one"
+    }
+    set position [lsearch -exact -index 0 $order [$second getName]]
+    if {$position < 0} {
+      utl::error FLW 35 "the second stage [$second getName] of [lindex $element 0] is not in its chain"
+    }
+    set moved [lreplace [lindex $order $position] 8 8 [lindex $element 8]]
+    set order [lreplace $order $position $position]
+    if {$position < $index} {
+      incr index -1
+    }
+    set order [linsert $order [expr {$index + 1}] $moved]
+  }
+  return $order
+}
+
 # stitch each chain from its scan_in port to its scan_out port
 # the lockups column only where the level inserts lockup latches
 set header [format "%-5s %-12s %-12s %-8s %6s %7s %-9s %8s %8s" chain input output clock flops length \
@@ -225,6 +286,7 @@ foreach chain $chains {
     lassign [lrange [lindex $order end] 6 7] x y
   }
   lappend order {*}[nearest_order $x $y $slices]
+  set order [keep_synchronizers $order]
 
   # join the port, the elements and the output buffer, with a lockup latch
   # where the chain steps to another clock branch
