@@ -151,6 +151,26 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - -
      - -
+   * - top frozen route
+     - 2597d7d
+     - lro_top
+     - GDS and sign-off run
+     - +25.6
+     - 0
+     - +0.7 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 7,341 at placement
+   * - top layer trial
+     - 2597d7d, M2 0.6, M3 0.45 adjustments
+     - lro_top
+     - detailed route, stopped in the first pass
+     - +18.3 (GRT)
+     - 0
+     - +10.0 (FF, GRT)
+     - 0 (GRT)
+     - 3,511 at 40% of pass 1
+     - -
 
 Records:
 
@@ -178,3 +198,6 @@ Records:
   carries.
 - ``top_frozen.rst``: the top rebuilt in the frozen outline through global
   route, and the slew repair of the test controls after the tree.
+- ``top_frozen_route.rst``: the top routed in the frozen outline, its ECO,
+  own checks, flat timing, power ratios and sign-off run, and the trial of
+  higher global-route layer adjustments.
