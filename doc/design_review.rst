@@ -249,8 +249,12 @@ mode were not examined by it. Removing an enable term (the pair stage's
        clocked ahead of those registers. The port budgets price only the
        slice's status outputs.
      - medium
-     - Open. Sign-off times every enable as a clock-gating check; the budgets
-       have no row for these terms yet.
+     - Timed, budgets open. Sign-off times every enable as a clock-gating
+       check, and on the top of run "top frozen route" every gating check
+       met setup (worst the egress gate's enable, +25.6 ps at SS in the
+       flow's final timing); flat timing with the slices met it too (the
+       slices' gate enables at +59.6 ps or more). The port budgets have no
+       row for these terms yet.
      - ``signoff run`` slack on the top; flat timing
    * - CR-4
      - Yosys ``clockgate`` gives no fine gate to a register whose synchronous

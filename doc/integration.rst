@@ -14,12 +14,10 @@ connect the block.
 
 The outlines below are frozen. The slice is signed off in its frozen outline
 (commit e2f37ef, run "slice timer fix" in ``runs/``), and its views are those
-of that run. The top's figures come from the last routed top (flow of commit
-d6b7e3e, die 571.32 x 285.66 um, run "top clock balance") until the top in
-the frozen outline, now routed only globally (run "top frozen"), is finished
-and signed off. Positions that the pin and grid scripts derive from the
-outline are given here for the frozen one, and the exact shapes are those of
-the hand-off LEF.
+of that run. The top's figures come from the top routed in the frozen outline
+(flow of commit 2597d7d, run "top frozen route"). Positions that the pin and
+grid scripts derive from the outline are given here for the frozen one, and
+the exact shapes are those of the hand-off LEF.
 
 
 Outline and placement
@@ -131,8 +129,8 @@ Clocks and resets
      - 1.0 GHz in operation, 100 MHz in shift
      - every data path of both levels. It enters at the south pins and rises
        in the central channel to the spine. Its mean insertion delay to the
-       block's registers was 589.5 ps at SS, 444.6 ps at TT and 363.9 ps at
-       FF on the last routed top.
+       block's registers is 581.4 ps at SS and 361.8 ps at FF on the routed
+       top (flat timing of run "top frozen route").
    * - ``clk_ref``
      - 156.25 MHz in operation, 100 MHz in shift
      - the time reference, asynchronous to ``clk_core``, which reaches only
@@ -259,10 +257,12 @@ power is taken entirely inside the block, from the bumps to the cells: 2.25%
 from the bumps to the slice pins and 0.75% inside a slice at 1.25 times peak
 (1.8% and 0.6% at peak). The analysis holds each bump at the ideal supply, so
 the drop of the package and of the chip's supply network up to the bumps is
-not in it and must be budgeted by the chip. The peak power is 136.6 mW at TT
-(an estimate, since the SRAM power is estimated), about 195 mA, and at 1.25
-times 171 mW. The last routed top misses the limit (3.21% on VDD and 3.14% on
-VSS at 1.25 times), as *Lovebird-LRO power and IR* shows with its map.
+not in it and must be budgeted by the chip. The peak power is 137 mW at TT
+(an estimate, since the SRAM power is estimated), about 196 mA, and at 1.25
+times 171 mW. The top routed in the frozen outline takes 1.26% on VDD and
+1.31% on VSS at 1.25 times peak, both levels' drops added (run "top frozen
+route", estimates), as *Lovebird-LRO power and IR* shows with its map; the
+chip's own network may use the rest of its budget.
 
 
 Scan and test mode
@@ -359,33 +359,26 @@ Open items
 ==========
 
 The block is not signed off. ``signoff/pending`` holds the current list of
-the sign-off's open checks. On the last routed top these were open:
+the sign-off's open checks. On the top routed in the frozen outline (run "top
+frozen route", commit 2597d7d) these were open:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Item
-     - State on the last routed top
-   * - IR drop
-     - 2.19% on VDD and 2.12% on VSS at peak against 1.8%; 3.21% and 3.14%
-       at 1.25 times peak against 3%
+     - State on the routed top
+   * - scan chain through the tick synchronizer
+     - the synchronizer's first stage fed a scan lockup latch besides its
+       second stage, which the crossings check rejects; the chain stitch is
+       fixed in the flow (commit 0a91709) and the top is not yet rebuilt
+       with it
    * - hold
-     - -7.0 ps at FF on three scan-input endpoints of the top; flat timing of
-       both levels -10.9 ps at FF
-   * - setup, flat
-     - -4.0 ps at SS at the egress clock gate's enable, from
-       ``descriptor_ready``
-   * - slew
-     - 4 pins over 320 ps at SS, worst 360.9 ps
-   * - clock tree
-     - the sign-off's skew and slew checks had not reported on the rebuilt
-       top
-   * - power ratios
-     - idle 19.6% against 15%, partial load 40.5% against 40%
-   * - outlines
-     - the frozen outlines are not yet routed; every view above is of the
-       last routed top
+     - -0.7 ps at FF in both modes on one scan input of the configuration
+       registers (``scan_in[1]`` to ``u_config/closes[4][27]_reg/SI``)
+
+IR drop, slew, the clock checks, flat timing of both levels and the power
+ratios pass on that top, and so do its layout checks and scan shift.
 
 Two points concern the views themselves. The constraints take the mean clock
 arrival at the port registers from a helper of the sign-off installation

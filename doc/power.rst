@@ -11,13 +11,11 @@ partial load at most 40% of full load. The workload run gives the peak power
 for the IR analysis, and the IR map scales that analysis to 1.25 times peak,
 where the drop must stay within 3% per rail.
 
-Every figure on this page comes from the last routed top, built with the flow
-of commit d6b7e3e in a die of 571.32 x 285.66 um on the routed slice of commit
-db8bd39 (98.28 x 110.70 um), run "top clock balance" in ``runs/``. The slice
-in its frozen outline (98.28 x 101.52 um, commit e2f37ef, run "slice timer
-fix") reads the same 16.07 mW at TT in its own sign-off run. The top in its
-frozen outline (534.60 x 267.30 um) is not yet routed, and the next release
-run of ``make signoff`` replaces these figures.
+The power ratios and the split between the levels on this page come from the
+top routed in its frozen outline, 534.60 x 267.30 um, with the flow of commit
+2597d7d on the routed slice of commit e2f37ef (98.28 x 101.52 um), run "top
+frozen route" in ``runs/``. The peak power and the IR figures come from the
+sign-off runs named in their sections.
 
 The SRAMs have a typical view only, and their power in the kit's Liberty and
 the SRAM power estimates of the requirements are not measured on silicon or
@@ -75,18 +73,20 @@ slice instance, and sets the window's activity on these pins:
      - Of
    * - register outputs, paired with the trace by their RTL names
      - 38,553 registers
-     - 38,553
+     - 39,069
    * - SRAM outputs
      - 3,040
      - 3,040
    * - enable and gated clock of the RTL's clock gates
-     - 16
-     - 16
+     - 54
+     - 54
    * - inputs
      - 675
      - 675
 
-These are 42,284 pins, 5.6% of the 748,639 pins of the flat netlist. The
+The 516 registers left out are the scan lockup latches, which the flow adds
+and the RTL does not name; they hold still outside scan shift. The annotated
+pins are 42,322, 5.7% of the 747,789 pins of the flat netlist. The
 others take the activity that the timer propagates from them through the
 logic. The same figures hold for all three windows, and the parasitics were
 read without a warning. The check ``scripts/power_ratio_check.tcl`` fails a
@@ -115,31 +115,33 @@ Liberty.
      - SRAM ratio (estimate)
      - Limit, verdict
    * - full load
-     - 17.372
-     - 8.394
+     - 16.371
+     - 8.040
      -
      - 52.206
      -
      -
    * - partial load
-     - 7.038
-     - 4.122
-     - 40.5%
+     - 5.531
+     - 3.195
+     - 33.8%
      - 19.056
      - 36.5%
-     - 40%, **fail**
+     - 40%, pass
    * - idle
-     - 3.404
-     - 2.587
-     - 19.6%
+     - 1.998
+     - 1.582
+     - 12.2%
      - 6.237
      - 11.9%
-     - 15%, **fail**
+     - 15%, pass
 
-With the SRAMs the totals are 69.58, 26.09 and 9.64 mW (estimates), which puts
-partial load at 37.5% and idle at 13.9% of full load. The limits apply to
-standard-cell power alone, so both ratios fail. The SRAMs' leakage of 5.16 mW
-(estimate) is the same in every window.
+With the SRAMs the totals are 68.58, 24.59 and 8.24 mW (estimates), which puts
+partial load at 35.9% and idle at 12.0% of full load. The limits apply to
+standard-cell power alone, and both ratios pass. The SRAMs' leakage of 5.16 mW
+(estimate) is the same in every window. On the last top of the old outline
+(run "top clock balance", before the coarse clock gates) the same check read
+idle 19.6% and partial load 40.5%.
 
 The same reports give each slice instance's power, and with the SRAMs taken
 out they split the standard-cell power between the levels:
@@ -153,22 +155,21 @@ out they split the standard-cell power between the levels:
      - Eight slices' cells (mW)
      - Top's share
    * - full load
-     - 9.77
-     - 7.60
-     - 56%
+     - 8.88
+     - 7.49
+     - 54%
    * - partial load
-     - 4.67
-     - 2.37
-     - 66%
+     - 3.21
+     - 2.32
+     - 58%
    * - idle
-     - 2.94
-     - 0.46
-     - 86%
+     - 1.56
+     - 0.44
+     - 78%
 
-At idle the slices are gated between ticks and take little, and three
-quarters of the standard-cell power is in the clock group. The idle ratio is
-therefore set by the top's own cells, and since the slices take only 0.46 mW
-in all, at least 2.1 mW of the top's 2.94 mW is clock power.
+At idle the slices are gated between ticks and take little, and 79% of the
+standard-cell power is in the clock group: the free-running part of the top's
+tree above the coarse gates, its delay cells and the ungated registers.
 
 
 Peak power
@@ -190,13 +191,11 @@ mean over the whole run of 24,266 ns, from the reset to the end of the drain.
      - Source
    * - slice, each
      - 16.07 (estimate), of which SRAMs 14.84
-     - sign-off run of the slice at commit db8bd39
-   * - top, own cells
-     - 8.01
-     - sign-off run of the top clock balance record, per-instance power
+     - sign-off run of the slice at commit e2f37ef (run "slice timer fix")
    * - top with eight slices
-     - 136.6 (estimate)
-     - the same run; its IR analysis reads 0.137 W
+     - 137 (estimate)
+     - sign-off run of the top at commit 2597d7d (run "top frozen route");
+       its IR analysis reads 0.137 W
 
 The mean over the whole run includes about 10 us of drain after the
 mass-expiry window, at lower activity. The power of that window alone has not
@@ -221,8 +220,9 @@ single node of the top's analysis.
 ``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
 sign-off runs, scales every drop by 1.25, paints the slice's own map into each
 slice area of the top on top of the drop at that slice's pins, and judges the
-worst total against 3%. On the sign-off run of the top clock balance record
-and the slice's run of commit db8bd39 it gave these drops (estimates):
+worst total against 3%. On the sign-off run of the top of run "top frozen
+route" (commit 2597d7d) and the slice's run of commit e2f37ef it gave these
+drops (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -235,25 +235,23 @@ and the slice's run of commit db8bd39 it gave these drops (estimates):
      - Limit, verdict
    * - VDD
      - 0.47% (3.29 mV)
-     - 2.74% (19.15 mV), ``g_slice[7]``
-     - 3.21% (22.44 mV)
-     - 3%, **fail**
+     - 0.79% (5.53 mV), ``g_slice[0]``
+     - 1.26% (8.81 mV)
+     - 3%, pass
    * - VSS
      - 0.49% (3.44 mV)
-     - 2.65% (18.57 mV), ``g_slice[6]``
-     - 3.14% (22.01 mV)
-     - 3%, **fail**
+     - 0.82% (5.71 mV), ``g_slice[0]``
+     - 1.31% (9.14 mV)
+     - 3%, pass
 
-The worst drop lies at the pins of slice 7, the easternmost slice of the
-south row, and for VSS at slice 6 beside it. Inside the slice it lies at the
+The worst drop lies at the pins of slice 0 on both rails; the other slices
+read 0.49% to 0.77% at their pins. Inside the slice it lies at the
 level-1 wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the
-slice), among the wheel and ring SRAMs in the south centre. The four slices
-east of the centre line read 2.47% to 2.74% at their pins on both rails, the
-four to the west 1.17% to 2.32%. The top's own cells stay within their budget
-on VDD (1.90%, in the south edge channel) but not on VSS, where they reach
-2.49% at a clock delay buffer in the spine just east of the centre line
-(``delaybuf_90_clk_core``). At peak power the same analysis reads 2.19% on VDD
-and 2.12% on VSS at the slice pins, against 1.8%.
+slice). The top's own cells reach 0.66% on VDD and 0.69% on VSS at clock
+balance buffers in the spine (``u_front/clkbal_398621`` and
+``clkbal_678649``). At peak power the sign-off's IR check reads 0.63% on VDD
+and 0.65% on VSS at the top against 1.8%; the last top of the old outline,
+before the grid was designed again from its current, read 2.19% and 2.12%.
 
 .. figure:: ../runs/lro_top_ir_map.png
 
@@ -266,7 +264,3 @@ IR_PICTURE=runs/lro_top_ir_map.png`` (``scripts/ir_map.py --picture``) and
 committed with its generator. ``make signoff`` writes it again from its own
 sign-off runs. The full maps of both levels and rails are in
 ``build/ir_map/``.
-
-The grid from the bumps to the slice pins needs more metal, in the M7 straps
-that land on the slices and in the M8 and M9 meshes. The drop is listed as
-open in ``signoff/pending``.
