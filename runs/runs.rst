@@ -161,6 +161,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 7,341 at placement
+   * - top stitch fix
+     - 0a91709
+     - lro_top
+     - global route (detailed route stopped in pass 1)
+     - +21.4
+     - 0
+     - +10.0 (FF)
+     - 0 (GRT)
+     - -
+     - -
    * - top layer trial
      - 2597d7d, M2 0.6, M3 0.45 adjustments
      - lro_top

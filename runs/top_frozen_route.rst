@@ -160,3 +160,18 @@ configuration's patience of 4.
        ``signoff/pending`` (from the old outline's top) had nothing left to
        cover. The rows are removed. IR 0.63% on VDD and 0.65% on VSS at peak
        (estimate), against 1.8%.
+
+The stitch fix at global route
+==============================
+
+A ``make`` target of the routed pictures, run in a checkout at commit
+0a91709 while the sign-off run went on, rebuilt the top from global
+placement, since the stitch script had changed (run "top stitch fix"; the
+slice's global placement was rerun too and came out identical, so nothing
+after it was rebuilt). The chain report then reads
+``u_time.u_sync.stage1_reg``, ``u_time.toggle_synced_reg`` and a lockup
+latch, in that order. The tree stage matched this run (-14.3 ps, +6.1 ps,
+1,896 hold cells), and global route read setup +21.4 ps and hold +10.0 ps
+with no overflow and no pin over the slew limit. The rebuild was stopped 4
+minutes into detailed routing; the sign-off run above read this run's
+routed database and GDS, which the rebuild had not reached.

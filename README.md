@@ -11,14 +11,15 @@ registers and keeps the time base. `lro_slice` is hardened once with its five
 SRAMs, and `lro_top` places it eight times.
 
 The slice is signed off in its frozen outline: SIGNOFF PASS at commit
-e2f37ef, run "slice timer fix". The top has been rebuilt in its frozen outline
-on that slice's views (commit 6694455, run "top frozen") through global
-route, and its detailed route and sign-off have not finished. The last top
-that was signed off, in the old outline, failed on IR drop, hold, slew and its
-clock figures. The block as a whole is **not signed off**, and what is open is
-listed in `signoff/pending`.
+e2f37ef, run "slice timer fix". The top is routed in its frozen outline on
+that slice's views (flow of commit 2597d7d, run "top frozen route"): its
+layout checks, scan shift, flat timing in both modes and power ratios pass,
+and its sign-off run failed on the scan chain through the tick synchronizer
+(crossings, fixed in the flow by commit 0a91709, not yet rebuilt), with hold
+0.7 ps short at FF on one scan input. The block as a whole is **not signed
+off**, and what is open is listed in `signoff/pending`.
 
-<img src="runs/lro_slice_route.png" width="300" alt="Routed slice in the frozen outline">
+<img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
 ## Targets and measured results
 
@@ -34,31 +35,36 @@ Figures come from the commit and run named in each row. Run records are in
 | slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW, estimate); drop 0.39% (2.75 mV) | e2f37ef, "slice timer fix" |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | e2f37ef, "slice timer fix" |
 | slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | e2f37ef, `make scan-shift` on the routed slice |
-| top sign-off | SIGNOFF PASS | **not signed off**. The top in the frozen outline is routed globally (setup +20.5 ps, hold +10.0 ps, no overflow) and not yet through detailed route. The last top signed off (old outline, 571.32 x 285.66 um) failed ir, slack, electrical and clocks | 6694455, "top frozen" (`runs/top_frozen.rst`); d6b7e3e, "top clock balance" |
-| top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | placed and routed globally in 534.60 x 267.30 um; channels and keep-out not yet checked on a routed database | 6694455, "top frozen" |
-| top clock tree | balanced against the slices' insertion, hold buffers few | target 633.3 ps at SS, 1,896 hold cells at the tree stage (6,356 before the tree's redesign) | 6694455, "top frozen"; "top tree trials" (`runs/top_clock_tree.rst`) |
-| top `clk_core` (func, shift) | setup and hold >= 0 | last top signed off: hold -7.0 ps at FF on three scan inputs | d6b7e3e, "top clock balance" (old outline) |
-| top power and IR | IR drop at most 1.8% at the workload's power | **fail** on the last top signed off: 2.19% on VDD, 2.12% on VSS; the redesigned grid reads 0.63% and 0.65% in the estimate before routing | d6b7e3e, "top clock balance" (old outline); fc3a25b, `scripts/ir_estimate.tcl` (`runs/top_grid.rst`) |
-| top slew | at most 320 ps | last top signed off: 4 pins over, worst 360.9 ps. "top frozen" has six test-control pins up to 427 ps at global route; with the repairs of 26d693c and 880ae8b none, and six data pins up to 364.7 ps left open | d6b7e3e, "top clock balance"; 6694455, "top frozen"; 880ae8b, "top tree slew fix" |
-| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **fail** on the last routed top: func setup -4.0 ps at SS, hold -10.9 ps at FF; shift hold -3.4 ps at FF | d6b7e3e, `make flat-timing` (old outline) |
+| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL on crossings (the tick synchronizer's first stage feeds a scan lockup latch; fixed in the flow by 0a91709, not rebuilt) with hold open (pending); ir, electrical and clocks pass; drc passes on 292 of 1,458 windows in 58 min at 12 jobs | 2597d7d, "top frozen route" (`runs/top_frozen_route.rst`, figures in `runs/signoff.csv`) |
+| top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | routed in 534.60 x 267.30 um; layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | 2597d7d, "top frozen route", `make layout-checks` |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 581.4 ps at SS and 361.8 ps at FF, 24.7 ps of skew between the slice pins at SS; 1,896 hold cells at the tree stage and 237 at global route (6,356 before the tree's redesign) | 2597d7d, "top frozen route" (flat timing); "top tree trials" (`runs/top_clock_tree.rst`) |
+| top `clk_core` (func, shift) | setup and hold >= 0 | setup +25.6 ps at SS (own extraction); hold **-0.7 ps** at FF in both modes on one endpoint, `scan_in[1]` to `u_config/closes[4][27]_reg/SI` (sign-off) | 2597d7d, "top frozen route" |
+| top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | 2597d7d, "top frozen route" sign-off run |
+| top slew | at most 320 ps | electrical check passes: no pin over 320 ps after the ECO's one SLVT swap | 2597d7d, "top frozen route" |
+| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +25.7 ps at SS, hold +0.9 ps at FF; shift setup +702.1 ps, hold +0.9 ps at FF | 2597d7d, `make flat-timing` on "top frozen route" |
 | headers accepted | at least 1000 per kcycle | 1000 | e2f37ef, `+test=workload` in the slice's sign-off run |
 | inserts into one slice | at least 500 per kcycle | 500 | e2f37ef, `+test=single_slice` in the slice's sign-off run |
 | closing-header latency | at most 14 cycles | 13 | e2f37ef, `+test=latency` in the slice's sign-off run |
 | cells, 8 slices and top | about 214,000 | 181,320 at synthesis (slice 17,754, top 39,288) | e2f37ef and 6694455, synthesis of "slice timer fix" and "top frozen" |
-| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; empty on the last routed top | d6b7e3e, layout check (old outline) |
-| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.1% on the last routed top | e2f37ef, layout check; d6b7e3e |
+| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | 2597d7d, layout check of "top frozen route" |
+| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.5% routed | e2f37ef, layout check; 2597d7d, layout check |
 | mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
 | mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
 | RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11 | e2f37ef; 6694455, "top frozen" placement |
-| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **fail** on the last routed top: idle 19.6%, partial 40.5%; with the coarse gates the tree-stage netlist read 9.7% and 31.8% | d6b7e3e, `make power-ratio`; 5465bcb, `make power-ratio STAGE=cts` on a tree-stage trial |
-| IR at 1.25 times peak | at most 3% per rail | **fail** on the last routed top: 3.21% on VDD, 3.14% on VSS | d6b7e3e, `make ir-map` (old outline) |
+| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.37, 5.53 and 2.00 mW) | 2597d7d, `make power-ratio` on "top frozen route" (`doc/power.rst`) |
+| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | 2597d7d and e2f37ef, `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
 
 ## Release
 
-Release 1.0 has not been made. It needs both levels signed off in the frozen
-outlines and a run of `make signoff` from a clean clone at the release commit,
-whose figures the table above then names.
+Release 1.0 has not been made, and the block is not signed off. Open:
+
+- top sign-off: crossings fails on the scan chain through the tick
+  synchronizer (fixed in the flow by commit 0a91709, whose top is routed
+  only globally: setup +21.4 ps, hold +10.0 ps), and hold misses by 0.7 ps
+  at FF on one scan input (run "top frozen route", commit 2597d7d);
+- a run of `make signoff` from a clean clone at the release commit, whose
+  figures the table above then names, and the `--release` runs.
 
 ## RTL changes after the freeze
 
@@ -113,7 +119,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
 | `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
-| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record`. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.3 h for the slice and 3 h for the top at eight threads |
+| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.1 h for the slice and 3.5 h for the top at eight threads |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in `build/handoff/` with a manifest of names, sizes and commit |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain of a routed netlist |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
@@ -175,10 +181,10 @@ stage reruns when the content of its inputs changes.
 - Non-IP bypass traffic all goes to slice 0, flow 0, and one full steering
   queue holds ingress for every slice.
 - The slice's descriptor ready depends on the partner slice's valid through two
-  gates in the first merge stage, and so crosses the slice boundary twice. Flat
-  timing of the last routed top (run "top clock balance", old outline) put the
-  worst path through it at +120.1 ps at SS; the frozen outlines are not yet
-  timed flat.
+  gates in the first merge stage, and so crosses the slice boundary twice.
+  Flat timing of the top in the frozen outline (run "top frozen route") puts
+  the worst setup path through any slice input at +84.1 ps at SS, so the
+  path is not registered.
 - The four-state Icarus run reads two internal nets (the slice gate enables
   and gated clocks) to see the power-on hazard of the gates, which the ports
   cannot show.
@@ -190,8 +196,13 @@ stage reruns when the content of its inputs changes.
   budgets count from the registers' mean clock arrival, so that the 5%
   derates on about 630 ps of insertion take about 60 ps of their hold margin
   (record `runs/top_clock_tree.rst`).
-- At the top's global route, six data pins read up to 364.7 ps against the
-  320 ps limit after the stage's setup and hold repairs, which come after its
-  slew repair (run "top tree slew fix").
+- The top's one hold miss at sign-off (-0.7 ps at FF, a scan input of the
+  configuration registers behind a hold cell) read +0.7 ps in the flow's own
+  final timing: the ECO's hold margin of 10 ps is judged on the flow's
+  extraction, which reads hold about 1.4 ps better there than sign-off.
+- The top's detailed route takes about 2 h 50 min at eight threads, most of
+  it in its first two passes (14,353 and 1,573 violations, mostly on M2), so
+  that `make signoff` from an empty build runs longer than a working session
+  with both builds, the sign-off runs and the own checks in a row.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
   that read both levels' netlists and parasitics.
