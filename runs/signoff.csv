@@ -25,7 +25,11 @@ lro_slice,synth_cells,17754
 lro_slice,timed_endpoints,14738
 lro_slice,wire_length_um,148447
 lro_top,bench_close_latency_cycles,13
+lro_top,bench_full_headers_per_kcycle,595
 lro_top,bench_ingress_headers_per_kcycle,1000
+lro_top,bench_partial_headers_per_kcycle,149
+lro_top,bench_partial_inserts_slice2,382
+lro_top,bench_partial_inserts_slice6,363
 lro_top,bench_power_full_end_ns,8325
 lro_top,bench_power_full_start_ns,3325
 lro_top,bench_power_idle_end_ns,38581
@@ -33,12 +37,16 @@ lro_top,bench_power_idle_start_ns,33581
 lro_top,bench_power_partial_end_ns,25325
 lro_top,bench_power_partial_start_ns,20325
 lro_top,bench_slice_inserts_per_kcycle,500
-lro_top,cell_area_um2,8219.23
-lro_top,core_area_um2,161357
-lro_top,die_area_um2,163203
-lro_top,hold_slack_ns,-0.046877
+lro_top,cell_area_um2,8108.99
+lro_top,core_area_um2,141171
+lro_top,die_area_um2,142899
+lro_top,excepted_endpoints,20
+lro_top,exceptions,9
+lro_top,hold_slack_ns,-0.00073
+lro_top,max_delays_ns,1
 lro_top,period_ns,1
-lro_top,power_mw,136.33
-lro_top,setup_slack_ns,-0.036467
-lro_top,synth_cells,38903
-lro_top,wire_length_um,455625
+lro_top,power_mw,136.707
+lro_top,setup_slack_ns,0.025591
+lro_top,synth_cells,39280
+lro_top,timed_endpoints,50320
+lro_top,wire_length_um,450831

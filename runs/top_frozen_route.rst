@@ -120,8 +120,8 @@ the whole route is not known.
 Sign-off run
 ============
 
-``signoff run signoff/lro_top.toml --record -j 12`` ran on this run's GDS and
-database, beside the own checks above, with the slice's routed views, GDS and
+``signoff run signoff/lro_top.toml --record -j 12`` (1 h 44 min, verdict
+SIGNOFF FAIL) ran on this run's GDS and database, beside the own checks above, with the slice's routed views, GDS and
 sign-off run of commit e2f37ef. The layout rule check ran on 292 of the die's
 1,458 windows, passed (276,828 markers in the 18 rules that stock blocks break
 too, not judged) and took 3,457 s, 58 minutes at 12 jobs, with the
@@ -138,7 +138,8 @@ configuration's patience of 4.
        mutants, power, lvs, parasitics, corners, drc, constrained, sdc,
        grid, placement, macros
      - pass
-     - power 137 mW at TT (estimate)
+     - power 136.7 mW at TT (estimate); coverage 100% of lines and
+       branches; mutants 93.3% and 90%; setup +25.6 ps at SS
    * - crossings
      - fail
      - ``tick_toggle_reg`` to ``u_time.u_sync.stage1_reg``: stage 1 of 2
@@ -159,7 +160,8 @@ configuration's patience of 4.
      - Every item passed; each failed only because its row in
        ``signoff/pending`` (from the old outline's top) had nothing left to
        cover. The rows are removed. IR 0.63% on VDD and 0.65% on VSS at peak
-       (estimate), against 1.8%.
+       (estimate), against 1.8%; port-register skew 36.0 ps against 50 ps;
+       clock-pin slew 36.0 ps.
 
 The stitch fix at global route
 ==============================

@@ -35,9 +35,9 @@ Figures come from the commit and run named in each row. Run records are in
 | slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW, estimate); drop 0.39% (2.75 mV) | e2f37ef, "slice timer fix" |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | e2f37ef, "slice timer fix" |
 | slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | e2f37ef, `make scan-shift` on the routed slice |
-| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL on crossings (the tick synchronizer's first stage feeds a scan lockup latch; fixed in the flow by 0a91709, not rebuilt) with hold open (pending); ir, electrical and clocks pass; drc passes on 292 of 1,458 windows in 58 min at 12 jobs | 2597d7d, "top frozen route" (`runs/top_frozen_route.rst`, figures in `runs/signoff.csv`) |
+| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL on crossings (the tick synchronizer's first stage feeds a scan lockup latch; fixed in the flow by 0a91709, not rebuilt) with hold open (pending); ir, electrical and clocks pass; drc passes on 292 of 1,458 windows in 58 min at 12 jobs; the whole run took 1 h 44 min | 2597d7d, "top frozen route" (`runs/top_frozen_route.rst`, figures in `runs/signoff.csv`) |
 | top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | routed in 534.60 x 267.30 um; layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | 2597d7d, "top frozen route", `make layout-checks` |
-| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 581.4 ps at SS and 361.8 ps at FF, 24.7 ps of skew between the slice pins at SS; 1,896 hold cells at the tree stage and 237 at global route (6,356 before the tree's redesign) | 2597d7d, "top frozen route" (flat timing); "top tree trials" (`runs/top_clock_tree.rst`) |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes: port-register skew 36.0 ps, clock-pin slew 36.0 ps; mean insertion 581.4 ps at SS and 361.8 ps at FF, 24.7 ps of skew between the slice pins at SS; 1,896 hold cells at the tree stage and 237 at global route (6,356 before the tree's redesign) | 2597d7d, "top frozen route" (flat timing); "top tree trials" (`runs/top_clock_tree.rst`) |
 | top `clk_core` (func, shift) | setup and hold >= 0 | setup +25.6 ps at SS (own extraction); hold **-0.7 ps** at FF in both modes on one endpoint, `scan_in[1]` to `u_config/closes[4][27]_reg/SI` (sign-off) | 2597d7d, "top frozen route" |
 | top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | 2597d7d, "top frozen route" sign-off run |
 | top slew | at most 320 ps | electrical check passes: no pin over 320 ps after the ECO's one SLVT swap | 2597d7d, "top frozen route" |
@@ -48,9 +48,9 @@ Figures come from the commit and run named in each row. Run records are in
 | cells, 8 slices and top | about 214,000 | 181,320 at synthesis (slice 17,754, top 39,288) | e2f37ef and 6694455, synthesis of "slice timer fix" and "top frozen" |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | 2597d7d, layout check of "top frozen route" |
 | SLVT share | at most 25% of cells | slice 2.9% routed; top 1.5% routed | e2f37ef, layout check; 2597d7d, layout check |
-| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
-| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
-| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; dd0ce6d, `make test` from a clean clone |
+| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; 2597d7d, top sign-off run of "top frozen route" |
+| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; 2597d7d, top sign-off run of "top frozen route" |
+| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; 2597d7d, top sign-off run of "top frozen route" |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11 | e2f37ef; 6694455, "top frozen" placement |
 | power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.37, 5.53 and 2.00 mW) | 2597d7d, `make power-ratio` on "top frozen route" (`doc/power.rst`) |
 | IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | 2597d7d and e2f37ef, `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
