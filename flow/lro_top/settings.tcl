@@ -57,7 +57,12 @@ set clock_balance_rounds 16
 set clock_slew_target 50
 set repair_max_utilization 75
 set cts_repair_margins {-slew_margin 25 -cap_margin 20}
-set hold_margin 10
+# Hold margin at the tree and at global route. In run "top frozen route" a
+# margin of 10 left +9.9 ps at global route, -3.0 ps on the routed wires
+# before the ECO, and -0.7 ps at sign-off after it: detailed routing moved
+# hold by up to 13 ps, and sign-off's extraction read 1.4 ps worse than the
+# flow's.
+set hold_margin 20
 set hold_max_buffer_percent 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_delay_cells_only 1
