@@ -305,7 +305,8 @@ power-ratio-selftest:
 reset-bypass:
 	BUILD_ROOT=$(BUILD_ROOT) $(STA) -no_splash -exit scripts/reset_bypass.tcl
 	! BUILD_ROOT=$(BUILD_ROOT) TEST_MODE=0 $(STA) -no_splash -exit scripts/reset_bypass.tcl > $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log 2>&1
-	@grep "reset bypass: FAIL" $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log
+	@grep -q "reset bypass: FAIL" $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log
+	@echo "reset bypass: functional mode fails, as it must ($(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log)"
 
 # IR map at 1.25 times the workload power from the sign-off's voltage files,
 # and its check against spoiled inputs; IR_PICTURE=runs/lro_top_ir_map.png

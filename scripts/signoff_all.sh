@@ -294,12 +294,17 @@ check_ir() {
   fi
 }
 
-# proof of the shift-mode reset exception
+# proof of the shift-mode reset exception, and its failure in functional
+# mode, which the target checks and reports on a line of its own
 check_reset_bypass() {
   local line
   line=$(last_match '^reset bypass: (PASS|FAIL)' "$2")
   [ -n "$line" ] || { verdict FAIL "no verdict in $2 (exit $1)"; return; }
-  [ "$1" = 0 ] && [[ $line == *PASS* ]] && verdict PASS "${line#reset bypass: PASS }" || verdict FAIL "${line#reset bypass: }"
+  if [ "$1" = 0 ] && [[ $line == *PASS* ]] && grep -q '^reset bypass: functional mode fails, as it must' "$2"; then
+    verdict PASS "${line#reset bypass: PASS }; functional mode fails, as it must"
+  else
+    verdict FAIL "${line#reset bypass: } (exit $1)"
+  fi
 }
 
 # The sign-off configurations name files under build/, so they judge other
