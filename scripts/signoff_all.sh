@@ -201,9 +201,10 @@ words.append("not passed: " + (" ".join(failed) if failed else "none"))
 print(", ".join(words))
 EOF
 ) || { verdict FAIL "unreadable $report"; return; }
+  # the verdict line goes on with the level and the counts of checks
   case $line in
-    "SIGNOFF PASS") [ "$1" = 0 ] && verdict PASS "$figures" || verdict FAIL "exit $1 after $line" ;;
-    "SIGNOFF OPEN") verdict OPEN "$figures" ;;
+    "SIGNOFF PASS "*) [ "$1" = 0 ] && verdict PASS "$figures" || verdict FAIL "exit $1 after $line" ;;
+    "SIGNOFF OPEN "*) verdict OPEN "$figures" ;;
     *) verdict FAIL "$line; $figures" ;;
   esac
 }
