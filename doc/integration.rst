@@ -15,7 +15,8 @@ connect the block.
 The outlines below are frozen. The slice is signed off in its frozen outline
 (commit e2f37ef, run "slice timer fix" in ``runs/``), and its views are those
 of that run. The top's figures come from the top routed in the frozen outline
-(flow of commit 2597d7d, run "top frozen route"). Positions that the pin and
+(flow of commit fb0caf0, run "top hold margin"), signed off at commit
+0db1f24. Positions that the pin and
 grid scripts derive from the outline are given here for the frozen one, and
 the exact shapes are those of the hand-off LEF.
 
@@ -129,8 +130,8 @@ Clocks and resets
      - 1.0 GHz in operation, 100 MHz in shift
      - every data path of both levels. It enters at the south pins and rises
        in the central channel to the spine. Its mean insertion delay to the
-       block's registers is 581.4 ps at SS and 361.8 ps at FF on the routed
-       top (flat timing of run "top frozen route").
+       block's registers is 583.3 ps at SS and 363.0 ps at FF on the routed
+       top (flat timing of run "top hold margin").
    * - ``clk_ref``
      - 156.25 MHz in operation, 100 MHz in shift
      - the time reference, asynchronous to ``clk_core``, which reaches only
@@ -358,27 +359,13 @@ views are built by make from the committed sources and are never committed.
 Open items
 ==========
 
-The block is not signed off. ``signoff/pending`` holds the current list of
-the sign-off's open checks. On the top routed in the frozen outline (run "top
-frozen route", commit 2597d7d) these were open:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Item
-     - State on the routed top
-   * - scan chain through the tick synchronizer
-     - the synchronizer's first stage fed a scan lockup latch besides its
-       second stage, which the crossings check rejects; the chain stitch is
-       fixed in the flow (commit 0a91709) and the top is not yet rebuilt
-       with it
-   * - hold
-     - -0.7 ps at FF in both modes on one scan input of the configuration
-       registers (``scan_in[1]`` to ``u_config/closes[4][27]_reg/SI``)
-
-IR drop, slew, the clock checks, flat timing of both levels and the power
-ratios pass on that top, and so do its layout checks and scan shift.
+Both levels pass sign-off: the slice at commit e2f37ef and the top at commit
+0db1f24 (run "top hold margin"), and ``signoff/pending`` is empty. Flat
+timing of both levels, the power ratios, the IR map, the layout checks and
+scan shift pass on those databases. The release run, ``make signoff`` from a
+clean clone at one commit, has not yet been made, so the hand-off views of a
+release do not exist yet; those of ``make handoff`` at commit 0db1f24 were
+written from the same databases.
 
 Two points concern the views themselves. The constraints take the mean clock
 arrival at the port registers from a helper of the sign-off installation

@@ -13,8 +13,9 @@ where the drop must stay within 3% per rail.
 
 The power ratios and the split between the levels on this page come from the
 top routed in its frozen outline, 534.60 x 267.30 um, with the flow of commit
-2597d7d on the routed slice of commit e2f37ef (98.28 x 101.52 um), run "top
-frozen route" in ``runs/``. The peak power and the IR figures come from the
+fb0caf0 on the routed slice of commit e2f37ef (98.28 x 101.52 um), run "top
+hold margin" in ``runs/``, measured by ``make power-ratio`` at commit
+0db1f24. The peak power and the IR figures come from the
 sign-off runs named in their sections.
 
 The SRAMs have a typical view only, and their power in the kit's Liberty and
@@ -86,7 +87,7 @@ slice instance, and sets the window's activity on these pins:
 
 The 516 registers left out are the scan lockup latches, which the flow adds
 and the RTL does not name; they hold still outside scan shift. The annotated
-pins are 42,322, 5.7% of the 747,789 pins of the flat netlist. The
+pins are 42,322, 5.5% of the 768,523 pins of the flat netlist. The
 others take the activity that the timer propagates from them through the
 logic. The same figures hold for all three windows, and the parasitics were
 read without a warning. The check ``scripts/power_ratio_check.tcl`` fails a
@@ -115,33 +116,35 @@ Liberty.
      - SRAM ratio (estimate)
      - Limit, verdict
    * - full load
-     - 16.371
-     - 8.040
+     - 16.409
+     - 8.031
      -
      - 52.206
      -
      -
    * - partial load
-     - 5.531
-     - 3.195
+     - 5.544
+     - 3.193
      - 33.8%
      - 19.056
      - 36.5%
      - 40%, pass
    * - idle
-     - 1.998
+     - 2.003
      - 1.582
      - 12.2%
      - 6.237
      - 11.9%
      - 15%, pass
 
-With the SRAMs the totals are 68.58, 24.59 and 8.24 mW (estimates), which puts
+With the SRAMs the totals are 68.62, 24.60 and 8.24 mW (estimates), which puts
 partial load at 35.9% and idle at 12.0% of full load. The limits apply to
 standard-cell power alone, and both ratios pass. The SRAMs' leakage of 5.16 mW
 (estimate) is the same in every window. On the last top of the old outline
 (run "top clock balance", before the coarse clock gates) the same check read
-idle 19.6% and partial load 40.5%.
+idle 19.6% and partial load 40.5%. The top of run "top frozen route", with
+2,133 hold cells against this run's 12,503, read 16.371, 5.531 and
+1.998 mW: the added hold cells cost about 0.04 mW at full load.
 
 The same reports give each slice instance's power, and with the SRAMs taken
 out they split the standard-cell power between the levels:
@@ -155,11 +158,11 @@ out they split the standard-cell power between the levels:
      - Eight slices' cells (mW)
      - Top's share
    * - full load
-     - 8.88
+     - 8.92
      - 7.49
      - 54%
    * - partial load
-     - 3.21
+     - 3.23
      - 2.32
      - 58%
    * - idle
@@ -194,7 +197,7 @@ mean over the whole run of 24,266 ns, from the reset to the end of the drain.
      - sign-off run of the slice at commit e2f37ef (run "slice timer fix")
    * - top with eight slices
      - 137 (estimate)
-     - sign-off run of the top at commit 2597d7d (run "top frozen route");
+     - sign-off run of the top at commit 0db1f24 (run "top hold margin");
        its IR analysis reads 0.137 W
 
 The mean over the whole run includes about 10 us of drain after the
@@ -220,8 +223,8 @@ single node of the top's analysis.
 ``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
 sign-off runs, scales every drop by 1.25, paints the slice's own map into each
 slice area of the top on top of the drop at that slice's pins, and judges the
-worst total against 3%. On the sign-off run of the top of run "top frozen
-route" (commit 2597d7d) and the slice's run of commit e2f37ef it gave these
+worst total against 3%. On the sign-off run of the top of run "top hold
+margin" (commit 0db1f24) and the slice's run of commit e2f37ef it gave these
 drops (estimates):
 
 .. list-table::
@@ -247,7 +250,7 @@ drops (estimates):
 The worst drop lies at the pins of slice 0 on both rails; the other slices
 read 0.49% to 0.77% at their pins. Inside the slice it lies at the
 level-1 wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the
-slice). The top's own cells reach 0.66% on VDD and 0.69% on VSS at clock
+slice). The top's own cells reach 0.66% on VDD and 0.62% on VSS at clock
 balance buffers in the spine (``u_front/clkbal_398621`` and
 ``clkbal_678649``). At peak power the sign-off's IR check reads 0.63% on VDD
 and 0.65% on VSS at the top against 1.8%; the last top of the old outline,

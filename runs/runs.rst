@@ -181,6 +181,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 3,511 at 40% of pass 1
      - -
+   * - top hold margin
+     - fb0caf0
+     - lro_top
+     - GDS and sign-off run
+     - +25.1
+     - 0
+     - +10.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 7,341 at placement
 
 Records:
 
@@ -211,3 +221,6 @@ Records:
 - ``top_frozen_route.rst``: the top routed in the frozen outline, its ECO,
   own checks, flat timing, power ratios and sign-off run, and the trial of
   higher global-route layer adjustments.
+- ``top_hold_margin.rst``: the top rebuilt with the synchronizer stitch fix
+  and a hold margin of 20 ps, its own checks, flat timing, power ratios and
+  sign-off run.

@@ -10,14 +10,13 @@ the slices' descriptors onto one 128-bit stream, holds the configuration
 registers and keeps the time base. `lro_slice` is hardened once with its five
 SRAMs, and `lro_top` places it eight times.
 
-The slice is signed off in its frozen outline: SIGNOFF PASS at commit
-e2f37ef, run "slice timer fix". The top is routed in its frozen outline on
-that slice's views (flow of commit 2597d7d, run "top frozen route"): its
-layout checks, scan shift, flat timing in both modes and power ratios pass,
-and its sign-off run failed on the scan chain through the tick synchronizer
-(crossings, fixed in the flow by commit 0a91709, not yet rebuilt), with hold
-0.7 ps short at FF on one scan input. The block as a whole is **not signed
-off**, and what is open is listed in `signoff/pending`.
+Both levels are signed off in their frozen outlines: the slice with SIGNOFF
+PASS at commit e2f37ef (run "slice timer fix"), and the top, on that slice's
+views, with SIGNOFF PASS at commit 0db1f24 on the top of run "top hold
+margin" (flow of commit fb0caf0). Flat timing of both levels, the layout
+checks, scan shift, the four-state run, the power ratios and the IR map pass
+on those databases. Release 1.0 has not been made: `make signoff` has not yet
+run from a clean clone, and `signoff/pending` is empty.
 
 <img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
@@ -35,36 +34,36 @@ Figures come from the commit and run named in each row. Run records are in
 | slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW, estimate); drop 0.39% (2.75 mV) | e2f37ef, "slice timer fix" |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | e2f37ef, "slice timer fix" |
 | slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | e2f37ef, `make scan-shift` on the routed slice |
-| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL on crossings (the tick synchronizer's first stage feeds a scan lockup latch; fixed in the flow by 0a91709, not rebuilt) with hold open (pending); ir, electrical and clocks pass; drc passes on 292 of 1,458 windows in 58 min at 12 jobs; the whole run took 1 h 44 min | 2597d7d, "top frozen route" (`runs/top_frozen_route.rst`, figures in `runs/signoff.csv`) |
-| top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | routed in 534.60 x 267.30 um; layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | 2597d7d, "top frozen route", `make layout-checks` |
-| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes: port-register skew 36.0 ps, clock-pin slew 36.0 ps; mean insertion 581.4 ps at SS and 361.8 ps at FF, 24.7 ps of skew between the slice pins at SS; 1,896 hold cells at the tree stage and 237 at global route (6,356 before the tree's redesign) | 2597d7d, "top frozen route" (flat timing); "top tree trials" (`runs/top_clock_tree.rst`) |
-| top `clk_core` (func, shift) | setup and hold >= 0 | setup +25.6 ps at SS (own extraction); hold **-0.7 ps** at FF in both modes on one endpoint, `scan_in[1]` to `u_config/closes[4][27]_reg/SI` (sign-off) | 2597d7d, "top frozen route" |
-| top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | 2597d7d, "top frozen route" sign-off run |
-| top slew | at most 320 ps | electrical check passes: no pin over 320 ps after the ECO's one SLVT swap | 2597d7d, "top frozen route" |
-| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +25.7 ps at SS, hold +0.9 ps at FF; shift setup +702.1 ps, hold +0.9 ps at FF | 2597d7d, `make flat-timing` on "top frozen route" |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**; drc passes on 292 of 1,458 windows; the whole run took 2 h 1 min at 12 jobs, beside the own checks and a CI run | 0db1f24 on the top of fb0caf0, "top hold margin" (`runs/top_hold_margin.rst`, figures in `runs/signoff.csv`) |
+| top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | routed in 534.60 x 267.30 um; layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | fb0caf0, "top hold margin", `make layout-checks` at 0db1f24 |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 583.3 ps at SS and 363.0 ps at FF, 30.2 ps of skew between the slice pins at SS; **12,003 hold cells** at the tree stage and 500 at global route with a hold margin of 20 ps (1,896 and 237 with 10 ps, which missed hold by 0.7 ps at sign-off; 6,356 before the tree's redesign) | 0db1f24 on fb0caf0, "top hold margin" (sign-off, flat timing); "top frozen route"; "top tree trials" (`runs/top_clock_tree.rst`) |
+| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +25.1 ps, hold +10.5 ps (sign-off's figures; the flow's own final timing read the same) | 0db1f24 on fb0caf0, "top hold margin" |
+| top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | 0db1f24 on fb0caf0, "top hold margin" sign-off run |
+| top slew | at most 320 ps | electrical check passes: no pin over 320 ps | 0db1f24 on fb0caf0, "top hold margin" |
+| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +25.1 ps at SS, hold +5.7 ps at FF; shift setup +695.7 ps at SS, hold +5.7 ps at FF | fb0caf0, "top hold margin", `make flat-timing` at 0db1f24 |
 | headers accepted | at least 1000 per kcycle | 1000 | e2f37ef, `+test=workload` in the slice's sign-off run |
 | inserts into one slice | at least 500 per kcycle | 500 | e2f37ef, `+test=single_slice` in the slice's sign-off run |
 | closing-header latency | at most 14 cycles | 13 | e2f37ef, `+test=latency` in the slice's sign-off run |
 | cells, 8 slices and top | about 214,000 | 181,320 at synthesis (slice 17,754, top 39,288) | e2f37ef and 6694455, synthesis of "slice timer fix" and "top frozen" |
-| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | 2597d7d, layout check of "top frozen route" |
-| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.5% routed | e2f37ef, layout check; 2597d7d, layout check |
-| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; 2597d7d, top sign-off run of "top frozen route" |
-| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; 2597d7d, top sign-off run of "top frozen route" |
-| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; 2597d7d, top sign-off run of "top frozen route" |
+| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | fb0caf0, layout check of "top hold margin" |
+| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.3% routed | e2f37ef, layout check; fb0caf0, layout check of "top hold margin" |
+| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; 0db1f24, top sign-off run of "top hold margin" |
+| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; 0db1f24, top sign-off run of "top hold margin" |
+| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; 0db1f24, top sign-off run of "top hold margin" |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11 | e2f37ef; 6694455, "top frozen" placement |
-| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.37, 5.53 and 2.00 mW) | 2597d7d, `make power-ratio` on "top frozen route" (`doc/power.rst`) |
-| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | 2597d7d and e2f37ef, `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
+| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.41, 5.54 and 2.00 mW) | fb0caf0, "top hold margin", `make power-ratio` at 0db1f24 (`doc/power.rst`) |
+| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | 0db1f24 and e2f37ef, `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
 
 ## Release
 
-Release 1.0 has not been made, and the block is not signed off. Open:
+Release 1.0 has not been made. Both levels are signed off on the cache's
+builds (slice at e2f37ef, top at 0db1f24), and `make signoff` has run at
+0db1f24 on those builds with every step but the slice's sign-off run. Open:
 
-- top sign-off: crossings fails on the scan chain through the tick
-  synchronizer (fixed in the flow by commit 0a91709, whose top is routed
-  only globally: setup +21.4 ps, hold +10.0 ps), and hold misses by 0.7 ps
-  at FF on one scan input (run "top frozen route", commit 2597d7d);
 - a run of `make signoff` from a clean clone at the release commit, whose
-  figures the table above then names, and the `--release` runs.
+  figures the table above then names, and the `--release` runs. It takes
+  longer than a working session allows beside other work: about 1.1 h for
+  the slice, 3.2 h for the top and about 2 h for the top's sign-off run.
 
 ## RTL changes after the freeze
 
@@ -119,7 +118,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
 | `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
-| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.1 h for the slice and 3.5 h for the top at eight threads |
+| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.1 h for the slice and 3.2 h for the top at eight threads, and the top's sign-off run about 2 h |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in `build/handoff/` with a manifest of names, sizes and commit |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain of a routed netlist |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
@@ -192,16 +191,21 @@ stage reruns when the content of its inputs changes.
   block alone.
 - The ECO stage only swaps threshold voltages. Rebuffering on a routed database
   stopped with RSZ-0074, and rerouting changed nets rerouted the whole slice.
+  A hold miss behind hold cells that are already at the slowest threshold
+  voltage cannot be mended there.
 - Most hold buffers of the top serve the ingress and refill inputs, whose
   budgets count from the registers' mean clock arrival, so that the 5%
   derates on about 630 ps of insertion take about 60 ps of their hold margin
   (record `runs/top_clock_tree.rst`).
-- The top's one hold miss at sign-off (-0.7 ps at FF, a scan input of the
-  configuration registers behind a hold cell) read +0.7 ps in the flow's own
-  final timing: the ECO's hold margin of 10 ps is judged on the flow's
-  extraction, which reads hold about 1.4 ps better there than sign-off.
-- The top's detailed route takes about 2 h 50 min at eight threads, most of
-  it in its first two passes (14,353 and 1,573 violations, mostly on M2), so
+- The top carries 12,503 hold cells. Timing repair has one hold margin for
+  every endpoint, and the top needs 20 ps: with 10 ps (2,133 hold cells, run
+  "top frozen route") detailed routing took up to 13 ps off the short paths
+  between gated branches, and sign-off missed hold by 0.7 ps. The added
+  cells cost about 1,200 um² and 0.04 mW at full load. A margin for only the
+  endpoints that routing moves, or a closer estimate of the clock wires
+  before routing, would need far fewer.
+- The top's detailed route takes about 2 h 35 min at eight threads, most of
+  it in its first two passes (14,744 and 1,632 violations, mostly on M2), so
   that `make signoff` from an empty build runs longer than a working session
   with both builds, the sign-off runs and the own checks in a row.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
