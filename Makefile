@@ -355,7 +355,8 @@ scan-shift: $(BUILD_ROOT)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter lro_top,$(LEV
 # Rebuild both levels to GDS, sign them off and run the project's own checks,
 # going on past a failure. Under make -n the script lists its steps.
 RECORD ?= 0
+RELEASE ?= 0
 .PHONY: signoff
 signoff:
-	+BUILD_ROOT=$(BUILD_ROOT) NUM_THREADS=$(NUM_THREADS) RECORD=$(RECORD) MAKE="$(MAKE)" \
+	+BUILD_ROOT=$(BUILD_ROOT) NUM_THREADS=$(NUM_THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) MAKE="$(MAKE)" \
 	  DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) bash scripts/signoff_all.sh

@@ -15,8 +15,10 @@ make_tool=${MAKE:-make}
 selection=" ${SIGNOFF_STEPS:-} "
 dry_run=${DRY_RUN:-}
 out=$root/signoff_all
-record=()
-[ "${RECORD:-0}" = 1 ] && record=(--record)
+signoff_options=()
+[ "${RECORD:-0}" = 1 ] && signoff_options=(--record)
+# --release adds the release bars: nothing may stand in the pending lists
+[ "${RELEASE:-0}" = 1 ] && signoff_options+=(--release)
 began=$(date +%s)
 
 names=()
@@ -317,7 +319,7 @@ else
   mkdir -p "$out/logs"
 fi
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
-echo "signoff all: commit $commit, build root $root, $threads threads${record:+, recording runs/signoff.csv}"
+echo "signoff all: commit $commit, build root $root, $threads threads, sign-off options: ${signoff_options[*]:-none}"
 signoff_ready=1
 if [ "$(realpath -m "$root")" != "$(realpath -m build)" ]; then
   echo "signoff all: the sign-off configurations read build/, not $root"
@@ -333,7 +335,7 @@ signoff_step() {
   local level=$1 needs=$2 jobs=$3
   if [ $signoff_ready = 1 ] || [ -n "$dry_run" ]; then
     background_step "signoff_$level" "$needs" check_signoff \
-      signoff run "signoff/$level.toml" --out "$root/signoff/$level" -j "$jobs" "${record[@]}"
+      signoff run "signoff/$level.toml" --out "$root/signoff/$level" -j "$jobs" "${signoff_options[@]}"
     return
   fi
   current=signoff_$level

@@ -118,7 +118,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
 | `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
-| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.1 h for the slice and 3.2 h for the top at eight threads, and the top's sign-off run about 2 h |
+| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.1 h for the slice and 3.2 h for the top at eight threads, and the top's sign-off run about 2 h |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in `build/handoff/` with a manifest of names, sizes and commit |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain of a routed netlist |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
