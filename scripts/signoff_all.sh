@@ -17,8 +17,16 @@ dry_run=${DRY_RUN:-}
 out=$root/signoff_all
 signoff_options=()
 [ "${RECORD:-0}" = 1 ] && signoff_options=(--record)
-# --release adds the release bars: nothing may stand in the pending lists
-[ "${RELEASE:-0}" = 1 ] && signoff_options+=(--release)
+# --release adds the release bars: nothing may stand in the pending lists.
+# A release run compares its figures with the record, so signoff refuses
+# --record beside it: the two are runs of their own.
+if [ "${RELEASE:-0}" = 1 ]; then
+  if [ "${RECORD:-0}" = 1 ]; then
+    echo "signoff all: RECORD=1 and RELEASE=1 can't be given together; record first, then release" >&2
+    exit 2
+  fi
+  signoff_options+=(--release)
+fi
 began=$(date +%s)
 
 names=()

@@ -16,7 +16,7 @@ views, with SIGNOFF PASS at commit 0db1f24 on the top of run "top hold
 margin" (flow of commit fb0caf0). Flat timing of both levels, the layout
 checks, scan shift, the four-state run, the power ratios and the IR map pass
 on those databases. Release 1.0 has not been made: `make signoff` has not yet
-run from a clean clone, and `signoff/pending` is empty.
+run from a clean clone to the end (see Release), and `signoff/pending` is empty.
 
 <img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
@@ -57,13 +57,30 @@ Figures come from the commit and run named in each row. Run records are in
 ## Release
 
 Release 1.0 has not been made. Both levels are signed off on the cache's
-builds (slice at e2f37ef, top at 0db1f24), and `make signoff` has run at
-0db1f24 on those builds with every step but the slice's sign-off run. Open:
+builds (slice at e2f37ef, top at 0db1f24). The release run began at commit
+195aa10 from a clean clone with an empty `build/`, and did not finish:
 
-- a run of `make signoff` from a clean clone at the release commit, whose
-  figures the table above then names, and the `--release` runs. It takes
-  longer than a working session allows beside other work: about 1.1 h for
-  the slice, 3.2 h for the top and about 2 h for the top's sign-off run.
+- `make signoff RECORD=1 RELEASE=1` rebuilt the slice to GDS with every
+  stage's report and the routed DEF equal to run "slice timer fix", and the
+  slice's views. Both sign-off steps stopped with SIGNOFF ERROR, since
+  signoff compares a release run's figures with the record and refuses
+  `--record` beside `--release`. `make signoff` now refuses the two together.
+- `signoff run signoff/lro_slice.toml --release` in that clone at 195aa10
+  gave **SIGNOFF PASS** with the release bars (29 passed, the record's 27
+  figures within their bars).
+- The top's build reached detailed routing. Its synthesis, floorplan,
+  placement and clock tree reports equal run "top hold margin", but its
+  global-route report does not (the worst clock-gate enable paths differ by
+  up to 3 ps), and the router's first pass left 14,809 violations against
+  14,744. So the top does not repeat exactly from global route on, at the
+  same thread count. The session ended before detailed routing finished; the
+  top's sign-off, the views, the hand-off, the own checks and the top's
+  `--release` run did not run at 195aa10.
+
+Still open for 1.0: the top's build, sign-off and own checks from a clean
+clone (about 3.2 h for the build and 2 h for the sign-off run), `make signoff
+RELEASE=1` naming one commit for every row of the table, the release note and
+the `v1.0` tag.
 
 ## RTL changes after the freeze
 
@@ -118,7 +135,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
 | `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
-| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known; the builds alone take about 1.1 h for the slice and 3.2 h for the top at eight threads, and the top's sign-off run about 2 h |
+| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs; signoff refuses the two together, and so does `make signoff`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known (at 195aa10 the slice took 1 h 15 min to GDS and its views); the builds alone take about 1.1 h for the slice and 3.2 h for the top at eight threads, and the top's sign-off run about 2 h |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in `build/handoff/` with a manifest of names, sizes and commit |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain of a routed netlist |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
