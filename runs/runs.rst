@@ -191,6 +191,26 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 7,341 at placement
+   * - release try
+     - 195aa10, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +19.0
+     - 0
+     - +2.4 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - reports equal to "slice timer fix"
+   * - release try
+     - 195aa10, clean clone
+     - lro_top
+     - detailed route, stopped in pass 2
+     - not kept
+     - not kept
+     - not kept
+     - 0 (GRT)
+     - 14,809 after pass 1
+     - reports equal to "top hold margin" up to the tree
 
 Records:
 

@@ -225,5 +225,12 @@ stage reruns when the content of its inputs changes.
   it in its first two passes (14,744 and 1,632 violations, mostly on M2), so
   that `make signoff` from an empty build runs longer than a working session
   with both builds, the sign-off runs and the own checks in a row.
+- The top does not repeat exactly from global route on at a fixed thread
+  count: in a clean clone at commit 195aa10 its reports up to the clock tree
+  equalled run "top hold margin", but global route's worst clock-gate enable
+  paths differed by up to 3 ps and the router's first pass left 14,809
+  violations against 14,744. The slice repeats exactly. A rebuilt top is
+  therefore judged again by its own sign-off run, not by comparison with an
+  earlier one.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
   that read both levels' netlists and parasitics.
