@@ -12,13 +12,13 @@ area. The ports, beat and record formats and registers are given in
 in *Lovebird-LRO specification*. This page gives what you need to place and
 connect the block.
 
-The outlines below are frozen. The slice is signed off in its frozen outline
-(commit e2f37ef, run "slice timer fix" in ``runs/``), and its views are those
-of that run. The top's figures come from the top routed in the frozen outline
-(flow of commit fb0caf0, run "top hold margin"), signed off at commit
-0db1f24. Positions that the pin and
-grid scripts derive from the outline are given here for the frozen one, and
-the exact shapes are those of the hand-off LEF.
+The outlines below are frozen. This page describes release 1.0, commit
+b817c8c: ``make signoff RELEASE=1`` at that commit rebuilt both levels from a
+clean clone, signed both off with the release bars and wrote the hand-off
+views (run "release 1.0" in ``runs/``), and its figures are those quoted
+here. Positions that the pin and grid scripts derive from the outline are
+given here for the frozen one, and the exact shapes are those of the hand-off
+LEF.
 
 
 Outline and placement
@@ -130,8 +130,8 @@ Clocks and resets
      - 1.0 GHz in operation, 100 MHz in shift
      - every data path of both levels. It enters at the south pins and rises
        in the central channel to the spine. Its mean insertion delay to the
-       block's registers is 583.3 ps at SS and 363.0 ps at FF on the routed
-       top (flat timing of run "top hold margin").
+       block's registers is 581.3 ps at SS and 361.8 ps at FF on the routed
+       top (flat timing of run "release 1.0").
    * - ``clk_ref``
      - 156.25 MHz in operation, 100 MHz in shift
      - the time reference, asynchronous to ``clk_core``, which reaches only
@@ -261,8 +261,8 @@ the drop of the package and of the chip's supply network up to the bumps is
 not in it and must be budgeted by the chip. The peak power is 137 mW at TT
 (an estimate, since the SRAM power is estimated), about 196 mA, and at 1.25
 times 171 mW. The top routed in the frozen outline takes 1.26% on VDD and
-1.31% on VSS at 1.25 times peak, both levels' drops added (run "top frozen
-route", estimates), as *Lovebird-LRO power and IR* shows with its map; the
+1.31% on VSS at 1.25 times peak, both levels' drops added (run "release
+1.0", estimates), as *Lovebird-LRO power and IR* shows with its map; the
 chip's own network may use the rest of its budget.
 
 
@@ -359,13 +359,14 @@ views are built by make from the committed sources and are never committed.
 Open items
 ==========
 
-Both levels pass sign-off: the slice at commit e2f37ef and the top at commit
-0db1f24 (run "top hold margin"), and ``signoff/pending`` is empty. Flat
-timing of both levels, the power ratios, the IR map, the layout checks and
-scan shift pass on those databases. The release run, ``make signoff`` from a
-clean clone at one commit, has not yet been made, so the hand-off views of a
-release do not exist yet; those of ``make handoff`` at commit 0db1f24 were
-written from the same databases.
+Both levels pass sign-off with the release bars (SIGNOFF PASS with
+``--release``) in run "release 1.0" at commit b817c8c, and
+``signoff/pending`` is empty. Flat timing of both levels, the power ratios,
+the IR map, the layout checks and scan shift pass on the same databases. The
+hand-off views of the release are those that ``make handoff`` wrote in that
+run (22 files, the manifest naming b817c8c with no tracked file changed); the
+repository does not hold them, and ``make signoff`` or ``make handoff`` at
+that commit writes them again.
 
 Two points concern the views themselves. The constraints take the mean clock
 arrival at the port registers from a helper of the sign-off installation

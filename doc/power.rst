@@ -11,12 +11,11 @@ partial load at most 40% of full load. The workload run gives the peak power
 for the IR analysis, and the IR map scales that analysis to 1.25 times peak,
 where the drop must stay within 3% per rail.
 
-The power ratios and the split between the levels on this page come from the
-top routed in its frozen outline, 534.60 x 267.30 um, with the flow of commit
-fb0caf0 on the routed slice of commit e2f37ef (98.28 x 101.52 um), run "top
-hold margin" in ``runs/``, measured by ``make power-ratio`` at commit
-0db1f24. The peak power and the IR figures come from the
-sign-off runs named in their sections.
+Every figure on this page comes from run "release 1.0" in ``runs/``:
+``make signoff RELEASE=1`` at commit b817c8c, which rebuilt the slice
+(98.28 x 101.52 um) and the top (534.60 x 267.30 um) in their frozen outlines
+from a clean clone, measured the power ratios with ``make power-ratio``, ran
+both levels' sign-off runs and drew the IR map from them.
 
 The SRAMs have a typical view only, and their power in the kit's Liberty and
 the SRAM power estimates of the requirements are not measured on silicon or
@@ -87,7 +86,7 @@ slice instance, and sets the window's activity on these pins:
 
 The 516 registers left out are the scan lockup latches, which the flow adds
 and the RTL does not name; they hold still outside scan shift. The annotated
-pins are 42,322, 5.5% of the 768,523 pins of the flat netlist. The
+pins are 42,322, 5.5% of the 768,317 pins of the flat netlist. The
 others take the activity that the timer propagates from them through the
 logic. The same figures hold for all three windows, and the parasitics were
 read without a warning. The check ``scripts/power_ratio_check.tcl`` fails a
@@ -116,22 +115,22 @@ Liberty.
      - SRAM ratio (estimate)
      - Limit, verdict
    * - full load
-     - 16.409
-     - 8.031
+     - 16.404
+     - 8.026
      -
      - 52.206
      -
      -
    * - partial load
-     - 5.544
-     - 3.193
+     - 5.541
+     - 3.189
      - 33.8%
      - 19.056
      - 36.5%
      - 40%, pass
    * - idle
-     - 2.003
-     - 1.582
+     - 2.000
+     - 1.580
      - 12.2%
      - 6.237
      - 11.9%
@@ -143,8 +142,8 @@ standard-cell power alone, and both ratios pass. The SRAMs' leakage of 5.16 mW
 (estimate) is the same in every window. On the last top of the old outline
 (run "top clock balance", before the coarse clock gates) the same check read
 idle 19.6% and partial load 40.5%. The top of run "top frozen route", with
-2,133 hold cells against this run's 12,503, read 16.371, 5.531 and
-1.998 mW: the added hold cells cost about 0.04 mW at full load.
+2,133 hold cells against this run's 12,401, read 16.371, 5.531 and
+1.998 mW: the added hold cells cost about 0.03 mW at full load.
 
 The same reports give each slice instance's power, and with the SRAMs taken
 out they split the standard-cell power between the levels:
@@ -158,11 +157,11 @@ out they split the standard-cell power between the levels:
      - Eight slices' cells (mW)
      - Top's share
    * - full load
-     - 8.92
+     - 8.91
      - 7.49
      - 54%
    * - partial load
-     - 3.23
+     - 3.22
      - 2.32
      - 58%
    * - idle
@@ -194,10 +193,10 @@ mean over the whole run of 24,266 ns, from the reset to the end of the drain.
      - Source
    * - slice, each
      - 16.07 (estimate), of which SRAMs 14.84
-     - sign-off run of the slice at commit e2f37ef (run "slice timer fix")
+     - sign-off run of the slice in run "release 1.0" (commit b817c8c)
    * - top with eight slices
      - 137 (estimate)
-     - sign-off run of the top at commit 0db1f24 (run "top hold margin");
+     - sign-off run of the top in run "release 1.0" (commit b817c8c);
        its IR analysis reads 0.137 W
 
 The mean over the whole run includes about 10 us of drain after the
@@ -223,9 +222,9 @@ single node of the top's analysis.
 ``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
 sign-off runs, scales every drop by 1.25, paints the slice's own map into each
 slice area of the top on top of the drop at that slice's pins, and judges the
-worst total against 3%. On the sign-off run of the top of run "top hold
-margin" (commit 0db1f24) and the slice's run of commit e2f37ef it gave these
-drops (estimates):
+worst total against 3%. On both sign-off runs of run "release 1.0" (commit
+b817c8c) it gave these drops (estimates), the same as on the signed-off runs
+of the slice at e2f37ef and the top at 0db1f24:
 
 .. list-table::
    :header-rows: 1

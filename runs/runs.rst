@@ -211,6 +211,26 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 14,809 after pass 1
      - reports equal to "top hold margin" up to the tree
+   * - release 1.0
+     - b817c8c, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +19.0
+     - 0
+     - +2.4 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - figures equal to "slice timer fix"
+   * - release 1.0
+     - b817c8c, clean clone
+     - lro_top
+     - GDS, ``--release`` sign-off run and own checks
+     - +16.0
+     - 0
+     - +9.8 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 9,152.2 routed
 
 Records:
 
@@ -244,3 +264,6 @@ Records:
 - ``top_hold_margin.rst``: the top rebuilt with the synchronizer stitch fix
   and a hold margin of 20 ps, its own checks, flat timing, power ratios and
   sign-off run.
+- ``release.rst``: release 1.0, ``make signoff RELEASE=1`` from a clean clone
+  at commit b817c8c, with both levels' ``--release`` sign-off runs and the
+  own checks.

@@ -10,77 +10,69 @@ the slices' descriptors onto one 128-bit stream, holds the configuration
 registers and keeps the time base. `lro_slice` is hardened once with its five
 SRAMs, and `lro_top` places it eight times.
 
-Both levels are signed off in their frozen outlines: the slice with SIGNOFF
-PASS at commit e2f37ef (run "slice timer fix"), and the top, on that slice's
-views, with SIGNOFF PASS at commit 0db1f24 on the top of run "top hold
-margin" (flow of commit fb0caf0). Flat timing of both levels, the layout
-checks, scan shift, the four-state run, the power ratios and the IR map pass
-on those databases. Release 1.0 has not been made: `make signoff` has not yet
-run from a clean clone to the end (see Release), and `signoff/pending` is empty.
+Release 1.0 is commit b817c8c (tag `v1.0`). At that commit `make signoff
+RELEASE=1` rebuilt both levels from an empty `build/` in a clean clone and
+passed every step (run "release 1.0", `runs/release.rst`): `signoff run
+--release` gave **SIGNOFF PASS** on the slice and on the top, and flat timing
+of both levels, the layout checks, scan shift, the four-state run, the power
+ratios and the IR map pass on the same databases. `signoff/pending` is empty.
 
 <img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
 ## Targets and measured results
 
-Figures come from the commit and run named in each row. Run records are in
-`runs/`, and `runs/runs.rst` has a row for each run.
+Every figure comes from run "release 1.0": `make signoff RELEASE=1
+NUM_THREADS=8` at commit b817c8c, from a clean clone (`runs/release.rst`).
+Earlier runs are in `runs/`, and `runs/runs.rst` has a row for each run.
 
-| target | limit | measured | commit, run |
+| target | limit | measured in run "release 1.0" at b817c8c | source in that run |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | e2f37ef, "slice timer fix" (`runs/slice_frozen.rst`, figures in `runs/signoff.csv`) |
-| slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 53.1% routed by the layout check | e2f37ef, "slice timer fix" |
-| slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +19.0 ps at SS, hold +2.4 ps at FF; shift setup +6.78 ns | e2f37ef, "slice timer fix" |
-| slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 254.9 ps at SS, skew 55.1 ps, slew 50.8 ps | e2f37ef, "slice timer fix" |
-| slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW, estimate); drop 0.39% (2.75 mV) | e2f37ef, "slice timer fix" |
-| slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | e2f37ef, "slice timer fix" |
-| slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | e2f37ef, `make scan-shift` on the routed slice |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**; drc passes on 292 of 1,458 windows; the whole run took 2 h 1 min at 12 jobs, beside the own checks and a CI run | 0db1f24 on the top of fb0caf0, "top hold margin" (`runs/top_hold_margin.rst`, figures in `runs/signoff.csv`) |
-| top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | routed in 534.60 x 267.30 um; layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | fb0caf0, "top hold margin", `make layout-checks` at 0db1f24 |
-| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 583.3 ps at SS and 363.0 ps at FF, 30.2 ps of skew between the slice pins at SS; **12,003 hold cells** at the tree stage and 500 at global route with a hold margin of 20 ps (1,896 and 237 with 10 ps, which missed hold by 0.7 ps at sign-off; 6,356 before the tree's redesign) | 0db1f24 on fb0caf0, "top hold margin" (sign-off, flat timing); "top frozen route"; "top tree trials" (`runs/top_clock_tree.rst`) |
-| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +25.1 ps, hold +10.5 ps (sign-off's figures; the flow's own final timing read the same) | 0db1f24 on fb0caf0, "top hold margin" |
-| top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | 0db1f24 on fb0caf0, "top hold margin" sign-off run |
-| top slew | at most 320 ps | electrical check passes: no pin over 320 ps | 0db1f24 on fb0caf0, "top hold margin" |
-| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +25.1 ps at SS, hold +5.7 ps at FF; shift setup +695.7 ps at SS, hold +5.7 ps at FF | fb0caf0, "top hold margin", `make flat-timing` at 0db1f24 |
-| headers accepted | at least 1000 per kcycle | 1000 | e2f37ef, `+test=workload` in the slice's sign-off run |
-| inserts into one slice | at least 500 per kcycle | 500 | e2f37ef, `+test=single_slice` in the slice's sign-off run |
-| closing-header latency | at most 14 cycles | 13 | e2f37ef, `+test=latency` in the slice's sign-off run |
-| cells, 8 slices and top | about 214,000 | 181,320 at synthesis (slice 17,754, top 39,288) | e2f37ef and 6694455, synthesis of "slice timer fix" and "top frozen" |
-| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | fb0caf0, layout check of "top hold margin" |
-| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.3% routed | e2f37ef, layout check; fb0caf0, layout check of "top hold margin" |
-| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | e2f37ef, slice sign-off run; 0db1f24, top sign-off run of "top hold margin" |
-| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | e2f37ef, slice sign-off run; 0db1f24, top sign-off run of "top hold margin" |
-| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | e2f37ef, slice sign-off run; 0db1f24, top sign-off run of "top hold margin" |
-| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11 | e2f37ef; 6694455, "top frozen" placement |
-| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.41, 5.54 and 2.00 mW) | fb0caf0, "top hold margin", `make power-ratio` at 0db1f24 (`doc/power.rst`) |
-| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | 0db1f24 and e2f37ef, `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks passed | `signoff run signoff/lro_slice.toml --release` |
+| slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 53.1% routed | sign-off run, layout check |
+| slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +19.0 ps at SS, hold +2.4 ps at FF; shift setup +6.78 ns | slice sign-off run |
+| slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 254.9 ps at SS, skew 55.1 ps, slew 50.8 ps | slice sign-off run |
+| slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW, estimate); drop 0.39% (2.75 mV) | slice sign-off run |
+| slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | slice sign-off run |
+| slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | scan shift of the routed slice |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks passed; drc passes on 292 of 1,458 windows | `signoff run signoff/lro_top.toml --release` (69 min at ten jobs) |
+| top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | layout checks |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 581.3 ps at SS and 361.8 ps at FF, 28.2 ps of skew between the slice pins at SS; **12,401 hold cells**: 12,003 at the tree stage and 398 at global route, with a hold margin of 20 ps (10 ps gave 2,133 and missed hold by 0.7 ps at sign-off in run "top frozen route") | top sign-off run, flat timing, build |
+| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +16.0 ps, hold +9.8 ps (the flow's own final timing reads the same) | top sign-off run |
+| top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | top sign-off run |
+| top slew | at most 320 ps | electrical check passes: no pin over 320 ps | top sign-off run |
+| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +16.0 ps at SS, hold +5.7 ps at FF; shift setup +688.5 ps at SS, hold +5.7 ps at FF | `make flat-timing` |
+| headers accepted | at least 1000 per kcycle | 1000 | `+test=workload` in both sign-off runs |
+| inserts into one slice | at least 500 per kcycle | 500 | `+test=single_slice` in both sign-off runs |
+| closing-header latency | at most 14 cycles | 13 | `+test=latency` in both sign-off runs |
+| cells, 8 slices and top | about 214,000 | 181,312 at synthesis (slice 17,754, top 39,280) | both sign-off runs |
+| keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | layout checks |
+| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.2% routed | layout checks |
+| mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | both sign-off runs |
+| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | both sign-off runs |
+| RTL line and branch coverage | 90% | slice and top 100% of lines and branches | both sign-off runs |
+| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11; all shift without error | build's chain reports, scan shift of both routed netlists |
+| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.40, 5.54 and 2.00 mW) | `make power-ratio` (`doc/power.rst`) |
+| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
 
 ## Release
 
-Release 1.0 has not been made. Both levels are signed off on the cache's
-builds (slice at e2f37ef, top at 0db1f24). The release run began at commit
-195aa10 from a clean clone with an empty `build/`, and did not finish:
+**1.0, commit b817c8c** (tag `v1.0`). Closed: both levels signed off with
+the release bars (SIGNOFF PASS with `--release`, nothing pending), the
+hand-off views of both levels (`make handoff`, 22 files, manifest naming
+b817c8c), the three power measurements with their activity, the IR map at
+1.25 times peak, and the project's own checks, all from one `make signoff
+RELEASE=1` from a clean clone at that commit (3 h 17 min, SIGNOFF ALL PASS).
+The figures of the table above come from that run. Open: the power of the
+mass-expiry window alone has not been measured (the IR analysis uses the
+mean over the whole workload run), the SRAM timing and power figures are
+estimates on typical-only models, and the points under Known weaknesses.
+Commits after b817c8c change only the documents and the run records.
 
-- `make signoff RECORD=1 RELEASE=1` rebuilt the slice to GDS with every
-  stage's report and the routed DEF equal to run "slice timer fix", and the
-  slice's views. Both sign-off steps stopped with SIGNOFF ERROR, since
-  signoff compares a release run's figures with the record and refuses
-  `--record` beside `--release`. `make signoff` now refuses the two together.
-- `signoff run signoff/lro_slice.toml --release` in that clone at 195aa10
-  gave **SIGNOFF PASS** with the release bars (29 passed, the record's 27
-  figures within their bars).
-- The top's build reached detailed routing. Its synthesis, floorplan,
-  placement and clock tree reports equal run "top hold margin", but its
-  global-route report does not (the worst clock-gate enable paths differ by
-  up to 3 ps), and the router's first pass left 14,809 violations against
-  14,744. So the top does not repeat exactly from global route on, at the
-  same thread count. The session ended before detailed routing finished; the
-  top's sign-off, the views, the hand-off, the own checks and the top's
-  `--release` run did not run at 195aa10.
-
-Still open for 1.0: the top's build, sign-off and own checks from a clean
-clone (about 3.2 h for the build and 2 h for the sign-off run), `make signoff
-RELEASE=1` naming one commit for every row of the table, the release note and
-the `v1.0` tag.
+The record of sign-off figures, `runs/signoff.csv`, holds those of the
+signed-off runs "slice timer fix" (e2f37ef) and "top hold margin" (0db1f24);
+the release run's figures lie within its bars (28 of 28 for the top, 27 of
+27 for the slice). An earlier try at 195aa10 rebuilt and released the slice
+but was stopped in the top's detailed route; it is in `runs/runs.rst`.
 
 ## RTL changes after the freeze
 
@@ -135,7 +127,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
 | `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
-| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs; signoff refuses the two together, and so does `make signoff`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. It has not yet run in full from a clean checkout, so its run time is not known (at 195aa10 the slice took 1 h 15 min to GDS and its views); the builds alone take about 1.1 h for the slice and 3.2 h for the top at eight threads, and the top's sign-off run about 2 h |
+| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs; signoff refuses the two together, and so does `make signoff`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at b817c8c it took 3 h 17 min on the 15-core build machine at eight threads (run "release 1.0"): 31 min for the slice's build, 95 min for the top's, with the slice's sign-off run (98 min) beside it, and 69 min for the top's sign-off run, with the own checks (22 min) beside it. On the slower machine of an earlier session the builds alone took about 1.1 h for the slice and 3.2 h for the top |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in `build/handoff/` with a manifest of names, sizes and commit |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain of a routed netlist |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
@@ -221,16 +213,11 @@ stage reruns when the content of its inputs changes.
   cells cost about 1,200 um² and 0.04 mW at full load. A margin for only the
   endpoints that routing moves, or a closer estimate of the clock wires
   before routing, would need far fewer.
-- The top's detailed route takes about 2 h 35 min at eight threads, most of
-  it in its first two passes (14,744 and 1,632 violations, mostly on M2), so
-  that `make signoff` from an empty build runs longer than a working session
-  with both builds, the sign-off runs and the own checks in a row.
-- The top does not repeat exactly from global route on at a fixed thread
-  count: in a clean clone at commit 195aa10 its reports up to the clock tree
-  equalled run "top hold margin", but global route's worst clock-gate enable
-  paths differed by up to 3 ps and the router's first pass left 14,809
-  violations against 14,744. The slice repeats exactly. A rebuilt top is
-  therefore judged again by its own sign-off run, not by comparison with an
-  earlier one.
+- The top's detailed route takes 1 h 11 min at eight threads on the build
+  machine of run "release 1.0" (2 h 35 min on the slower machine of run
+  "top hold margin"), most of it in its first two passes (14,622 and 1,787
+  violations, mostly on M2).
+- Running a target at another `NUM_THREADS` than the build's rebuilds that
+  build from global placement, since the thread count is a stage input.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
   that read both levels' netlists and parasitics.
