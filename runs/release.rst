@@ -199,3 +199,11 @@ After the run
   files and every figure above were written before). The two routed
   pictures were then drawn by ``flow/route_picture.tcl`` directly from the
   final databases.
+- ``signoff run signoff/lro_top.toml --record -j 10`` on the same build at
+  b817c8c, in a folder of its own, from 18:58 to 20:21 (the first 10 minutes
+  beside the mistaken rebuild above, which changed none of the files that it
+  reads): SIGNOFF PASS, 29 checks passed, and the same figures as the release
+  run. It wrote the top's rows of ``runs/signoff.csv``: setup +16.02 ps,
+  hold +9.78 ps, 136.752 mW, 9,152.25 um2 of cells and 459,267 um of wire in
+  place of run "top hold margin"'s. The slice's rows are unchanged, since its
+  figures are.

@@ -68,11 +68,14 @@ mean over the whole workload run), the SRAM timing and power figures are
 estimates on typical-only models, and the points under Known weaknesses.
 Commits after b817c8c change only the documents and the run records.
 
-The record of sign-off figures, `runs/signoff.csv`, holds those of the
-signed-off runs "slice timer fix" (e2f37ef) and "top hold margin" (0db1f24);
-the release run's figures lie within its bars (28 of 28 for the top, 27 of
-27 for the slice). An earlier try at 195aa10 rebuilt and released the slice
-but was stopped in the top's detailed route; it is in `runs/runs.rst`.
+The release run compared its figures with the record of the runs "slice
+timer fix" (e2f37ef) and "top hold margin" (0db1f24), and all lay within
+its bars (27 of 27 for the slice, 28 of 28 for the top). The record,
+`runs/signoff.csv`, now holds the release build's figures: the slice's are
+unchanged, and the top's were written by `signoff run
+signoff/lro_top.toml --record` on the same build at b817c8c (SIGNOFF PASS,
+29 checks passed). An earlier try at 195aa10 rebuilt and released the
+slice but was stopped in the top's detailed route; it is in `runs/runs.rst`.
 
 ## RTL changes after the freeze
 
@@ -206,11 +209,11 @@ stage reruns when the content of its inputs changes.
   budgets count from the registers' mean clock arrival, so that the 5%
   derates on about 630 ps of insertion take about 60 ps of their hold margin
   (record `runs/top_clock_tree.rst`).
-- The top carries 12,503 hold cells. Timing repair has one hold margin for
+- The top carries 12,401 hold cells (run "release 1.0"). Timing repair has one hold margin for
   every endpoint, and the top needs 20 ps: with 10 ps (2,133 hold cells, run
   "top frozen route") detailed routing took up to 13 ps off the short paths
   between gated branches, and sign-off missed hold by 0.7 ps. The added
-  cells cost about 1,200 um² and 0.04 mW at full load. A margin for only the
+  cells cost about 1,200 um² and 0.03 mW at full load. A margin for only the
   endpoints that routing moves, or a closer estimate of the clock wires
   before routing, would need far fewer.
 - The top's detailed route takes 1 h 11 min at eight threads on the build
