@@ -44,7 +44,7 @@ build/lib/%.lib:
 
 # stage inputs
 SETTINGS = flow/$*/settings.tcl
-OPENROAD_SETUP = flow/setup.tcl flow/timing.tcl $(SETTINGS)
+OPENROAD_SETUP = flow/setup.tcl flow/timing.tcl flow/digest.tcl $(SETTINGS)
 SLICE_VIEWS = $(BUILD_ROOT)/lro_slice/abstract/lro_slice.lef $(BUILD_ROOT)/lro_slice/abstract/lro_slice_SS.lib \
   $(BUILD_ROOT)/lro_slice/abstract/lro_slice_TT.lib $(BUILD_ROOT)/lro_slice/abstract/lro_slice_FF.lib
 SLICE_ROUTED_VIEWS = $(BUILD_ROOT)/lro_slice/views/lro_slice.lef $(BUILD_ROOT)/lro_slice/views/lro_slice_SS.lib \
@@ -111,7 +111,7 @@ $(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/place.odb flow/picture.tcl
 	@test -s $@
 
 # stage inputs from the clock tree on, timed at several corners
-OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl $(SETTINGS)
+OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl flow/digest.tcl $(SETTINGS)
 
 # clock tree, repair at the slow and fast corners, detailed placement
 $(BUILD_ROOT)/lro_top/cts.stamp: $(SLICE_ROUTED_VIEWS)
@@ -132,7 +132,7 @@ $(BUILD_ROOT)/%/route_global.odb: $(BUILD_ROOT)/%/route_global.stamp
 
 # detailed route
 $(BUILD_ROOT)/%/route.stamp: $(BUILD_ROOT)/%/route_global.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/route_global.odb flow/route.tcl flow/corners.tcl $(SETTINGS) NUM_THREADS=$(NUM_THREADS)
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/route_global.odb flow/route.tcl flow/corners.tcl flow/digest.tcl $(SETTINGS) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/route.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/route.log flow/route.tcl

@@ -23,3 +23,4 @@ foreach corner $corners {
     read_liberty -corner $corner [string map [list CORNER $corner] $lib]
   }
 }
+source flow/digest.tcl

@@ -2,6 +2,12 @@
 
 source flow/corners.tcl
 read_db $build/place.odb
+
+# Mirror cells for shorter wires on the database as read. Run after the
+# multi-threaded repair of the same session, optimize_mirroring flipped a few
+# different cells in each build from the same inputs.
+optimize_mirroring
+
 source flow/timing.tcl
 set block [ord::get_db_block]
 
@@ -168,7 +174,6 @@ puts "cts: hold cells $hold_cells"
 # no site nearby move further.
 detailed_placement -max_displacement $legalize_displacement
 global_connect
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -189,3 +194,4 @@ report_checks -path_delay min -fields {fanout} -digits 1
 utl::teeFileEnd
 
 write_db $build/cts.odb
+write_digest cts

@@ -24,3 +24,4 @@ close $swaps
 puts "eco: $count cells swapped"
 
 write_db $build/eco.odb
+write_digest eco

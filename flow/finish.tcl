@@ -11,6 +11,7 @@ check_placement -verbose
 # Write the database and the DEF before extraction, which drops the router's
 # patches from the wiring.
 write_db $build/final.odb
+write_digest final
 write_def $build/final.def
 write_verilog $build/final.v
 

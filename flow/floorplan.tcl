@@ -93,3 +93,4 @@ close $report
 puts [exec cat $build/reports/floorplan.txt]
 
 write_db $build/floorplan.odb
+write_digest floorplan

@@ -29,9 +29,9 @@ estimate_parasitics -placement
 # legalize and connect new cells to the grid
 detailed_placement
 global_connect
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 source flow/reports.tcl
 write_db $build/place.odb
+write_digest place

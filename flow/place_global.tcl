@@ -42,3 +42,4 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 write_db $build/place_global.odb
+write_digest place_global

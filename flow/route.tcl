@@ -11,3 +11,4 @@ detailed_route -droute_end_iter $route_end_iteration -output_drc $build/reports/
 check_antennas -report_file $build/reports/antenna.txt
 
 write_db $build/route.odb
+write_digest route

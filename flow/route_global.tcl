@@ -2,6 +2,12 @@
 
 source flow/corners.tcl
 read_db $build/cts.odb
+
+# Mirror cells for shorter wires on the database as read. Run after the
+# multi-threaded repair of the same session, optimize_mirroring flipped a few
+# different cells in each build from the same inputs.
+optimize_mirroring
+
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
@@ -65,3 +71,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
 write_db $build/route_global.odb
+write_digest route_global

@@ -25,3 +25,4 @@ foreach vt {LVT RVT SLVT} {
 foreach lib $macro_libs {
   read_liberty [string map [list CORNER $corner] $lib]
 }
+source flow/digest.tcl
