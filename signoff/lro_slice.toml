@@ -7,6 +7,12 @@ synth = "build/lro_slice/synth.v"
 odb = "build/lro_slice/final.odb"
 gds = "build/lro_slice/final.gds"
 
+# Take the power for the IR analysis from the workload's mass-expiry window,
+# whose edges the bench prints, and not from the mean of the whole run.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lro_slice_func.sdc"]
@@ -59,3 +65,15 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# Pin the workload window's edges. A bench change that moves the window must
+# fail here rather than have the power and IR checks measure another span.
+[[goal]]
+figure = "bench_workload_window_start_ns"
+min = 10304
+max = 10304
+
+[[goal]]
+figure = "bench_workload_window_end_ns"
+min = 14400
+max = 14400

@@ -13,6 +13,12 @@ synth = "build/lro_top/synth.v"
 odb = "build/lro_top/final.odb"
 gds = "build/lro_top/final.gds"
 
+# Take the power for the IR analysis from the workload's mass-expiry window,
+# whose edges the bench prints, and not from the mean of the whole run.
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lro_top_func.sdc"]
@@ -115,3 +121,15 @@ from = ["rst_ref_n"]
 to = ["u_ref_reset.stage1_reg", "u_ref_reset.stage2_reg"]
 modes = ["func"]
 reason = "asynchronous reset input, released in clk_ref by the two-stage reset synchronizer"
+
+# Pin the workload window's edges. A bench change that moves the window must
+# fail here rather than have the power and IR checks measure another span.
+[[goal]]
+figure = "bench_workload_window_start_ns"
+min = 10304
+max = 10304
+
+[[goal]]
+figure = "bench_workload_window_end_ns"
+min = 14400
+max = 14400

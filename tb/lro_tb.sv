@@ -669,17 +669,19 @@ module lro_tb;
     window_accepts = accepted_total;
     window_timers = timer_records;
     window_start = cycle;
+    figure("workload_window_start_ns", longint'($realtime));
     note($sformatf("window starts, %0d flows open", model.open_flows()));
     repeat (4096) begin
       feed_flows(0, SLICES - 1, 1, 2, FLOWS / 2, 16, 1472, 1'b0);
       @(posedge clk_core);
     end
+    figure("workload_window_end_ns", longint'($realtime));
     window_accepts = accepted_total - window_accepts;
     window_timers = timer_records - window_timers;
     note($sformatf("window: %0d headers accepted, %0d timer closes, expiry from cycle %0d to %0d", window_accepts,
                    window_timers, first_timer_cycle, last_timer_cycle));
     if (last_timer_cycle < cycle - 64 || first_timer_cycle > window_start) begin
-      note("the expiry did not span the whole window");
+      fail($sformatf("the expiry did not span the window from cycle %0d to %0d", window_start, cycle));
     end
     figure("ingress_headers_per_kcycle", window_accepts * 1000 / 4096);
     finish_run(60000);
