@@ -227,6 +227,23 @@ layout-checks: $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_top/final.odb
 	  cat $(BUILD_ROOT)/$$level/reports/layout_checks.txt; \
 	done; exit $$status
 
+# Cell counts of both routed levels by origin, against the cell budget, and the
+# top's hold cells by the endpoint that they serve. Their inputs are checked
+# here and not named as prerequisites, so that neither target can rebuild a
+# stage of the build that it reads.
+.PHONY: cell-counts hold-cells
+cell-counts: FORCE
+	@for file in $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_top/final.odb; do \
+	  test -f $$file || { echo "cell counts: FAIL, no $$file"; exit 1; }; \
+	done
+	BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/cell_counts.tcl
+
+hold-cells: FORCE
+	@for file in $(BUILD_ROOT)/lro_top/final.odb $(BUILD_ROOT)/lro_slice/views/lro_slice_FF.lib; do \
+	  test -f $$file || { echo "hold cells: FAIL, no $$file"; exit 1; }; \
+	done
+	BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/hold_cells.tcl
+
 # bump feed points for the top's sign-off, from the M9 straps of its grid
 .PHONY: bump-sources
 bump-sources: $(BUILD_ROOT)/lro_top/floorplan.odb
@@ -298,6 +315,12 @@ power-ratio:
 
 power-ratio-selftest:
 	BUILD_ROOT=$(BUILD_ROOT) bash scripts/power_ratio.sh selftest
+
+# power of the whole workload run, its mass-expiry window and the full-load
+# window on the routed netlists, one method for all three
+.PHONY: power-windows
+power-windows:
+	BUILD_ROOT=$(BUILD_ROOT) POWER_THREADS=3 bash scripts/power_windows.sh
 
 # proof of the shift-mode reset exception on the top's netlist, and its
 # failure in functional mode

@@ -12,6 +12,8 @@ lro_slice,bench_power_idle_start_ns,33581
 lro_slice,bench_power_partial_end_ns,25325
 lro_slice,bench_power_partial_start_ns,20325
 lro_slice,bench_slice_inserts_per_kcycle,500
+lro_slice,bench_workload_window_end_ns,14400
+lro_slice,bench_workload_window_start_ns,10304
 lro_slice,cell_area_um2,2925.99
 lro_slice,core_area_um2,9550.48
 lro_slice,die_area_um2,9977.39
@@ -19,7 +21,7 @@ lro_slice,excepted_endpoints,0
 lro_slice,exceptions,2
 lro_slice,hold_slack_ns,0.002431
 lro_slice,period_ns,1
-lro_slice,power_mw,16.0678
+lro_slice,power_mw,22.1793
 lro_slice,setup_slack_ns,0.018987
 lro_slice,synth_cells,17754
 lro_slice,timed_endpoints,14738
@@ -37,6 +39,8 @@ lro_top,bench_power_idle_start_ns,33581
 lro_top,bench_power_partial_end_ns,25325
 lro_top,bench_power_partial_start_ns,20325
 lro_top,bench_slice_inserts_per_kcycle,500
+lro_top,bench_workload_window_end_ns,14400
+lro_top,bench_workload_window_start_ns,10304
 lro_top,cell_area_um2,9152.25
 lro_top,core_area_um2,141171
 lro_top,die_area_um2,142899
@@ -45,7 +49,7 @@ lro_top,exceptions,9
 lro_top,hold_slack_ns,0.009778
 lro_top,max_delays_ns,1
 lro_top,period_ns,1
-lro_top,power_mw,136.752
+lro_top,power_mw,193.282
 lro_top,setup_slack_ns,0.01602
 lro_top,synth_cells,39280
 lro_top,timed_endpoints,50320

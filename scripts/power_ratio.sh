@@ -14,12 +14,9 @@ threads=${POWER_THREADS:-3}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export PLATFORM_DIR=${PLATFORM_DIR:-$kit}
 began=$(date +%s)
-
-# stop with a verdict
-verdict_fail() {
-  echo "POWER RATIO FAIL $*"
-  exit 1
-}
+label=power
+verdict="POWER RATIO"
+source scripts/power_common.sh
 
 # run the check on a bad input and expect its failure message
 expect_fail() {
@@ -86,19 +83,14 @@ fi
 
 # check the tools and the netlists: the slice is always routed, the top routed
 # or at the clock-tree stage
-for tool in verilator sta tclsh python3 sha256sum; do
-  command -v "$tool" > /dev/null || verdict_fail "$tool not found"
-done
 if [ "$stage" = final ]; then
   top_inputs="$root/lro_top/final.v $root/lro_top/final.spef"
 else
   command -v openroad > /dev/null || verdict_fail "openroad not found"
   top_inputs="$root/lro_top/$stage.odb"
 fi
-for file in "$root"/lro_slice/final.v "$root"/lro_slice/final.spef $top_inputs; do
-  [ -s "$file" ] || verdict_fail "$file missing"
-done
-mkdir -p "$out/models" "$out/trace"
+require "$root"/lro_slice/final.v "$root"/lro_slice/final.spef $top_inputs
+mkdir -p "$out"
 rm -f "$out"/power_*.txt "$out/power_ratio.txt"
 
 # Before routing, take the top's netlist from the stage's database and its
@@ -119,99 +111,30 @@ if [ "$stage" != final ]; then
   done
 fi
 
-# Take the corrected kit SRAM models, because the kit's OR a write into the old word.
-echo "power: preparing the SRAM and clock gate models"
-for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
-  [ -f "$kit/verilog/$macro.v" ] || verdict_fail "kit model $kit/verilog/$macro.v missing"
-  sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' "$kit/verilog/$macro.v" > "$out/models/$macro.v"
-  [ "$(grep -c 'mem\[addr_in\] <= (wd_in);' "$out/models/$macro.v")" = 1 ] || verdict_fail "write OR not found in $macro"
-done
-
-# Model the clock gate as a latch and an AND, because Verilator does not take
-# the latch primitive of the kit's cell model.
-cat > "$out/models/ICGx1_ASAP7_75t_R.v" <<'EOF'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
-  reg latched;
-  always_latch if (!CLK) latched = ENA | SE;
-  assign GCLK = CLK & latched;
-endmodule
-EOF
-
-# read the sources, the power run and the core period from the design description
-design=$(python3 - designs/lro_top.json <<'EOF'
-import json, sys
-design = json.load(open(sys.argv[1]))
-runs = [run for run in design["bench"]["plusargs"] if "+test=power" in run.split()]
-print(" ".join(design["files"]))
-print(" ".join(design["bench"]["files"]))
-print(runs[0] if len(runs) == 1 else "")
-print(design["clocks"][0]["period_ns"])
-EOF
-) || verdict_fail "designs/lro_top.json unreadable"
-rtl=$(sed -n 1p <<< "$design")
-bench=$(sed -n 2p <<< "$design")
-run=$(sed -n 3p <<< "$design")
-period=$(sed -n 4p <<< "$design")
-[ -n "$run" ] || verdict_fail "no single +test=power run in designs/lro_top.json"
-sources="$rtl models/fakeram7_64x28.sv $out/models/fakeram_256x128.v $out/models/fakeram_256x64.v \
-  $out/models/fakeram7_256x32.v $out/models/ICGx1_ASAP7_75t_R.v $bench scripts/power_ratio_trace.sv"
-
-# build the simulation again only when a source or the command changes
-sim=$out/sim/lro_power_trace
-command="verilator --binary --timing --trace-saif -j $threads -Wno-fatal -Wno-lint -Wno-style \
-  --top-module lro_power_trace -Mdir $out/sim -o lro_power_trace $sources"
-digest=$( (verilator --version; echo "$command"; cat $sources) | sha256sum | cut -d' ' -f1)
-if [ ! -x "$sim" ] || [ "$(cat "$out/sim.sha256" 2>/dev/null)" != "$digest" ]; then
-  echo "power: building the simulation"
-  rm -rf "$out/sim" "$out/sim.sha256"
-  $command > "$out/build.log" 2>&1 || { grep -E "%Error" "$out/build.log" | head -20; verdict_fail "Verilator build failed, log $out/build.log"; }
-  echo "$digest" > "$out/sim.sha256"
-else
-  echo "power: simulation up to date"
-fi
+# build the bench with the corrected models
+prepare_models "$out"
+read_design power
+run=${runs[0]}
+build_simulation "$out"
 
 # run the power test once untraced and take its windows
-echo "power: running $run +period_ns=$period"
-"$sim" $run +period_ns=$period > "$out/bench.log" 2>&1 || verdict_fail "bench run crashed, log $out/bench.log"
-grep -q "BENCH FAIL" "$out/bench.log" && verdict_fail "bench run failed, log $out/bench.log"
-[ "$(grep -E '^BENCH ' "$out/bench.log" | tail -1)" = "BENCH PASS" ] || verdict_fail "bench run without BENCH PASS, log $out/bench.log"
+run_bench "$out" "$run"
 windows=""
 edges=""
 for window in full partial idle; do
-  start=$(awk -v name="power_${window}_start_ns" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/bench.log")
-  end=$(awk -v name="power_${window}_end_ns" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/bench.log")
-  [[ "$start" =~ ^[0-9]+$ && "$end" =~ ^[0-9]+$ ]] || verdict_fail "window $window missing or repeated in $out/bench.log"
-  [ "$end" -gt "$start" ] || verdict_fail "window $window ends at $end ns, before its start at $start ns"
+  start=$(figure "$out" "power_${window}_start_ns")
+  end=$(figure "$out" "power_${window}_end_ns")
+  add_window "$out" "$window" "$start" "$end"
   echo "power: window $window $start to $end ns"
-  windows="$windows $window $start $end"
-  edges="$edges $start $end"
 done
-clocks=$(sed -nE 's/.*core period ([0-9.]+) ns, reference period ([0-9]+) ps.*/clk_core \1 clk_ref \2/p' "$out/bench.log" | head -1)
-[ -n "$clocks" ] || verdict_fail "no clock periods in $out/bench.log"
-clocks=$(awk '{ printf "%s %d %s %d", $1, $2 * 1000 + 0.5, $3, $4 }' <<< "$clocks")
 
-# Trace from time zero to each window edge, three runs at a time. Each run must
-# print the windows up to its end as the untraced run did.
+# trace to each window edge
 echo "power: tracing to$edges ns"
-rm -f "$out"/trace/*
-printf '%s\n' $edges | sort -un | xargs -P "$threads" -I{} sh -c \
-  '"$0" $1 +period_ns=$2 +trace_end_ns={} +trace_file=$3/at_{}.saif > $3/at_{}.log 2>&1' \
-  "$sim" "$run" "$period" "$out/trace"
-for edge in $edges; do
-  log=$out/trace/at_$edge.log
-  grep -q "^TRACE END $edge$" "$log" || verdict_fail "trace to $edge ns did not end there, log $log"
-  [ "$(tail -c 3 "$out/trace/at_$edge.saif" | tr -d '\n ')" = ")" ] || verdict_fail "trace to $edge ns is incomplete"
-  awk -v edge="$edge" '$1 == "FIGURE" && $2 ~ /^power_/ && $3 <= edge { print }' "$out/bench.log" | while read -r line; do
-    grep -qxF "$line" "$log" || { echo "missing: $line"; exit 1; }
-  done || verdict_fail "trace to $edge ns differs from the untraced run, log $log"
-done
+trace_edges "$out" "$run" "^power_" "$edges"
 
 # power of every window on both routed netlists
 echo "power: reading the $stage netlist of the top and the routed slice at TT"
-BUILD_ROOT="$root" POWER_DIR="$out" POWER_WINDOWS="$windows" POWER_CLOCKS="$clocks" SLICES=${SLICES:-8} \
-  TOP_NETLIST="$top_netlist" TOP_SPEF="$top_spef" \
-  sta -no_init -no_splash -exit -threads "$threads" scripts/power_ratio.tcl 2>&1 | tee "$out/power.log"
-[ "${PIPESTATUS[0]}" = 0 ] || verdict_fail "power analysis failed, log $out/power.log"
+report_power "$out" "$windows" "$top_netlist" "$top_spef" || verdict_fail "power analysis failed, log $out/power.log"
 
 # judge the ratios
 tclsh scripts/power_ratio_check.tcl "$out/power_full.txt" "$out/power_partial.txt" "$out/power_idle.txt" \

@@ -291,6 +291,48 @@ check_power() {
   fi
 }
 
+# routed cell counts of both levels against the cell budget
+check_cells() {
+  local report=$root/cell_counts.txt
+  need_files "$report" || return
+  local total
+  total=$(last_match '^standard cells, 8 slices and the top: ' "$report")
+  [ -n "$total" ] || { verdict FAIL "no total in $report"; return; }
+  total=${total#standard cells, 8 slices and the top: }
+  if [ "$1" = 0 ] && [[ $(tail -1 "$report") == "cell counts: PASS,"* ]]; then
+    verdict PASS "$total"
+  else
+    verdict FAIL "$total; $(last_match '^cell counts: FAIL' "$report")"
+  fi
+}
+
+# the top's hold cells by the endpoint that they serve
+check_hold_cells() {
+  local report=$root/lro_top/reports/hold_cells.txt
+  need_files "$report" || return
+  local classes
+  classes=$(awk '/^[a-zA-Z ]+ +[0-9]+ +[0-9]+ +[0-9]+ +(func|shift) / {
+    match($0, / +[0-9]+ /)
+    split(substr($0, RSTART), fields, " ")
+    if (fields[1] > 0) printf "%s %s, ", substr($0, 1, RSTART - 1), fields[1] }' "$report")
+  grep -qE '^total +[0-9]+$' "$report" || { verdict FAIL "no total in $report"; return; }
+  [ "$1" = 0 ] && verdict PASS "${classes%, }" || verdict FAIL "${classes%, }"
+}
+
+# power of the workload window against the whole run and full load
+check_power_windows() {
+  local report=$root/power_windows/power_windows.txt
+  need_files "$report" || return
+  local window
+  window=$(awk '$1 == "workload_window" { print $2 " ns: " $6 " mW, standard cells " $3 " mW" }' "$report")
+  [ -n "$window" ] || { verdict FAIL "no workload window in $report"; return; }
+  if [ "$1" = 0 ] && [ "$(tail -1 "$report")" = "POWER WINDOWS PASS" ]; then
+    verdict PASS "$window, the highest span"
+  else
+    verdict FAIL "$window; $(last_match '^power windows: ' "$report")"
+  fi
+}
+
 # IR map at 1.25 times peak and its picture
 check_ir() {
   local report=$root/ir_map/summary.txt
@@ -380,6 +422,9 @@ step flat_timing "build_lro_slice build_lro_top" check_flat "${levels_make[@]}" 
 step layout_checks "build_lro_slice build_lro_top" check_layout "${levels_make[@]}" layout-checks
 step reset_bypass "build_lro_top" check_reset_bypass "${levels_make[@]}" reset-bypass
 step power_ratio "build_lro_slice build_lro_top" check_power "${levels_make[@]}" power-ratio
+step power_windows "build_lro_slice build_lro_top" check_power_windows "${levels_make[@]}" power-windows
+step cell_counts "build_lro_slice build_lro_top" check_cells "${levels_make[@]}" cell-counts
+step hold_cells "build_lro_slice build_lro_top" check_hold_cells "${levels_make[@]}" hold-cells
 
 # IR map from both sign-off runs' voltage files
 step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${levels_make[@]}" ir-map IR_PICTURE="$picture"
