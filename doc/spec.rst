@@ -330,7 +330,10 @@ is 16.07 mW in each slice and 8.01 mW in the top's own cells, 136.56 mW in all.
 At 0.7 V a slice draws 22.96 mA and each rail carries 195.1 mA. A slice draws
 2.3 uA/um², 13 times the density of the top's own cells. A bump serves the 5,000
 um² square between its four nearest neighbours of the same net, so a bump over
-the slices carries 11.5 mA, against 7.0 mA on average over the die.
+the slices carries 11.5 mA, against 7.0 mA on average over the die. These
+are means over the whole workload run. Its mass-expiry window, which the
+sign-off takes as the peak, draws about 1.4 times as much (22.18 mW in each
+slice, 193.3 mW in all), and the drops below grow in proportion.
 
 **Sizes.** M8 and M9 carry no signals, so their straps have the largest width
 that the layout rules allow, 2 um with 1 um of spacing. A VSS and a VDD strap
@@ -1371,6 +1374,87 @@ tree clocks the slices' registers at the same mean time as its own (Clock
 distribution), so each crossing is an ordinary hold path at the 10 ns shift
 period and is repaired like any other. A shift simulation flushes a pattern
 through each chain at both levels.
+
+
+Verification
+============
+
+The testbench drives the top's ports, predicts every descriptor, refill
+request and register read with the reference model, and fails on the first
+mismatch. It runs twelve times, once for each line of ``tb/runs.txt``, and
+both levels' sign-off runs take the same twelve runs. The slice is verified
+inside the top, because its ports are only meaningful with the top's
+steering, merge and time base around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - one header a cycle over all slices while every open flow expires, for
+       the ingress throughput and the power window
+   * - ``single_slice``
+     - every header to one slice while it expires and flushes
+   * - ``latency``
+     - closing headers with nothing else in flight
+   * - ``power``
+     - full, partial and idle load, for the power ratios
+   * - ``close_rules``
+     - the size, gap, collision and bypass rules
+   * - ``config``
+     - every register, then a timeout change in traffic and a flush
+   * - ``backpressure``
+     - a small refill pool recycled and the descriptor stream stalled
+   * - ``resets``
+     - each reset domain alone, from random register and memory values
+   * - ``random`` (two seeds), ``wrap``
+     - random traffic against the model, and across the time base's wrap
+   * - ``directed``
+     - the cases raised in the design review
+
+Mutation and coverage are judged by the sign-off runs on the RTL of each
+level. The following mutants survive every run, because no check that this
+specification supports can tell them apart from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level
+     - Mutant
+     - Why no run can detect it
+   * - top
+     - one bit of the digest network's partial sums inverted (#9)
+     - The same digest bit of every header is inverted, and digests are only
+       compared with each other.
+   * - top
+     - level-0 walk flag set on every walk step (#30)
+     - The engine detaches the bucket that it has just walked a second time.
+       That list holds only flows pushed in between, with a deadline 256 us
+       ahead, which the level-1 move brings back before their deadline, so
+       only the walk takes a few cycles longer.
+   * - top, control draw
+     - the swap rule's "other work" terms stuck at 1 (#96)
+     - Two insert swaps never follow each other, which only slows a run of
+       headers that alternate timeouts.
+   * - top, control draw
+     - the timer's busy term stuck at 1 (#104)
+     - It only holds the slice's clock gate open.
+   * - slice
+     - a list-end term of the walk for an unlinked flow (#5)
+     - The wheel's invariant rules the case out. The timer's assertion that a
+       walked flow is linked holds in every run.
+   * - slice
+     - the swap condition stuck at 0 for the push-time update (#109)
+     - The push time changes for one cycle when an insert's reload meets a
+       tick or a time write, to a deadline that this specification allows
+       (1 us early after a tick) or in a case that it leaves open (a time
+       write with flows linked).
+
+A coarse clock gate's enable term stuck at 1 costs only power, so no run at
+the ports catches it. The power ratios would.
 
 
 Sign-off targets
