@@ -11,11 +11,12 @@ partial load at most 40% of full load. The workload run gives the peak power
 for the IR analysis, and the IR map scales that analysis to 1.25 times peak,
 where the drop must stay within 3% per rail.
 
-Every figure on this page comes from run "release 1.0" in ``runs/``:
-``make signoff RELEASE=1`` at commit b817c8c, which rebuilt the slice
+Every figure on this page comes from run "release 1.0.1" in ``runs/``:
+``make signoff RELEASE=1`` at commit 69bb086, which rebuilt the slice
 (98.28 x 101.52 um) and the top (534.60 x 267.30 um) in their frozen outlines
-from a clean clone, measured the power ratios with ``make power-ratio``, ran
-both levels' sign-off runs and drew the IR map from them.
+from a clean clone, measured the power ratios with ``make power-ratio`` and
+the power spans with ``make power-windows``, ran both levels' sign-off runs
+and drew the IR map from them.
 
 The SRAMs have a typical view only, and their power in the kit's Liberty and
 the SRAM power estimates of the requirements are not measured on silicon or
@@ -177,32 +178,111 @@ tree above the coarse gates, its delay cells and the ungated registers.
 Peak power
 ==========
 
-The sign-off's power check takes the bench run ``+test=workload``, which offers
-one header per cycle over all slices, 1.68 times line rate, while every open
-flow expires at once. That is above the peak workload of the requirements,
-line rate spread over all slices during a mass timer expiry, so its power
-stands for the peak. The configuration sets no window, so the power is the
-mean over the whole run of 24,266 ns, from the reset to the end of the drain.
+The peak workload of the requirements is line rate spread over all slices
+during a mass timer expiry. The bench run ``+test=workload`` opens every even
+flow of every slice with a timeout of 10 us, then offers one header per cycle
+to the odd flows over all slices, 1.68 times line rate, while the opened flows
+expire. Its window is the 4,096 cycles that start 256 cycles after the first
+timer close. The run prints the window's first and last clock edge, rounded
+to whole nanoseconds, and fails when the timer closes do not span the window
+(the first one after its start, or the last one more than 64 cycles before
+its end).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 22 38
+   :widths: 40 20 40
+
+   * - Figure of ``+test=workload``
+     - Value
+     - Goal in both sign-off configurations
+   * - ``workload_window_start_ns``
+     - 10,304
+     - exactly 10,304
+   * - ``workload_window_end_ns``
+     - 14,400
+     - exactly 14,400
+   * - headers accepted in the window
+     - 4,096
+     -
+   * - timer closes in the window
+     - 1,914
+     -
+
+Both sign-off configurations name the two figures as ``power.from_ns`` and
+``power.to_ns``, so the power check, and the IR check that follows it, count
+the activity of the window alone. The goals pin the edges, because the power
+check accepts any span that the run prints. If you change the testbench so
+that the window moves, sign-off fails on the goals until you have checked that
+the new window still holds the mass expiry and set them again.
+
+The window is the highest span of the bench. ``make power-windows``
+(``scripts/power_windows.sh``) measures it against the whole workload run and
+against the full-load window of the power run by the method of the power
+ratios: the same traces of the RTL, the same annotation of the routed
+netlists of both levels and the same ``report_power`` at TT. It fails when
+another span is higher than the window in standard cells, SRAMs or the total.
+In run "release 1.0.1" it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 15 15
+
+   * - Span
+     - Window (ns)
+     - Standard cells (mW)
+     - of which clock (mW)
+     - SRAMs (mW, estimate)
+     - Total (mW, estimate)
+   * - whole workload run
+     - 0 to 24,266
+     - 16.571
+     - 8.035
+     - 59.411
+     - 75.981
+   * - mass-expiry window
+     - 10,304 to 14,400
+     - 35.494
+     - 15.580
+     - 98.462
+     - 133.956
+   * - full load (``+test=power``)
+     - 3,325 to 8,325
+     - 16.404
+     - 8.026
+     - 52.206
+     - 68.610
+
+The window's standard-cell power is 2.1 times the mean of the whole run and
+2.2 times full load, and its SRAM power 1.7 and 1.9 times. The mean of the
+whole run lies close to full load, because it includes the reset, the 4 us in
+which the flows are opened at half a header per cycle and about 10 us of drain
+after the window. The SRAM column is the kit's typical Liberty alone, without
+the estimates of the requirements that the sign-off adds.
+
+The sign-off's power check counts the same window. Its SRAM power adds the
+estimates of the requirements (7.4 mW a slice) to the Liberty power, and the
+top counts each slice with the power of the slice's own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
    * - Level
-     - Power at TT (mW)
-     - Source
+     - Power at TT in the window (mW, estimate)
+     - Static drop at peak, VDD and VSS (estimate)
    * - slice, each
-     - 16.07 (estimate), of which SRAMs 14.84
-     - sign-off run of the slice in run "release 1.0" (commit b817c8c)
+     - 22.18, of which SRAMs 19.78
+     - 0.571% (4.00 mV) and 0.597% (4.18 mV), against 0.6%
    * - top with eight slices
-     - 137 (estimate)
-     - sign-off run of the top in run "release 1.0" (commit b817c8c);
-       its IR analysis reads 0.137 W
+     - 193.28: own cells 15.85, slices 177.43
+     - 0.876% (6.13 mV) and 0.905% (6.33 mV), against 1.8%
 
-The mean over the whole run includes about 10 us of drain after the
-mass-expiry window, at lower activity. The power of that window alone has not
-been measured, so the peak may lie above the figure used here. This is an open
-point of the IR analysis.
+The slice's drop on VSS uses 4.18 mV of the 4.20 mV that its share allows,
+at the level-1 wheel SRAM.
+
+Up to release 1.0 the sign-off took the mean of the whole run (16.07 mW a
+slice and 136.75 mW for the top in run "release 1.0"), which the drain and
+the opening phase diluted by about 30%.
 
 
 IR drop at 1.25 times peak
@@ -222,9 +302,8 @@ single node of the top's analysis.
 ``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
 sign-off runs, scales every drop by 1.25, paints the slice's own map into each
 slice area of the top on top of the drop at that slice's pins, and judges the
-worst total against 3%. On both sign-off runs of run "release 1.0" (commit
-b817c8c) it gave these drops (estimates), the same as on the signed-off runs
-of the slice at e2f37ef and the top at 0db1f24:
+worst total against 3%. On both sign-off runs of run "release 1.0.1" it
+gave these drops (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -236,24 +315,24 @@ of the slice at e2f37ef and the top at 0db1f24:
      - Worst total
      - Limit, verdict
    * - VDD
-     - 0.47% (3.29 mV)
-     - 0.79% (5.53 mV), ``g_slice[0]``
-     - 1.26% (8.81 mV)
+     - 0.71% (5.00 mV)
+     - 1.10% (7.67 mV), ``g_slice[0]``
+     - 1.81% (12.66 mV)
      - 3%, pass
    * - VSS
-     - 0.49% (3.44 mV)
-     - 0.82% (5.71 mV), ``g_slice[0]``
-     - 1.31% (9.14 mV)
+     - 0.75% (5.22 mV)
+     - 1.13% (7.92 mV), ``g_slice[0]``
+     - 1.88% (13.14 mV)
      - 3%, pass
 
 The worst drop lies at the pins of slice 0 on both rails; the other slices
-read 0.49% to 0.77% at their pins. Inside the slice it lies at the
-level-1 wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the
-slice). The top's own cells reach 0.66% on VDD and 0.62% on VSS at clock
-balance buffers in the spine (``u_front/clkbal_398621`` and
-``clkbal_678649``). At peak power the sign-off's IR check reads 0.63% on VDD
-and 0.65% on VSS at the top against 1.8%; the last top of the old outline,
-before the grid was designed again from its current, read 2.19% and 2.12%.
+read 0.67% to 1.07% at their pins. Inside the slice it lies at the level-1
+wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the slice), and
+on VSS it reaches the slice's 0.75% budget. The top's own cells reach 0.82%
+on VDD and 0.73% on VSS at clock balance buffers in the spine
+(``u_front/clkbal_398621`` and ``clkbal_678649``). Up to release 1.0, with
+the mean of the whole workload run, the map read 1.26% on VDD and 1.31% on
+VSS.
 
 .. figure:: ../runs/lro_top_ir_map.png
 

@@ -231,6 +231,46 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 9,152.2 routed
+   * - top repeat A and B
+     - 0475fab
+     - lro_top
+     - global route, two builds side by side
+     - -
+     - -
+     - -
+     - 0 (GRT)
+     - -
+     - clock tree differs in 5 orientations, then 459 and 500 hold cells
+   * - second build
+     - 25b89e7
+     - both
+     - GDS
+     - +16.0
+     - 0
+     - +9.8 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - every stage digest equal to "release 1.0.1"
+   * - release 1.0.1
+     - 69bb086, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +19.0
+     - 0
+     - +2.4 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - databases equal to "release 1.0"
+   * - release 1.0.1
+     - 69bb086, clean clone
+     - lro_top
+     - GDS, ``--release`` sign-off run and own checks
+     - +16.0
+     - 0
+     - +9.8 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 9,152.2 routed; equal to "release 1.0" from global route on
 
 Records:
 
@@ -267,3 +307,9 @@ Records:
 - ``release.rst``: release 1.0, ``make signoff RELEASE=1`` from a clean clone
   at commit b817c8c, with both levels' ``--release`` sign-off runs and the
   own checks.
+- ``top_repeat.rst``: the first stage at which two builds of the top
+  differed, its cause in the clock-tree stage's mirroring, the fix, and two
+  builds of the fixed flow compared stage by stage.
+- ``release_1_0_1.rst``: release 1.0.1, ``make signoff RELEASE=1`` from a
+  clean clone at commit 69bb086, with the power of the workload window, the
+  routed cell counts and the top's hold cells by endpoint.

@@ -10,41 +10,45 @@ the slices' descriptors onto one 128-bit stream, holds the configuration
 registers and keeps the time base. `lro_slice` is hardened once with its five
 SRAMs, and `lro_top` places it eight times.
 
-Release 1.0 is commit b817c8c (tag `v1.0`). At that commit `make signoff
-RELEASE=1` rebuilt both levels from an empty `build/` in a clean clone and
-passed every step (run "release 1.0", `runs/release.rst`): `signoff run
+Release 1.0.1 is commit 69bb086. At that commit `make signoff RELEASE=1`
+rebuilt both levels from an empty `build/` in a clean clone and passed every
+step (run "release 1.0.1", `runs/release_1_0_1.rst`): `signoff run
 --release` gave **SIGNOFF PASS** on the slice and on the top, and flat timing
 of both levels, the layout checks, scan shift, the four-state run, the power
-ratios and the IR map pass on the same databases. `signoff/pending` is empty.
+ratios, the power windows, the cell counts and the IR map pass on the same
+databases. `signoff/pending` is empty.
 
 <img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
 ## Targets and measured results
 
-Every figure comes from run "release 1.0": `make signoff RELEASE=1
-NUM_THREADS=8` at commit b817c8c, from a clean clone (`runs/release.rst`).
-Earlier runs are in `runs/`, and `runs/runs.rst` has a row for each run.
+Every figure comes from run "release 1.0.1": `make signoff RELEASE=1
+NUM_THREADS=8` at commit 69bb086, from a clean clone
+(`runs/release_1_0_1.rst`). Earlier runs are in `runs/`, and
+`runs/runs.rst` has a row for each run. Power and IR figures are estimates,
+because the SRAMs have typical-only models and estimated power.
 
-| target | limit | measured in run "release 1.0" at b817c8c | source in that run |
+| target | limit | measured in run "release 1.0.1" at 69bb086 | source in that run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks passed | `signoff run signoff/lro_slice.toml --release` |
 | slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 53.1% routed | sign-off run, layout check |
 | slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +19.0 ps at SS, hold +2.4 ps at FF; shift setup +6.78 ns | slice sign-off run |
 | slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 254.9 ps at SS, skew 55.1 ps, slew 50.8 ps | slice sign-off run |
-| slice power and IR | IR drop at most 0.6% inside a slice | 16.07 mW at TT (SRAMs 14.84 mW, estimate); drop 0.39% (2.75 mV) | slice sign-off run |
+| slice power and IR | IR drop at most 0.6% inside a slice at the peak workload's power | 22.18 mW at TT in the workload window (SRAMs 19.78 mW); drop 0.571% on VDD, **0.597%** on VSS (4.18 mV) | slice sign-off run |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | slice sign-off run |
 | slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | scan shift of the routed slice |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks passed; drc passes on 292 of 1,458 windows | `signoff run signoff/lro_top.toml --release` (69 min at ten jobs) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks passed; drc passes on 292 of 1,458 windows | `signoff run signoff/lro_top.toml --release` |
 | top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | layout checks |
-| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 581.3 ps at SS and 361.8 ps at FF, 28.2 ps of skew between the slice pins at SS; **12,401 hold cells**: 12,003 at the tree stage and 398 at global route, with a hold margin of 20 ps (10 ps gave 2,133 and missed hold by 0.7 ps at sign-off in run "top frozen route") | top sign-off run, flat timing, build |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 581.3 ps at SS and 361.8 ps at FF, 28.2 ps of skew between the slice pins at SS; **12,401 hold cells** with a hold margin of 20 ps (`runs/release_1_0_1.rst` sorts them by endpoint) | top sign-off run, flat timing, build |
 | top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +16.0 ps, hold +9.8 ps (the flow's own final timing reads the same) | top sign-off run |
-| top power and IR | IR drop at most 1.8% at the workload's power | 137 mW at TT (estimate); drop 0.63% on VDD, 0.65% on VSS (estimate) | top sign-off run |
+| top power and IR | IR drop at most 1.8% at the peak workload's power | 193.28 mW at TT in the workload window, of which the eight slices 177.43 mW; drop 0.876% on VDD, 0.905% on VSS (6.33 mV), at the pins of slice 0 | top sign-off run |
+| peak window | the workload window is the highest span | **pass**: window 133.96 mW (standard cells 35.49, SRAMs 98.46), whole run 75.98 mW, full load 68.61 mW; top and slices at TT | `make power-windows` (`doc/power.rst`) |
 | top slew | at most 320 ps | electrical check passes: no pin over 320 ps | top sign-off run |
 | flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +16.0 ps at SS, hold +5.7 ps at FF; shift setup +688.5 ps at SS, hold +5.7 ps at FF | `make flat-timing` |
 | headers accepted | at least 1000 per kcycle | 1000 | `+test=workload` in both sign-off runs |
 | inserts into one slice | at least 500 per kcycle | 500 | `+test=single_slice` in both sign-off runs |
 | closing-header latency | at most 14 cycles | 13 | `+test=latency` in both sign-off runs |
-| cells, 8 slices and top | about 214,000 | 181,312 at synthesis (slice 17,754, top 39,280) | both sign-off runs |
+| placed cells, 8 slices and top | about 214,000 | **218,714** routed standard cells (8 x 20,311 + 56,226): 164,751 logic, 25,489 hold, 9,594 clock tree, 18,880 repair; 193,225 without the hold cells; 40 SRAMs; fill and taps left out | `make cell-counts` |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | layout checks |
 | SLVT share | at most 25% of cells | slice 2.9% routed; top 1.2% routed | layout checks |
 | mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | both sign-off runs |
@@ -52,30 +56,37 @@ Earlier runs are in `runs/`, and `runs/runs.rst` has a row for each run.
 | RTL line and branch coverage | 90% | slice and top 100% of lines and branches | both sign-off runs |
 | full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11; all shift without error | build's chain reports, scan shift of both routed netlists |
 | power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.40, 5.54 and 2.00 mW) | `make power-ratio` (`doc/power.rst`) |
-| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.26% on VDD, 1.31% on VSS, both levels' drops added (estimates) | `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
+| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.81% on VDD, 1.88% on VSS, both levels' drops added | `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
+| repeatable build | two builds from one commit equal | **equal**: a second build and the release build gave the same digests at every stage of both levels, and both equal run "release 1.0" from global route on | stage digests (`runs/top_repeat.rst`) |
 
 ## Release
 
-**1.0, commit b817c8c** (tag `v1.0`). Closed: both levels signed off with
-the release bars (SIGNOFF PASS with `--release`, nothing pending), the
-hand-off views of both levels (`make handoff`, 22 files, manifest naming
-b817c8c), the three power measurements with their activity, the IR map at
-1.25 times peak, and the project's own checks, all from one `make signoff
-RELEASE=1` from a clean clone at that commit (3 h 17 min, SIGNOFF ALL PASS).
-The figures of the table above come from that run. Open: the power of the
-mass-expiry window alone has not been measured (the IR analysis uses the
-mean over the whole workload run), the SRAM timing and power figures are
-estimates on typical-only models, and the points under Known weaknesses.
-Commits after b817c8c change only the documents and the run records.
+**1.0.1, commit 69bb086.** Changed since 1.0 (b817c8c):
 
-The release run compared its figures with the record of the runs "slice
-timer fix" (e2f37ef) and "top hold margin" (0db1f24), and all lay within
-its bars (27 of 27 for the slice, 28 of 28 for the top). The record,
-`runs/signoff.csv`, now holds the release build's figures: the slice's are
-unchanged, and the top's were written by `signoff run
-signoff/lro_top.toml --record` on the same build at b817c8c (SIGNOFF PASS,
-29 checks passed). An earlier try at 195aa10 rebuilt and released the
-slice but was stopped in the top's detailed route; it is in `runs/runs.rst`.
+- The sign-off power, and so the IR analysis, is that of the workload's
+  mass-expiry window (10,304 to 14,400 ns) in place of the mean of the whole
+  run, with goals that pin the window (0298fd7). The slice takes 22.18 mW in
+  place of 16.07 mW and the top 193.28 mW in place of 136.75 mW.
+  `make power-windows` shows that no other span of the bench is higher.
+  `runs/signoff.csv` holds the window's power (69bb086).
+- The flow mirrors cells at the start of the clock-tree and global-route
+  sessions, where the step repeats, and every stage writes a digest of its
+  database (25b89e7). Two builds of the top from one commit now give the same
+  databases, stage by stage (`runs/top_repeat.rst`).
+- `make signoff` also counts the routed cells, sorts the top's hold cells by
+  endpoint and compares the power spans (69bb086).
+
+The slice's final database equals that of release 1.0, and the top's
+databases equal release 1.0's from global route on, so both levels' figures
+other than power and IR are release 1.0's as well. Commits after 69bb086
+change only the documents, the run records and the IR map picture.
+
+Open: the SRAM timing and power figures are estimates on typical-only models,
+the slice's drop on VSS uses 4.18 mV of its 4.20 mV at peak, and the points
+under Known weaknesses. Recovering most of the top's hold cells (see Known
+weaknesses) is the next job.
+
+Release 1.0 is commit b817c8c (run "release 1.0", `runs/release.rst`).
 
 ## RTL changes after the freeze
 
@@ -128,9 +139,12 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make picture LEVEL=...`, `make runs-route-pictures` | pictures of the placed and routed levels |
 | `make four-state` | the four-state reset simulation of the top in Icarus Verilog |
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
+| `make power-windows` | standard-cell and SRAM power at TT over the whole workload run, its mass-expiry window and the power run's full-load window, one method for all three; fails unless the window is the highest |
+| `make cell-counts` | the routed cells of both levels by origin (logic, hold, clock tree, repair), fill and taps left out, against the cell budget, cross-checked with the flow's logs |
+| `make hold-cells` | the top's hold cells sorted by the endpoint that they serve, with each class's worst hold slack at FF with and without them |
 | `make ir-map` | maps of IR drop at 1.25 times the workload power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
-| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs; signoff refuses the two together, and so does `make signoff`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at b817c8c it took 3 h 17 min on the 15-core build machine at eight threads (run "release 1.0"): 31 min for the slice's build, 95 min for the top's, with the slice's sign-off run (98 min) beside it, and 69 min for the top's sign-off run, with the own checks (22 min) beside it. On the slower machine of an earlier session the builds alone took about 1.1 h for the slice and 3.2 h for the top |
+| `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios, the power windows, the cell counts, the hold-cell classes and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs; signoff refuses the two together, and so does `make signoff`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at 69bb086 it took 3 h 41 min on the 15-core build machine at eight threads (run "release 1.0.1"), with another build of the top beside it for its first 75 minutes; run "release 1.0" took 3 h 17 min alone |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in `build/handoff/` with a manifest of names, sizes and commit |
 | `make scan-shift LEVEL=... SCAN_STAGE=final` | the scan shift simulation through every chain of a routed netlist |
 | `make ci-place LEVEL=lro_slice` | the slice through global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
@@ -153,31 +167,15 @@ stage reruns when the content of its inputs changes.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; locked limits; `pending` |
-| `scripts/` | the test command, the floorplan check, scan shift, four-state run, clock report, flat timing and bump feed points |
+| `scripts/` | the test command, the floorplan check, scan shift, four-state run, clock report, flat timing, bump feed points, power ratios and windows, routed cell counts, hold-cell classes and the release run (`signoff_all.sh`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Known weaknesses
 
-- The mutation check leaves survivors that no check the specification
-  supports can tell apart. At the top: one bit of the digest network's
-  partial sums inverted (#9), which inverts the same digest bit of every
-  header, and digests are only compared with each other; the level-0 walk
-  flag set on every walk step (#30), which makes the engine detach the bucket
-  it has just walked a second time, a list that holds only flows pushed in
-  between with a deadline 256 us ahead, which the level-1 move brings back
-  before their deadline, so only the walk takes a few cycles longer. In the
-  control draw: the swap rule's "other work" terms stuck at 1 (#96), which
-  never lets two insert swaps follow each other and so only slows a run of
-  headers that alternate timeouts; and the timer's busy term stuck at 1
-  (#104), which only holds the slice's clock gate open. In the slice: a
-  list-end term of the walk for an unlinked flow (#5), which the wheel's
-  invariant rules out (the timer's assertion that a walked flow is linked
-  holds in every run), and the swap condition stuck at 0 for the push-time
-  update (#109), which changes the push time for one cycle when an insert's
-  reload meets a tick or a time write, to a deadline that the specification
-  allows (1 us early after a tick) or in a case it leaves open (a time write
-  with flows linked).
+- Six mutants survive every bench run (#9, #30, #96 and #104 at the top, #5
+  and #109 in the slice) because no check that the specification supports can
+  tell them apart; its Verification section gives the reason for each.
 - A coarse clock gate's enable term stuck at 1 costs only power, so no bench
   run at the ports catches it; the power ratios would.
 - Three directed cases depend on the engine's present slot timing: the one
@@ -205,17 +203,16 @@ stage reruns when the content of its inputs changes.
   stopped with RSZ-0074, and rerouting changed nets rerouted the whole slice.
   A hold miss behind hold cells that are already at the slowest threshold
   voltage cannot be mended there.
-- Most hold buffers of the top serve the ingress and refill inputs, whose
-  budgets count from the registers' mean clock arrival, so that the 5%
-  derates on about 630 ps of insertion take about 60 ps of their hold margin
-  (record `runs/top_clock_tree.rst`).
-- The top carries 12,401 hold cells (run "release 1.0"). Timing repair has one hold margin for
-  every endpoint, and the top needs 20 ps: with 10 ps (2,133 hold cells, run
-  "top frozen route") detailed routing took up to 13 ps off the short paths
-  between gated branches, and sign-off missed hold by 0.7 ps. The added
-  cells cost about 1,200 um² and 0.03 mW at full load. A margin for only the
-  endpoints that routing moves, or a closer estimate of the clock wires
-  before routing, would need far fewer.
+- The top carries 12,401 hold cells (run "release 1.0.1"), about
+  1,200 um² and 0.03 mW at full load. Timing repair has one hold margin of
+  20 ps for every endpoint: with 10 ps (2,133 hold cells, run "top frozen
+  route") detailed routing took up to 13 ps off the short paths between gated
+  branches, and sign-off missed hold by 0.7 ps. 10,533 of them sit on
+  scan hops between neighbouring flops of one leaf buffer, which have about
+  16 ps of hold slack at FF without them, so they are there for the margin
+  alone. 1,576 serve the ingress and refill inputs, which miss hold
+  by up to 59 ps without them: their budgets count from the registers' mean
+  clock arrival, and the ingress registers sit on a later gated branch.
 - The top's detailed route takes 1 h 11 min at eight threads on the build
   machine of run "release 1.0" (2 h 35 min on the slower machine of run
   "top hold margin"), most of it in its first two passes (14,622 and 1,787
