@@ -111,7 +111,7 @@ $(BUILD_ROOT)/%/place.png: $(BUILD_ROOT)/%/place.odb flow/picture.tcl
 	@test -s $@
 
 # stage inputs from the clock tree on, timed at several corners
-OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl flow/digest.tcl $(SETTINGS)
+OPENROAD_CORNERS = flow/corners.tcl flow/timing.tcl flow/hold.tcl flow/digest.tcl $(SETTINGS)
 
 # clock tree, repair at the slow and fast corners, detailed placement
 $(BUILD_ROOT)/lro_top/cts.stamp: $(SLICE_ROUTED_VIEWS)
@@ -144,7 +144,7 @@ $(BUILD_ROOT)/%/eco.stamp: $(BUILD_ROOT)/%/route.odb FORCE
 
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco.log flow/eco.tcl
-	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_apply.log flow/eco_apply.tcl
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_apply.log flow/eco_apply.tcl
 
 # fill, final database, DEF, netlist, parasitics and routed timing
 $(BUILD_ROOT)/%/final.stamp: $(BUILD_ROOT)/%/eco.odb FORCE
@@ -228,7 +228,7 @@ layout-checks: $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_top/final.odb
 	done; exit $$status
 
 # Cell counts of both routed levels by origin, against the cell budget, and the
-# top's hold cells by the endpoint that they serve. Their inputs are checked
+# hold cells of LEVEL by the endpoint that they serve. Their inputs are checked
 # here and not named as prerequisites, so that neither target can rebuild a
 # stage of the build that it reads.
 .PHONY: cell-counts hold-cells
@@ -239,10 +239,18 @@ cell-counts: FORCE
 	BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/cell_counts.tcl
 
 hold-cells: FORCE
-	@for file in $(BUILD_ROOT)/lro_top/final.odb $(BUILD_ROOT)/lro_slice/views/lro_slice_FF.lib; do \
+	@for file in $(BUILD_ROOT)/$(LEVEL)/final.odb $(if $(filter lro_top,$(LEVEL)),$(BUILD_ROOT)/lro_slice/views/lro_slice_FF.lib); do \
 	  test -f $$file || { echo "hold cells: FAIL, no $$file"; exit 1; }; \
 	done
-	BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/hold_cells.tcl
+	LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/hold_cells.tcl
+
+# Hold slack of LEVEL's endpoints at FF at the tree stage, at global route, on
+# the flow's routed extraction and on sign-off's, with the move of each class
+# from one to the next. It reads the level's sign-off run.
+.PHONY: hold-shift
+hold-shift: FORCE
+	LEVEL=$(LEVEL) BUILD=$(BUILD_ROOT)/$(LEVEL) $(if $(filter lro_top,$(LEVEL)),SLICES=$(SLICES)) \
+	  $(OPENROAD_RUN) scripts/hold_shift.tcl
 
 # bump feed points for the top's sign-off, from the M9 straps of its grid
 .PHONY: bump-sources

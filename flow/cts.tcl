@@ -9,6 +9,7 @@ read_db $build/place.odb
 optimize_mirroring
 
 source flow/timing.tcl
+source flow/hold.tcl
 set block [ord::get_db_block]
 
 # Take the SRAMs' clock pins off the clock net. The tree builder would give
@@ -142,23 +143,9 @@ if {[info exists cts_repair_margins]} {
 # repair setup at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
 
-# Repair hold with margin, with delay cells allowed for it alone. The SRAM
-# inputs need about 50 ps more than a register's at every corner.
-unset_dont_use $hold_delay_cells
-
-# Bar the plain buffers from hold repair where a level asks for it. The
-# resizer otherwise takes the smallest buffer, about 12 ps at FF, and an
-# input that is 70 ps short then needs six of them.
-set plain_buffers [get_lib_cells */BUFx*]
-if {[info exists hold_delay_cells_only] && $hold_delay_cells_only} {
-  set_dont_use $plain_buffers
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
-  -max_buffer_percent $hold_max_buffer_percent
-set_dont_use $hold_delay_cells
-if {[info exists hold_delay_cells_only] && $hold_delay_cells_only} {
-  unset_dont_use $plain_buffers
-}
+# Repair hold at the level's margins, with delay cells. The SRAM inputs need
+# about 50 ps more than a register's at every corner.
+repair_hold $hold_margin $hold_margin_leaf
 
 # count the hold cells, those inside modules too
 set hold_cells [dict create]

@@ -76,13 +76,11 @@ foreach name [lsort -unique $gate_swaps] {
 }
 puts "eco: [llength [lsort -unique $gate_swaps]] clock gates swapped to SLVT for their enables"
 
-# Slow the data paths that meet hold by less than the margin at the fast
-# corner, by swapping their logic to a slower threshold voltage where the
-# cell's setup slack allows it. Sign-off reads hold a few picoseconds worse
-# than this session, with its own extraction and derates. The pins are
-# collected before any slack is asked for, since a timing update frees the
-# paths.
-set eco_hold_margin 10
+# Slow the data paths that meet hold by less than the ECO's margin at the
+# fast corner, by swapping their logic to a slower threshold voltage where the
+# cell's setup slack allows it. Hold cells go in after the swaps, in a session
+# of its own. The pins are collected before any slack is asked for, since a
+# timing update frees the paths.
 set eco_hold_setup_floor 40
 set hold_swaps 0
 for {set round 0} {$round < 4} {incr round} {

@@ -23,5 +23,106 @@ foreach line [split [string trim [read $swaps]] \n] {
 close $swaps
 puts "eco: $count cells swapped"
 
+# Time the routed wires from the ECO's extraction. This session must not
+# extract, since extraction drops the router's patches from the database
+# that it writes.
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_before.spef
+}
+set ::clock_tree_built 1
+source flow/timing.tcl
+source flow/hold.tcl
+set_propagated_clock [all_clocks]
+utl::teeFileAppendBegin $build/reports/eco_timing.txt
+puts "after the swaps, on the routed wires"
+report_worst_slack -min -digits 1
+utl::teeFileEnd
+
+# Lock the routed cells, so that only the hold cells move in legalization
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Repair the hold misses that routing left, on the extracted wires
+repair_hold $eco_hold_margin $eco_hold_margin
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "eco: [llength $added] hold cells added on the routed wires"
+
+# Place the hold cells a site apart from their neighbours, whose pins the
+# router must still reach, and unlock the routed cells
+if {[llength $added] > 0} {
+  set added_cells [get_cells [lmap inst $added {$inst getName}]]
+  set_placement_padding -instances $added_cells -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $added_cells -left 0 -right 0
+  check_placement -verbose
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Route the nets that the hold cells split, from new guides
+set rerouted [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $rerouted {
+  destroy_wire $net
+}
+global_connect
+global_route -end_incremental -congestion_iterations $congestion_iterations
+
+# Route in detail. The router can stop on a pin of a rerouted net that finds
+# no access point; the wires of that pin's net are then destroyed as well and
+# the routing is run again.
+if {[llength $added] > 0} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $route_end_iteration -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      utl::error FLW 9 "the ECO's detailed route stopped: $message"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 10 "the ECO's detailed route stopped on $pin_name, which is on no net"
+    }
+    puts "eco: routing again without the wires of [[$iterm getNet] getName]"
+    destroy_wire [$iterm getNet]
+  }
+  check_antennas -report_file $build/reports/eco_antenna.txt
+}
+
 write_db $build/eco.odb
 write_digest eco

@@ -10,6 +10,7 @@ optimize_mirroring
 
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/hold.tcl
 set_propagated_clock [all_clocks]
 
 # route within the level's layers, signals from M2 and the clock from M4
@@ -42,10 +43,7 @@ detailed_placement
 global_route -end_incremental -congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization \
-  -max_buffer_percent $hold_max_buffer_percent
-set_dont_use $hold_delay_cells
+repair_hold $hold_margin $hold_margin_leaf
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
 global_connect

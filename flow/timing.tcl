@@ -10,14 +10,15 @@ if {[llength $missing] > 0} {
   utl::error FLW 1 "constraints match nothing: [lindex $missing 0]"
 }
 
-# derate 5% on cells and nets, 10% on typical-only SRAMs
+# Derate 5% on cells and nets, 10% on typical-only SRAMs. An early check
+# derate would cut the SRAMs' 50 ps hold time to 45 ps, below the full hold
+# time that sign-off reads, so only their setup check is derated.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set sram_cells [get_lib_cells -quiet */fakeram*]
 if {[llength $sram_cells] > 0} {
   set_timing_derate -early -cell_delay 0.90 $sram_cells
   set_timing_derate -late -cell_delay 1.10 $sram_cells
-  set_timing_derate -early -cell_check 0.90 $sram_cells
   set_timing_derate -late -cell_check 1.10 $sram_cells
 }
 

@@ -40,7 +40,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set repair_max_utilization 75
-set hold_margin 10
+# Hold margins at the tree and at global route, from the move of hold between
+# the global-route estimate and sign-off's extraction in run "release 1.0.1",
+# over endpoints within 40 ps of a miss: 1.9 ps at the 1st percentile for scan
+# hops within one leaf net, up to 7.7 ps for the SRAM inputs. The routed ECO
+# repairs the few endpoints that move further.
+set hold_margin 6
+set hold_margin_leaf 2
 set hold_max_buffer_percent 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set legalize_displacement {1000 200}
@@ -52,6 +58,9 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set congestion_iterations 50
 set critical_nets 10
 set route_end_iteration 64
+
+# routed ECO, on the flow's extraction, which matched sign-off's to 0.1 ps
+set eco_hold_margin 2
 
 # finish
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -57,15 +57,17 @@ set clock_balance_rounds 16
 set clock_slew_target 50
 set repair_max_utilization 75
 set cts_repair_margins {-slew_margin 25 -cap_margin 20}
-# Hold margin at the tree and at global route. In run "top frozen route" a
-# margin of 10 left +9.9 ps at global route, -3.0 ps on the routed wires
-# before the ECO, and -0.7 ps at sign-off after it: detailed routing moved
-# hold by up to 13 ps, and sign-off's extraction read 1.4 ps worse than the
-# flow's.
-set hold_margin 20
+# Hold margins at the tree and at global route, from the move of hold between
+# the global-route estimate and sign-off's extraction in run "release 1.0.1",
+# over endpoints within 40 ps of a miss. Scan hops within one leaf net moved
+# by 5.5 ps at the 1st percentile, every other class by up to 11.2 ps
+# (register data across leaves). Detailed routing itself moved nothing: the
+# flow's extraction of the routed database equals sign-off's. The routed ECO
+# repairs the few endpoints that move further.
+set hold_margin 10
+set hold_margin_leaf 6
 set hold_max_buffer_percent 30
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_delay_cells_only 1
 set legalize_displacement {1000 200}
 
 # routing
@@ -76,6 +78,9 @@ set congestion_iterations 50
 set critical_nets 10
 set route_end_iteration 64
 set route_repair_margins {-slew_margin 20 -cap_margin 20}
+
+# routed ECO, on the flow's extraction, which matched sign-off's to 0.1 ps
+set eco_hold_margin 2
 
 # finish
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
