@@ -1,8 +1,10 @@
-# Hold cells of the top
+# Hold cells by endpoint
 
 set build_root $::env(BUILD_ROOT)
-set reports $build_root/lro_top/reports
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "lro_top"}]
+set reports $build_root/$level/reports
 set classes {{input port} {scan input} {SRAM input} {slice input} {register data} {clock gate enable} {output port}}
+set bins {{<0 -inf 0} {0-2 0 2} {2-4 2 4} {4-6 4 6} {6-8 6 8} {8-10 8 10} {10-15 10 15} {15-20 15 20} {>=20 20 inf}}
 set own_mode {{input port} func {scan input} shift {SRAM input} func {slice input} func {register data} func
   {clock gate enable} func {output port} func}
 
@@ -18,6 +20,22 @@ proc progress {text} {
   flush stdout
 }
 
+# pick the level's classes and inputs
+switch -- $level {
+  lro_top {
+    set level_name top
+    set inputs [list $build_root/lro_slice/views/lro_slice_FF.lib]
+  }
+  lro_slice {
+    set level_name slice
+    set classes [lsearch -all -inline -not -exact $classes {slice input}]
+    set inputs {}
+  }
+  default {
+    fail "unknown level $level, expected lro_slice or lro_top"
+  }
+}
+
 # Run one session for each mode, since a session holds one set of
 # constraints, and join their results into one table.
 if {![info exists ::env(MODE)]} {
@@ -26,8 +44,8 @@ if {![info exists ::env(MODE)]} {
       fail "$variable is not set"
     }
   }
-  foreach input [list $build_root/lro_top/final.odb $build_root/lro_slice/views/lro_slice_FF.lib \
-    constraints/lro_top_func.sdc constraints/lro_top_shift.sdc] {
+  foreach input [list $build_root/$level/final.odb {*}$inputs constraints/${level}_func.sdc \
+    constraints/${level}_shift.sdc] {
     if {![file exists $input]} {
       fail "no $input"
     }
@@ -71,7 +89,7 @@ if {![info exists ::env(MODE)]} {
   set channel [open $reports/hold_cells_func.txt]
   set header [split [gets $channel] \t]
   close $channel
-  lappend lines "Hold cells of the top ($build_root/lro_top/final.odb) by the endpoint that they serve"
+  lappend lines "Hold cells of the $level_name ($build_root/$level/final.odb) by the endpoint that they serve"
   lappend lines ""
   lappend lines "Hold slack at [lindex $header 1] on placement estimates of every net, with and without the hold cells;\
 the extracted parasitics no longer fit once the cells are removed. [lindex $header 2] hold cells in all,\
@@ -104,12 +122,35 @@ another class."
     lappend lines [format "%-17s %9s %9s %9s %9s" $class $func_without $func_with $shift_without $shift_with]
   }
   lappend lines ""
+  lappend lines "Endpoints of each class by hold slack without the hold cells, in the class's own mode (ps):"
+  lappend lines [format "%-17s %-5s[string repeat { %6s} [llength $bins]] %7s" class mode {*}[lmap bin $bins {lindex $bin 0}] \
+    untimed]
+  foreach class $classes {
+    set mode [dict get $own_mode $class]
+    set fields [dict get $results $mode $class]
+    lappend lines [format "%-17s %-5s[string repeat { %6d} [llength $bins]] %7d" $class $mode {*}[lrange $fields 10 end-1]]
+  }
+  lappend lines "A bin holds the endpoints from its lower bound up to, but not including, its upper bound. untimed:\
+endpoints with no hold check in the mode."
+  lappend lines ""
+  lappend lines "Hold cells of each class by cell:"
+  foreach class $classes {
+    set masters [lindex [dict get $results func $class] end]
+    lappend lines [format "%-17s %s" $class [expr {$masters eq "" ? "-" : [join $masters ", "]}]]
+  }
+  lappend lines ""
+  if {$level eq "lro_top"} {
+    set level_text "A slice input is its own class: the register behind it sits inside the slice and is timed through\
+the slice's model. The top holds no SRAM."
+  } else {
+    set level_text "The slice has no slice input class, and its SRAM inputs are checked at the SRAM's clock pin with\
+the fakeram Liberty's hold times."
+  }
   lappend lines "The hold cells are sorted in this order: a chain that starts at a functional input port (through\
 buffers only) is an input port path; otherwise the class is that of the first kind of endpoint it reaches in the\
-order scan input (SI of a scan flop, D of a lockup latch), SRAM input, slice input, register data (D), clock gate\
-enable and output port. A slice input is its own class: the register behind it sits inside the slice and is\
-timed through the slice's model. The top holds no SRAM. Each cell is traced forward through buffers, hold cells\
-and gates to the endpoints that it delays."
+order scan input (SI of a scan flop, D of a lockup latch), SRAM input,[expr {$level eq "lro_top" ? " slice input," : ""}]\
+register data (D), clock gate enable and output port. $level_text Each cell is traced forward through buffers, hold\
+cells and gates to the endpoints that it delays."
 
   lappend lines ""
   foreach class $classes {
@@ -136,11 +177,11 @@ and gates to the endpoints that it delays."
   exit 0
 }
 
-# One mode: read the routed top at FF with the mode's constraints
+# One mode: read the routed level at FF with the mode's constraints
 set mode $::env(MODE)
-set ::env(LEVEL) lro_top
-set ::env(BUILD) $build_root/lro_top
-set ::env(SDC) constraints/lro_top_$mode.sdc
+set ::env(LEVEL) $level
+set ::env(BUILD) $build_root/$level
+set ::env(SDC) constraints/${level}_$mode.sdc
 set ::env(CORNERS) FF
 source flow/corners.tcl
 progress "$mode: reading $build/final.odb"
@@ -273,6 +314,7 @@ if {[llength $hold_cells] == 0} {
 }
 progress "$mode: tracing [llength $hold_cells] hold cells to their endpoints"
 set class_cells [dict create]
+set class_masters [dict create]
 set class_mixed [dict create]
 set class_endpoints [dict create]
 set unknown {}
@@ -294,6 +336,7 @@ foreach inst $hold_cells {
     }
   }
   dict incr class_cells $class
+  dict incr class_masters $class,[[$inst getMaster] getName]
   if {[llength $kinds] > 1} {
     dict incr class_mixed $class
   }
@@ -376,13 +419,23 @@ foreach class $classes {
   set worst_slack ""
   set missed 0
   set within 0
+  set untimed 0
   set constrained {}
+  set histogram [lrepeat [llength $bins] 0]
   foreach pin $pins {
     set slack [dict get $without $pin]
     if {$slack eq "unconstrained"} {
+      incr untimed
       continue
     }
     lappend constrained $slack
+    for {set index 0} {$index < [llength $bins]} {incr index} {
+      lassign [lindex $bins $index] label low high
+      if {$slack >= $low && $slack < $high} {
+        lset histogram $index [expr {[lindex $histogram $index] + 1}]
+        break
+      }
+    }
     if {$slack < 0} {
       incr missed
     } elseif {$slack < $hold_margin} {
@@ -404,13 +457,30 @@ foreach class $classes {
   }
   set channel [open $report_file a]
   set worst_name [string map {\\ {}} $worst]
+  set masters {}
+  foreach key [lsort [dict keys $class_masters $class,*]] {
+    lappend masters "[lindex [split $key ,] 1] [dict get $class_masters $key]"
+  }
   puts $channel [join [list row $class $cells [llength $pins] $mixed $worst_name $without_text $with_text $missed $within \
-    $median] \t]
+    $median {*}$histogram $untimed $masters] \t]
   close $channel
   if {$worst ne "-"} {
     lappend paths $class $worst
   }
 }
+
+# List each endpoint's slack without and with the hold cells
+set channel [open $report_file a]
+foreach class $classes {
+  if {[dict exists $class_endpoints $class]} {
+    foreach pin [lsort [dict keys [dict get $class_endpoints $class]]] {
+      puts $channel [join [list endpoint $class [string map {\\ {}} $pin] [dict get $without $pin] [dict get $with $pin]] \t]
+    }
+  }
+}
+close $channel
+
+# write each class's worst path
 foreach {class pin} $paths {
   set channel [open $report_file a]
   puts $channel "path of class $class"

@@ -306,9 +306,9 @@ check_cells() {
   fi
 }
 
-# the top's hold cells by the endpoint that they serve
+# hold cells of a level by the endpoint that they serve
 check_hold_cells() {
-  local report=$root/lro_top/reports/hold_cells.txt
+  local report=$root/$1/reports/hold_cells.txt
   need_files "$report" || return
   local classes
   classes=$(awk '/^[a-zA-Z ]+ +[0-9]+ +[0-9]+ +[0-9]+ +(func|shift) / {
@@ -316,8 +316,19 @@ check_hold_cells() {
     split(substr($0, RSTART), fields, " ")
     if (fields[1] > 0) printf "%s %s, ", substr($0, 1, RSTART - 1), fields[1] }' "$report")
   grep -qE '^total +[0-9]+$' "$report" || { verdict FAIL "no total in $report"; return; }
-  [ "$1" = 0 ] && verdict PASS "${classes%, }" || verdict FAIL "${classes%, }"
+  [ "$2" = 0 ] && verdict PASS "${classes%, }" || verdict FAIL "${classes%, }"
 }
+check_hold_cells_lro_slice() { check_hold_cells lro_slice "$1"; }
+check_hold_cells_lro_top() { check_hold_cells lro_top "$1"; }
+
+# hold move from the repair stages to sign-off
+check_hold_shift() {
+  local report=$root/$1/reports/hold_shift.txt
+  need_files "$report" || return
+  [ "$2" = 0 ] && verdict PASS "classes in $report" || verdict FAIL "see $report"
+}
+check_hold_shift_lro_slice() { check_hold_shift lro_slice "$1"; }
+check_hold_shift_lro_top() { check_hold_shift lro_top "$1"; }
 
 # power of the workload window against the whole run and full load
 check_power_windows() {
@@ -424,7 +435,10 @@ step reset_bypass "build_lro_top" check_reset_bypass "${levels_make[@]}" reset-b
 step power_ratio "build_lro_slice build_lro_top" check_power "${levels_make[@]}" power-ratio
 step power_windows "build_lro_slice build_lro_top" check_power_windows "${levels_make[@]}" power-windows
 step cell_counts "build_lro_slice build_lro_top" check_cells "${levels_make[@]}" cell-counts
-step hold_cells "build_lro_slice build_lro_top" check_hold_cells "${levels_make[@]}" hold-cells
+step hold_cells_lro_slice "build_lro_slice" check_hold_cells_lro_slice "${levels_make[@]}" hold-cells LEVEL=lro_slice
+step hold_cells_lro_top "build_lro_slice build_lro_top" check_hold_cells_lro_top "${levels_make[@]}" hold-cells LEVEL=lro_top
+step hold_shift_lro_slice "build_lro_slice ran:signoff_lro_slice" check_hold_shift_lro_slice "${levels_make[@]}" hold-shift LEVEL=lro_slice
+step hold_shift_lro_top "build_lro_slice build_lro_top ran:signoff_lro_top" check_hold_shift_lro_top "${levels_make[@]}" hold-shift LEVEL=lro_top
 
 # IR map from both sign-off runs' voltage files
 step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${levels_make[@]}" ir-map IR_PICTURE="$picture"

@@ -141,7 +141,7 @@ OpenROAD-flow-scripts is read where it is installed (`FLOW_HOME`, default
 | `make power-ratio` | idle and partial-load power against full load on both routed netlists at TT, with each window's activity from the bench's power run (about 7 minutes); `make power-ratio-selftest` feeds the check spoiled reports of the last run |
 | `make power-windows` | standard-cell and SRAM power at TT over the whole workload run, its mass-expiry window and the power run's full-load window, one method for all three; fails unless the window is the highest |
 | `make cell-counts` | the routed cells of both levels by origin (logic, hold, clock tree, repair), fill and taps left out, against the cell budget, cross-checked with the flow's logs |
-| `make hold-cells` | the top's hold cells sorted by the endpoint that they serve, with each class's worst hold slack at FF with and without them |
+| `make hold-cells LEVEL=...` | the level's hold cells sorted by the endpoint that they serve, with each class's worst and median hold slack at FF with and without them and a histogram of the slack without them |
 | `make ir-map` | maps of IR drop at 1.25 times the workload window's power for each level and rail, from the sign-off run's voltage files, judged against 3%; `make ir-map-selftest` is its check on small spoiled cases |
 | `make reset-bypass` | the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode |
 | `make signoff` | from an empty `build/`: both levels to GDS with the routed ECO, their views, `signoff run` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios, the power windows, the cell counts, the hold-cell classes and the IR map, with one summary of verdicts and figures; `RECORD=1` passes `--record` and `RELEASE=1` passes `--release` to both sign-off runs; signoff refuses the two together, and so does `make signoff`. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at 69bb086 it took 3 h 41 min on the 15-core build machine at eight threads (run "release 1.0.1"), with another build of the top beside it for its first 75 minutes; run "release 1.0" took 3 h 17 min alone |
