@@ -345,3 +345,48 @@ IR_PICTURE=runs/lro_top_ir_map.png`` (``scripts/ir_map.py --picture``) and
 committed with its generator. ``make signoff`` writes it again from its own
 sign-off runs. The full maps of both levels and rails are in
 ``build/ir_map/``.
+
+
+Slice grid at the level-1 wheel
+===============================
+
+The slice's worst drop sits at the level-1 wheel SRAM (``fakeram7_64x28``)
+on both rails. In the window it draws about as much as each of the other
+SRAMs (2.46 mW of Liberty power and the 0.4 mW estimate, about 4 mA at
+0.7 V), but its supply enters through eight M4 rails of 14.4 um, against 55
+rails of 8.4 um on the level-0 wheel (``fakeram7_256x32``). The core's M5
+straps, a pair every 3.24 um, crossed the wheel's rails with five pairs, so
+its current passed through about 40 via stacks. In run "release 1.0.1" the
+wheel read 4.18 mV on VSS, 0.597% against the slice's 0.6% share, while
+the level-0 wheel read 0.9 mV at the same power.
+
+The wheel now has a macro grid of its own with M5 straps every 1.08 um, a
+third of the core pitch, which crosses its rails with 13 pairs. A static
+solve on the floorplan (``analyze_power_grid`` with the SRAMs' Liberty power
+at TT, no other cell placed) gave these worst drops on VSS, each at the
+wheel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - M5 pitch over the level-1 wheel
+     - Strap pairs over its rails
+     - Worst drop (mV)
+   * - 3.24 um (core grid)
+     - 5
+     - 4.14
+   * - 1.62 um
+     - 9
+     - 3.87
+   * - 1.08 um
+     - 13
+     - 3.09
+   * - 0.81 um
+     - 18
+     - 2.63
+
+At the core pitch the solve read 4.14 mV, against 4.18 mV in the sign-off
+run. The 1.08 um pitch keeps the drop under 0.57% with room for the rest of
+the slice's current, and its straps take about a fifth of the M5 tracks over
+the wheel.
