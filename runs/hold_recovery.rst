@@ -79,7 +79,10 @@ in its own mode.
      - 15 / 43
 
 The top's scan cells serve the single 20 ps margin alone: 10,186 of their
-endpoints have 10 to 20 ps without them. Every top hold cell was an
+endpoints have 10 to 20 ps without them. Its register-data class reaches
+69 endpoints below 0, and the worst of them is an input port behind one gate
+(``descriptor_ready`` through an AND3 to ``egress_event_reg/D``), which
+misses for the same reason as the input ports below. Every top hold cell was an
 ``HB4xp67`` delay cell at the tree stage, but global route added 398 plain
 ``BUFx2`` cells, because only the tree stage barred plain buffers. Every slice
 hold cell was a ``BUFx2`` (13.7 ps at FF against 36.1 ps for an ``HB4xp67``),
