@@ -47,8 +47,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair the hold misses that routing left, on the extracted wires
-repair_hold $eco_hold_margin $eco_hold_margin
+# Insert delay cells only where hold still misses on the extracted wires,
+# which equal sign-off's. Any insertion sends the whole block through the
+# detailed router again.
+repair_hold 0 0
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
@@ -94,15 +96,17 @@ dict for {name net} $rerouted {
 global_connect
 global_route -end_incremental -congestion_iterations $congestion_iterations
 
-# Route in detail. The router can stop on a pin of a rerouted net that finds
+# Route in detail, stopping early: a route that has not closed by then stays
+# open. The router can stop on a pin of a rerouted net that finds
 # no access point; the wires of that pin's net are then destroyed as well and
 # the routing is run again.
+set eco_route_end_iteration 16
 if {[llength $added] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -droute_end_iter $route_end_iteration -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+      detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build/reports/eco_route_drc.rpt -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
@@ -120,6 +124,12 @@ if {[llength $added] > 0} {
     }
     puts "eco: routing again without the wires of [[$iterm getNet] getName]"
     destroy_wire [$iterm getNet]
+  }
+  set report [open $build/reports/eco_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {$violations > 0} {
+    utl::error FLW 11 "the ECO's detailed route left $violations violations"
   }
   check_antennas -report_file $build/reports/eco_antenna.txt
 }
