@@ -51,20 +51,29 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence v
   -skip_last_gasp
 
 # Swap each clock gate whose enable still misses setup to the SLVT gate of
-# the same size, whose enable setup is about 20 ps shorter at SS.
-set gate_swaps {}
+# the same size, whose enable setup is about 20 ps shorter at SS, and each
+# scan lockup latch that launches a failing path to the SLVT latch. A lockup
+# latch opens on the falling edge and feeds the next chain segment within
+# half a cycle; timing repair leaves latches alone.
+set fast_swaps {}
 foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 200 \
                 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
-  if {[string first / [get_full_name $endpoint]] < 0} {
-    continue
+  if {[string first / [get_full_name $endpoint]] >= 0} {
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if {[[$iterm getMTerm] getName] eq "ENA"} {
+      lappend fast_swaps [[$iterm getInst] getName]
+    }
   }
-  set iterm [sta::sta_to_db_pin $endpoint]
-  if {[[$iterm getMTerm] getName] eq "ENA"} {
-    lappend gate_swaps [[$iterm getInst] getName]
+  set startpoint [get_property $path startpoint]
+  if {[string first / [get_full_name $startpoint]] >= 0} {
+    set inst [[sta::sta_to_db_pin $startpoint] getInst]
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend fast_swaps [$inst getName]
+    }
   }
 }
-foreach name [lsort -unique $gate_swaps] {
+foreach name [lsort -unique $fast_swaps] {
   set inst [$block findInst $name]
   set master [$inst getMaster]
   if {[regsub {_ASAP7_75t_[LR]$} [$master getName] _ASAP7_75t_SL fast_name]} {
@@ -74,7 +83,7 @@ foreach name [lsort -unique $gate_swaps] {
     }
   }
 }
-puts "eco: [llength [lsort -unique $gate_swaps]] clock gates swapped to SLVT for their enables"
+puts "eco: [llength [lsort -unique $fast_swaps]] clock gates and lockup latches swapped to SLVT for setup"
 
 # Slow the data paths that meet hold by less than the ECO's margin at the
 # fast corner, by swapping their logic to a slower threshold voltage where the
