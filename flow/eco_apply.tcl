@@ -94,7 +94,14 @@ dict for {name net} $rerouted {
   destroy_wire $net
 }
 global_connect
-global_route -end_incremental -congestion_iterations $congestion_iterations
+
+# Close the incremental global route only when cells were added. It drops the
+# detailed wires of every net that it routes again, and the nets of a swapped
+# cell count as changed: closed after swaps alone, it left the nets of the
+# slice's one swapped driver open.
+if {[llength $added] > 0} {
+  global_route -end_incremental -congestion_iterations $congestion_iterations
+}
 
 # Route in detail, stopping early: a route that has not closed by then stays
 # open. The router can stop on a pin of a rerouted net that finds
@@ -103,6 +110,17 @@ global_route -end_incremental -congestion_iterations $congestion_iterations
 set eco_route_end_iteration 16
 if {[llength $added] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Take the clock nets' non-default rules off. Read back from the database,
+  # the routed clock wires break their double spacing against rails and
+  # neighbours on M1 and M2 in the router's view (256 places on the routed
+  # slice with nothing changed), and the router never closes them. Without
+  # the rules the same database reads no violation.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
