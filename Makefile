@@ -139,12 +139,13 @@ $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/route.stamp
 
 # timing repair on the routed wires, and routing of the changed nets
 $(BUILD_ROOT)/%/eco.stamp: $(BUILD_ROOT)/%/route.odb FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/$*/route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
+	@$(STAMP) $@ $(BUILD_ROOT)/$*/route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
 	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco.log flow/eco.tcl
-	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_apply.log flow/eco_apply.tcl
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_apply.log flow/eco_apply.tcl
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_hold.log flow/eco_hold.tcl
 
 # fill, final database, DEF, netlist, parasitics and routed timing
 $(BUILD_ROOT)/%/final.stamp: $(BUILD_ROOT)/%/eco.odb FORCE

@@ -315,5 +315,35 @@ touched::
 
 The same pin stopped a trial with 233 cells. The stage now destroys that
 pin's net and routes again, and the trial went on at about ten minutes a
-pass (826, 524, 522 and 270 violations). The ECO is therefore a net for the
-few endpoints that the margins miss, not a replacement for them.
+pass (826, 524, 522 and 270 violations).
+
+The violations did not come from the new cells. The router run again on the
+release's routed slice with nothing changed read 256 spacing violations on
+M1 and M2 in its first pass and closed none of them in the next. All of them
+involve clock nets, whose root nets carry a non-default rule of double
+spacing. With those rules taken off first, the same run read no violation
+and its first pass took 3.4 minutes at four threads instead of 9. The ECO
+now takes the clock nets' rules off before it routes, after the wires that
+were routed under them are in place.
+
+The first record build showed two more faults of the stage. Its slice read
++1.0 ps of hold, under the 2 ps margin, and one delay cell sent it through
+the router, which stalled at 264 of those violations. Insertion now repairs
+misses only, since the flow's extraction equals sign-off's, and the
+threshold-voltage swaps keep the 2 ps margin. The slice then passed its own
+timing with no cell added but failed sign-off with two open nets, the input
+and output of its one driver swapped for slew::
+
+   fail opens: 2 of 19721 signal nets open: u_queue/_07211_ (u_queue/place2197/A on M1 at
+   9.099 95.175 um does not reach u_queue/_13018_/Y), u_queue/net2197 (...)
+
+Timing repair routes again, in global, the nets that the router has marked
+as changed, and drops their detailed wires. A swap marks the cell's nets, so
+the hold repair, run in the session of the swaps, opened them even though it
+added nothing. The hold repair now has a session of its own
+(``flow/eco_hold.tcl``) on the swapped database. With no cell added, its
+database has the same wires as the routed one, digest for digest. The ECO also swaps a scan lockup latch that launches a failing
+setup path to SLVT: the top's global route left -18.7 ps at SS on a
+half-cycle path from ``scan_lockup_2_195``, clocked 680 ps late on the egress
+branch, into slice 7's ``scan_in[1]``, and timing repair leaves latches alone.
+The SLVT latch gave +26.3 ps on the same estimate.
