@@ -58,6 +58,11 @@ set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set congestion_iterations 50
 set critical_nets 10
 set route_end_iteration 64
+# Repair slew at global route with margin. In the record build the routed
+# select net u_queue/net2197 (62 loads, 60 um) reached 325 ps at its far
+# loads against 273 ps on the global-route estimate, 19% more, over the
+# 320 ps limit.
+set route_repair_margins {-slew_margin 20 -cap_margin 20}
 
 # routed ECO, on the flow's extraction, which matched sign-off's to 0.1 ps
 set eco_hold_margin 2
