@@ -347,3 +347,69 @@ setup path to SLVT: the top's global route left -18.7 ps at SS on a
 half-cycle path from ``scan_lockup_2_195``, clocked 680 ps late on the egress
 branch, into slice 7's ``scan_in[1]``, and timing repair leaves latches alone.
 The SLVT latch gave +26.3 ps on the same estimate.
+
+With these fixes the stage was tried on the release's routed slice at a hold
+margin of 9 ps, to force insertions: 24 swaps, then 68 delay cells, and the
+router's passes read 84, 3, 7 and 0 violations in 12 minutes at three
+threads. ``signoff run --only routing,lvs,slack,parasitics`` on the result
+passed, with hold at +9.0 ps against the flow's own +9.0 ps.
+
+
+Record build
+============
+
+Run "hold record" built both levels with ``make signoff RECORD=1
+NUM_THREADS=8`` from a clean clone. It started at commit ecca3b5 and was
+carried on as the ECO stage was mended: the slice's routed database is that
+of ecca3b5's flow, its ECO and finish stages were run again at 0bada0d, and
+its sign-off run (``--record``) was repeated on that database. The top was
+built on the slice's views from the first ECO, which lacked the parasitics of
+the two open nets.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run "release 1.0.1"
+     - Run "hold record"
+   * - hold cells, routed
+     - 1,636 (all ``BUFx2``)
+     - 728 (``HB4xp67`` but two ``HB1xp67``)
+   * - hold cells: input port, scan, SRAM, register data
+     - 625, 461, 473, 77
+     - 215, 248, 237, 28
+   * - standard-cell area (sign-off)
+     - 2,926.0 um²
+     - 2,881.0 um²
+   * - setup WNS at SS, TT, FF (ps)
+     - +19.0, -, -
+     - +21.1, +198.1, +289.6
+   * - hold WNS at FF, TT, SS (ps)
+     - +2.4, -, -
+     - +1.0, +7.8, +16.8
+   * - power at TT in the workload window
+     - 22.18 mW
+     - 22.17 mW
+   * - static drop, VDD and VSS
+     - 0.571%, 0.597%
+     - 0.441%, 0.445% (3.12 mV, at the level-1 wheel)
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on ``electrical`` alone: 9 pins over 320 ps at FF
+
+The margins left 0 to 2 ps of hold at most of the slice's worst endpoints
+and nothing below 0, so the ECO added no cell. The grid over the level-1
+wheel took its drop from 4.18 to 3.12 mV, as the floorplan solve predicted
+(3.09 mV).
+
+The slew miss is a routed long net. The 62-load select net
+``u_queue/net2197`` reached 325 ps at its far loads at FF, against 273 ps on
+the global-route estimate at about the same capacitance (31.5 against 33.1
+fF of wire), so the routed wire is the more resistive. The ECO's only remedy
+on the routed database, the SLVT driver of the same footprint, was not
+enough. The slice now repairs slew at global route with the top's 20%
+margin (e35c198).
