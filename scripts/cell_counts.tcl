@@ -37,6 +37,37 @@ proc logged_count {file pattern} {
   return $total
 }
 
+# Sum the hold cells that the tree stage counted by name after its repair.
+# The resizer's own count there undercounts: 219 for the 717 cells of one
+# slice build.
+proc tree_hold_count {file} {
+  set text [join [report_lines $file] \n]
+  if {![regexp -line {^cts: hold cells(.*)$} $text -> pairs] || [llength $pairs] % 2 != 0} {
+    fail "no hold cell count of the tree stage in $file"
+  }
+  set total 0
+  foreach {master count} $pairs {
+    if {![string is integer -strict $count]} {
+      fail "unparsed hold cell count '$master $count' in $file"
+    }
+    incr total $count
+  }
+  return $total
+}
+
+# Sum the resizer's hold insertions in a log, which may have found nothing to repair
+proc repair_hold_count {file} {
+  set text [join [report_lines $file] \n]
+  if {![regexp {RSZ-003[23]\]} $text]} {
+    fail "no hold repair result in $file"
+  }
+  set total 0
+  foreach {line count} [regexp -all -inline -line {RSZ-0032\] Inserted ([0-9]+) hold buffers} $text] {
+    incr total $count
+  }
+  return $total
+}
+
 # Rows of the table: class, subclass and the names or masters that select them
 set rows {
   logic synthesis {netlist cells, RTL clock gates included}
@@ -227,11 +258,13 @@ lappend lines ""
 lappend lines "Cross-checks with the flow's logs and reports:"
 foreach level $levels {
   set logs $build_root/$level/logs
-  set tree [logged_count $logs/cts.log {RSZ-0032\] Inserted ([0-9]+) hold buffers}]
-  set route [logged_count $logs/route_global.log {RSZ-0032\] Inserted ([0-9]+) hold buffers}]
+  set tree [tree_hold_count $logs/cts.log]
+  set route [repair_hold_count $logs/route_global.log]
+  set eco [logged_count $logs/eco_hold.log {eco: ([0-9]+) hold cells added}]
   set counted [count $level hold]
-  set agree [expr {$tree + $route == $counted}]
-  lappend lines "  $level hold cells: logs $tree at the tree stage + $route at global route = [expr {$tree + $route}],\
+  set logged [expr {$tree + $route + $eco}]
+  set agree [expr {$logged == $counted}]
+  lappend lines "  $level hold cells: logs $tree at the tree stage + $route at global route + $eco in the ECO = $logged,\
 database $counted: [expr {$agree ? "agree" : "DIFFER"}]"
   if {!$agree} {
     lappend failures "$level hold cells differ from the logs"
