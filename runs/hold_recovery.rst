@@ -413,3 +413,56 @@ fF of wire), so the routed wire is the more resistive. The ECO's only remedy
 on the routed database, the SLVT driver of the same footprint, was not
 enough. The slice now repairs slew at global route with the top's 20%
 margin (e35c198).
+
+Top
+---
+
+The top was built at 0bada0d's flow through routing. The make run then
+stopped at the final stage, because it had read the Makefile before the ECO
+was split into two sessions, and the ECO, finish and GDS steps were run by
+hand with the scripts of 0bada0d. Its sign-off run covered the layout and
+timing checks with ``--record``, without drc, the RTL checks, mutants and
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run "release 1.0.1"
+     - Run "hold record"
+   * - hold cells, routed
+     - 12,401
+     - 2,271 (2,053 at the tree, 217 at global route, 1 in the ECO)
+   * - hold cells: input port, scan, register data
+     - 1,576, 10,533, 292
+     - 1,577, 378, 316
+   * - routed standard cells, 8 slices and the top
+     - 218,714
+     - 201,339 (8 x 19,406 + 46,091), 8,095 of them hold cells
+   * - setup WNS at SS, TT, FF (ps)
+     - +16.0, -, -
+     - +7.4, +117.4, +174.0
+   * - hold WNS at FF, TT, SS (ps)
+     - +9.8, -, -
+     - +5.8, +14.0, +11.3
+   * - detailed route
+     - 14,622 violations in the first pass, 0 at the end
+     - 14,936 in the first pass, 0 at the end; the ECO's route of one
+       cell 1, then 0, in 15 minutes
+   * - sign-off checks run
+     - all, SIGNOFF PASS
+     - 14 checks passed (layout, routing, LVS, parasitics, slack, clocks,
+       electrical, power 192.92 mW, IR 0.88% and 0.90%); 8,137.2 um² of
+       standard cells against 9,152.2
+
+The one ECO cell mended ``u_refill/spare_valid_reg/D``, -0.6 ps on the
+extracted wires. Setup came out at +7.4 ps against +16.0 in release 1.0.1:
+global route left +5.4 ps on ``u_front/parse_rss`` registers, which its setup
+repair did not raise to the 20 ps margin. The 378 scan cells serve endpoints
+with up to 15 ps of hold without them in shift mode (5 below 0), and the
+input-port cells did not change, for the reason given above.
+
+The top's 13 figures of this run (cell area 11% lower with the hold cells
+gone) replace release 1.0.1's in ``runs/signoff.csv``. The slice's rows stay
+those of release 1.0.1, which the slice build at e35c198 met.

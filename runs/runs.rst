@@ -272,6 +272,47 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 router violations
      - 9,152.2 routed; equal to "release 1.0" from global route on
 
+   * - hold trials at the tree stage
+     - 656dbc6 (margins varied)
+     - both
+     - clock tree, on the databases of "release 1.0.1"
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hold cells 640 (slice, 5 and 3 ps) and 1,660 (top, 8 and 4 ps)
+   * - hold record
+     - ecca3b5 to 0bada0d, clean clone
+     - lro_slice
+     - GDS, sign-off run with ``--record``
+     - +21.1
+     - 0
+     - +1.0 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,881.0; 728 hold cells; FAIL on slew at FF alone
+   * - hold record
+     - ecca3b5 to 0bada0d, clean clone
+     - lro_top
+     - GDS, sign-off run of the layout and timing checks with ``--record``
+     - +7.4
+     - 0
+     - +5.8 (FF)
+     - 0 (GRT)
+     - 0 router violations, 0 after the ECO route of one cell
+     - 2,271 hold cells; power 193 mW, drop 0.88% and 0.90%
+   * - slice slew margin
+     - e35c198, four threads
+     - lro_slice
+     - GDS, full sign-off run
+     - +24.5
+     - 0
+     - +3.1 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 735 hold cells; SIGNOFF PASS
+
 Records:
 
 - ``trial_placement.rst``: first synthesis of both levels, the choice of
@@ -313,3 +354,7 @@ Records:
 - ``release_1_0_1.rst``: release 1.0.1, ``make signoff RELEASE=1`` from a
   clean clone at commit 69bb086, with the power of the workload window, the
   routed cell counts and the top's hold cells by endpoint.
+- ``hold_recovery.rst``: the release's hold cells sorted by cause, the move
+  of hold from the repair stages to sign-off, the trials of margins by class,
+  a calibrated wire estimate and the input-port clock, the routed ECO's hold
+  repair, and run "hold record".

@@ -61,6 +61,33 @@ because the SRAMs have typical-only models and estimated power.
 
 ## Release
 
+**1.1, in preparation.** The flow on the main branch recovers most of the
+hold cells and has not had its release run yet. Changes since 1.0.1:
+
+- Hold repair uses delay cells only and two margins a level, the smaller
+  for scan hops within one leaf net (656dbc6). The routed ECO inserts delay
+  cells for any hold miss left on the extracted wires and routes the block
+  again (d5641c8, 0bada0d), and swaps failing scan lockup latches to SLVT
+  (ece4633).
+- The flow's SRAM hold check is no longer derated below the 50 ps that
+  sign-off reads (656dbc6), and the slice repairs slew at global route with
+  a 20% margin (e35c198).
+- The slice's grid has three times the M5 straps over the level-1 wheel
+  SRAM, where its worst drop was (ecca3b5, `doc/power.rst`).
+- `make hold-cells` sorts both levels' hold cells, `make hold-shift`
+  measures the move of hold from repair to sign-off, and the command tables
+  moved to `doc/user_guide.rst`.
+
+Run "hold record" (`runs/hold_recovery.rst`) built both levels with these
+changes but the last slew margin: 728 hold cells in the slice and 2,271 at
+the top (from 1,636 and 12,401), 201,339 routed standard cells in all, and
+the slice's drop at 0.445% (from 0.597%). The slice failed sign-off only on
+slew at FF, which e35c198 mends, and a slice build at e35c198 gave SIGNOFF
+PASS with 735 hold cells. The top's layout and timing checks passed, with
+setup +7.4 ps at SS and hold +5.8 ps at FF; its drc, bench, mutants and
+levels checks were not run on it. The targets table above still gives
+release 1.0.1.
+
 **1.0.1, commit 69bb086.** Changed since 1.0 (b817c8c):
 
 - The sign-off power, and so the IR analysis, is that of the workload's
@@ -83,8 +110,7 @@ change only the documents, the run records and the IR map picture.
 
 Open: the SRAM timing and power figures are estimates on typical-only models,
 the slice's drop on VSS uses 4.18 mV of its 4.20 mV at peak, and the points
-under Known weaknesses. Recovering most of the top's hold cells (see Known
-weaknesses) is the next job.
+under Known weaknesses.
 
 Release 1.0 is commit b817c8c (run "release 1.0", `runs/release.rst`).
 
@@ -160,20 +186,30 @@ fixed (default 8), since the thread count is a stage input.
   cannot show.
 - Flat timing can read hold inside a block a few picoseconds worse than the
   block alone.
-- The ECO stage only swaps threshold voltages. Rebuffering on a routed database
-  stopped with RSZ-0074, and rerouting changed nets rerouted the whole slice.
-  A hold miss behind hold cells that are already at the slowest threshold
-  voltage cannot be mended there.
-- The top carries 12,401 hold cells (run "release 1.0.1"), about
-  1,200 um² and 0.03 mW at full load. Timing repair has one hold margin of
-  20 ps for every endpoint: with 10 ps (2,133 hold cells, run "top frozen
-  route") detailed routing took up to 13 ps off the short paths between gated
-  branches, and sign-off missed hold by 0.7 ps. 10,533 of them sit on
-  scan hops between neighbouring flops of one leaf buffer, which have about
-  16 ps of hold slack at FF without them, so they are there for the margin
-  alone. 1,576 serve the ingress and refill inputs, which miss hold
-  by up to 59 ps without them: their budgets count from the registers' mean
-  clock arrival, and the ingress registers sit on a later gated branch.
+- The routed ECO repairs setup only by threshold-voltage swaps: rebuffering
+  on a routed database stops with RSZ-0074, because the guides kept after
+  detailed routing do not reach every pin. Hold misses get delay cells in a
+  session of their own, and any insertion sends the whole block through the
+  detailed router again, with the clock nets' non-default rules taken off
+  (read back from the database, the router sees spacing violations against
+  them that it never closes). One cell on the top took 15 minutes at eight
+  threads (run "hold record").
+- The flow repairs hold at two margins a level (top 10 and 6 ps, slice 6
+  and 2 ps), the smaller for scan hops within one leaf net, from the move
+  of hold between the global-route estimate and extraction
+  (`runs/hold_recovery.rst`). The estimate's layer values put about twice
+  the extracted capacitance on long M4 and M5 wires. A calibrated estimate
+  brought hold closer but made setup at global route optimistic by up to
+  15 ps, so the flow keeps the kit's values.
+- The hold cells that remain have causes (run "hold record"). The top's
+  1,577 input-port cells serve the port budgets, which count from the mean
+  clock arrival: the capture registers sit at that mean, but the hold check
+  takes the reference's early arrival against the register's late one, 53
+  ps apart at FF under the 5% derates, and their gates' enables come from
+  the same ports, so the clock cannot come earlier. The slice's 215
+  input-port, 248 scan and 237 SRAM cells come from the skew of its own
+  tree: its ungated registers and the SRAM clocks taken from them arrive 35
+  to 40 ps after its gated branches at FF.
 - The top's detailed route takes 1 h 11 min at eight threads on the build
   machine of run "release 1.0" (2 h 35 min on the slower machine of run
   "top hold margin"), most of it in its first two passes (14,622 and 1,787
