@@ -137,15 +137,35 @@ $(BUILD_ROOT)/%/route.stamp: $(BUILD_ROOT)/%/route_global.odb FORCE
 $(BUILD_ROOT)/%/route.odb: $(BUILD_ROOT)/%/route.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/route.log flow/route.tcl
 
+# Flat timing of the top ahead of its ECO's hold repair, at FF in both modes,
+# on the swapped netlist and the routed extraction. It lists the top's
+# endpoints within 10 ps of a hold miss, which the ECO delays where flat
+# timing reads less than the top's own. Its verdict is not judged here; a run
+# that writes no list stops the stage.
+ECO_FLAT = $(BUILD_ROOT)/lro_top/eco_flat
+ECO_FLAT_TIMING = rm -rf $(ECO_FLAT) && mkdir -p $(ECO_FLAT) && for mode in func shift; do \
+	  BUILD_ROOT=$(BUILD_ROOT) FLAT_REPORTS=$(ECO_FLAT) FLAT_PARASITICS=extracted MODE=$$mode CORNER=FF \
+	    FLAT_TOP_NETLIST=$(BUILD_ROOT)/lro_top/eco_swapped.v FLAT_TOP_SPEF=$(BUILD_ROOT)/lro_top/eco_before.spef \
+	    FLAT_HOLD_LIST=$(ECO_FLAT)/hold_$$mode.txt FLAT_HOLD_LIMIT=10 \
+	    $(STA) -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl > $(ECO_FLAT)/flat_$$mode.log 2>&1; \
+	  test -f $(ECO_FLAT)/hold_$$mode.txt || { echo "eco: flat timing in $$mode mode listed nothing, see $(ECO_FLAT)/flat_$$mode.log"; exit 1; }; \
+	  tail -n 1 $(ECO_FLAT)/flat_$$mode.log; \
+	done && cat $(ECO_FLAT)/hold_func.txt $(ECO_FLAT)/hold_shift.txt > $(ECO_FLAT)/hold.txt
+
+FLAT_INPUTS = $(BUILD_ROOT)/lro_slice/final.v $(BUILD_ROOT)/lro_slice/final.spef scripts/flat_timing.tcl \
+  $(foreach mode,func shift,constraints/lro_top_$(mode).sdc constraints/lro_slice_$(mode).sdc)
+
 # timing repair on the routed wires, and routing of the changed nets
 $(BUILD_ROOT)/%/eco.stamp: $(BUILD_ROOT)/%/route.odb FORCE
 	@$(STAMP) $@ $(BUILD_ROOT)/$*/route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl $(OPENROAD_CORNERS) $(SDC_$*) \
-	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
+	  $(if $(filter lro_top,$*),$(SLICE_ROUTED_VIEWS) $(FLAT_INPUTS)) SDC=$(SDC_$*) NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_ROOT)/%/eco.odb: $(BUILD_ROOT)/%/eco.stamp
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco.log flow/eco.tcl
 	LEVEL=$* BUILD=$(BUILD_ROOT)/$* $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_apply.log flow/eco_apply.tcl
-	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_hold.log flow/eco_hold.tcl
+	$(if $(filter lro_top,$*),$(ECO_FLAT_TIMING))
+	LEVEL=$* BUILD=$(BUILD_ROOT)/$* SDC=$(SDC_$*) $(if $(filter lro_top,$*),ECO_FLAT_HOLD=$(ECO_FLAT)/hold.txt) \
+	  $(OPENROAD_RUN) -log $(BUILD_ROOT)/$*/logs/eco_hold.log flow/eco_hold.tcl
 
 # fill, final database, DEF, netlist, parasitics and routed timing
 $(BUILD_ROOT)/%/final.stamp: $(BUILD_ROOT)/%/eco.odb FORCE

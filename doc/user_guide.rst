@@ -56,7 +56,7 @@ Commands
    * - ``make gds LEVEL=lro_top``
      - the same for the top, with the slice as a macro (placement on the abstract, clock tree and later on the routed views)
    * - ``make eco LEVEL=...``
-     - the routed ECO: threshold-voltage swaps on failing paths with the wires unchanged, then delay cells for any hold miss on the extracted wires, placed beside the routed cells and routed
+     - the routed ECO: threshold-voltage swaps on failing paths with the wires unchanged, then delay cells for any hold miss on the extracted wires, placed beside the routed cells and routed; at the top, flat timing at FF in both modes first lists the top's endpoints below the ECO margin, whose hold cells go to a slower threshold voltage (or, failing that, get delay cells) until the top's own slack has risen by the flat miss (logs and lists in ``build/lro_top/eco_flat/``)
    * - ``make clock-report LEVEL=...``
      - insertion delay, skew and clock-pin slew at SS, TT and FF (``CLOCK_STAGE=cts`` for the tree stage)
    * - ``make flat-timing``

@@ -24,3 +24,8 @@ close $swaps
 puts "eco: $count cells swapped"
 
 write_db $build/eco_swapped.odb
+
+# the top's netlist for flat timing ahead of the hold repair
+if {$level eq "lro_top"} {
+  write_verilog $build/eco_swapped.v
+}

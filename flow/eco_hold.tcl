@@ -37,6 +37,127 @@ foreach inst [$block getInsts] {
 # which equal sign-off's. Any insertion sends the whole block through the
 # detailed router again.
 repair_hold 0 0
+
+# Flat timing of the whole block can count the port budgets from another
+# register than this session does, since the constraints' mean clock arrival
+# then takes in the slices' registers too. An input path can so meet hold here
+# and miss it flat: the release 1.1 candidate read +4.2 ps at the top and
+# -5.9 ps flat at u_front/ingress_data[483]_reg/D. Flat timing of this
+# database, run before this session, lists the top's endpoints below the ECO
+# margin. Each gets delay cells in front of its pin until the slack here has
+# risen by what flat timing lacked.
+proc flat_hold_misses {file limit} {
+  set worst [dict create]
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      utl::error FLW 11 "unreadable line in $file: $line"
+    }
+    lassign $line where pin_name slack
+    if {$where ne "top" || $slack >= $limit} {
+      continue
+    }
+    if {![dict exists $worst $pin_name] || $slack < [dict get $worst $pin_name]} {
+      dict set worst $pin_name $slack
+    }
+  }
+  close $channel
+  return $worst
+}
+proc pin_hold_slack {pin} {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+# Name a delay cell as the resizer names its hold cells, after the highest
+# number in use, so that the cell counts and the hold-cell sort take it in
+proc next_hold_name {block} {
+  set highest 0
+  foreach inst [$block getInsts] {
+    if {[regexp {(?:^|/)hold([0-9]+)$} [$inst getName] -> number] && $number > $highest} {
+      set highest $number
+    }
+  }
+  return [expr {$highest + 1}]
+}
+# The hold cell nearest the endpoint on its worst hold path that has a slower
+# threshold voltage of the same footprint, and that master. A swap needs no
+# new routing, where an inserted cell sends the block through the router
+# again: 73 delay cells at the ingress ports left 25 shorts in the crowded
+# west edge of the release 1.1 candidate's top.
+proc slower_hold_cell {pin} {
+  set path [[lindex [find_timing_paths -to $pin -path_delay min] 0] path]
+  foreach path_pin [lreverse [$path pins]] {
+    # the path starts at a port, which belongs to no cell
+    if {[catch {get_full_name [get_cells -of_objects $path_pin]} name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {(?:^|/)hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
+    if {$slower ne $master && [get_lib_cells -quiet */$slower] ne ""} {
+      return [list [$inst getName] $slower]
+    }
+  }
+  return ""
+}
+if {[info exists ::env(ECO_FLAT_HOLD)]} {
+  set flat_swaps 0
+  set misses [flat_hold_misses $::env(ECO_FLAT_HOLD) $eco_hold_margin]
+  puts "eco: [dict size $misses] top endpoints below $eco_hold_margin ps in flat timing"
+  unset_dont_use $hold_delay_cells
+  set hold_number [next_hold_name $block]
+  set flat_cells 0
+  dict for {pin_name flat_slack} $misses {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 12 "flat timing names $pin_name, which this database lacks"
+    }
+    set start [pin_hold_slack $pin]
+    set goal [expr {$start + $eco_hold_margin - $flat_slack}]
+    set cell_index 0
+    set inserted ""
+    while {[pin_hold_slack $pin] < $goal} {
+      set slower [slower_hold_cell $pin]
+      if {$slower ne ""} {
+        replace_cell [lindex $slower 0] [lindex $slower 1]
+        incr flat_swaps
+      } elseif {$inserted ne "" && $cell_index < [llength $hold_delay_cells] - 1} {
+        incr cell_index
+        replace_cell $inserted [lindex $hold_delay_cells $cell_index]
+      } else {
+        if {$flat_cells >= 4 * [dict size $misses]} {
+          utl::error FLW 13 "delay cells do not raise the hold slack at $pin_name"
+        }
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -net [get_full_name $net] \
+          -load_pins [list $pin] -buffer_name hold$hold_number -net_name net_hold$hold_number
+        incr hold_number
+        incr flat_cells
+        set cell_index 0
+        # the new cell drives the endpoint's pin
+        set inserted ""
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          set inserted [get_full_name [get_cells -of_objects $driver]]
+        }
+        set inst [$block findInst $inserted]
+        if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} {
+          utl::error FLW 14 "no delay cell found in front of $pin_name after its insertion"
+        }
+        $inst setSourceType TIMING
+      }
+    }
+    puts [format "eco: %s flat %.1f ps, here %.1f -> %.1f ps" $pin_name $flat_slack $start [pin_hold_slack $pin]]
+  }
+  puts "eco: $flat_swaps hold cells swapped to a slower threshold voltage and $flat_cells delay cells added\
+    for the flat hold misses"
+  set_dont_use $hold_delay_cells
+}
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

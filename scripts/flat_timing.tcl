@@ -80,6 +80,12 @@ set slice_netlist $build_root/lro_slice/final.v
 set top_netlist $build_root/lro_top/final.v
 set slice_spef $build_root/lro_slice/$spef_name
 set top_spef $build_root/lro_top/$spef_name
+# The top's routed ECO times the top before its hold repair: its netlist and
+# extraction of that stage stand in for the final ones.
+if {[info exists ::env(FLAT_TOP_NETLIST)]} {
+  set top_netlist $::env(FLAT_TOP_NETLIST)
+  set top_spef $::env(FLAT_TOP_SPEF)
+}
 set sdc constraints/lro_top_$mode.sdc
 set slice_sdc constraints/lro_slice_$mode.sdc
 
@@ -455,6 +461,26 @@ foreach {delay kind} {max setup min hold} {
   report_checks -path_delay $delay -through $slice_outputs -fields {slew cap fanout} -digits 1 >> $report_file
   note "worst $kind path to a slice's clock gate in full"
   report_checks -path_delay $delay -to $gate_enables -fields {slew cap fanout} -digits 1 >> $report_file
+}
+
+# For the top's routed ECO: every endpoint of the top's own cells whose flat
+# hold slack is below FLAT_HOLD_LIMIT (ps), with that slack. The ECO delays
+# these endpoints, since the flat port budgets can count from another register
+# than the top's own timing does. Endpoints inside a slice are listed apart,
+# since the top's ECO can't mend them.
+if {[info exists ::env(FLAT_HOLD_LIST)]} {
+  set limit $::env(FLAT_HOLD_LIMIT)
+  set channel [open $::env(FLAT_HOLD_LIST) w]
+  set listed 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $limit -sort_by_slack] {
+    set pin [get_full_name [[$path_end path] pin]]
+    set where [expr {[string match {g_slice\[*} $pin] ? "slice" : "top"}]
+    puts $channel [format "%s %s %.2f" $where $pin [sta::time_sta_ui [$path_end slack]]]
+    incr listed
+  }
+  close $channel
+  note "\n$listed hold endpoints below [format %.1f $::env(FLAT_HOLD_LIMIT)] ps listed in $::env(FLAT_HOLD_LIST)"
 }
 
 # judge the slack
