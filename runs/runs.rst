@@ -312,6 +312,46 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 735 hold cells; SIGNOFF PASS
+   * - release 1.1 candidate
+     - 3e2dfdd, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +24.5
+     - 0
+     - +3.1 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,882.2; 735 hold cells; SIGNOFF PASS; digests equal to "slice slew margin"
+   * - release 1.1 candidate
+     - 3e2dfdd, clean clone
+     - lro_top
+     - GDS, ``--release`` sign-off run and own checks
+     - +9.9
+     - 0
+     - +4.2 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 8,130.4; 2,271 hold cells; SIGNOFF PASS; flat hold -5.9 ps at FF, so SIGNOFF ALL FAIL
+   * - second build
+     - 3e2dfdd, clean clone
+     - both
+     - GDS
+     - +9.9
+     - 0
+     - +4.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - every stage digest equal to "release 1.1 candidate"
+   * - flat hold ECO trial
+     - 0f3e72c's ECO on 3e2dfdd's databases
+     - lro_top
+     - ECO and final, on a copy of "release 1.1 candidate"
+     - -
+     - -
+     - flat +2.1 (FF)
+     - -
+     - 25 violations with 73 delay cells (failed); none with 74 swaps
+     - 0 cells added in the second version
 
 Records:
 
@@ -358,3 +398,6 @@ Records:
   of hold from the repair stages to sign-off, the trials of margins by class,
   a calibrated wire estimate and the input-port clock, the routed ECO's hold
   repair, and run "hold record".
+- ``release_1_1_candidate.rst``: ``make signoff RELEASE=1`` from a clean clone
+  at 3e2dfdd, against release 1.0.1, with its second build, the cause of its
+  flat hold miss and the trial of the ECO that mends it.

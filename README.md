@@ -62,7 +62,8 @@ because the SRAMs have typical-only models and estimated power.
 ## Release
 
 **1.1, in preparation.** The flow on the main branch recovers most of the
-hold cells and has not had its release run yet. Changes since 1.0.1:
+hold cells. Its first release run failed on flat timing alone, and the fix
+has not had a release run yet. Changes since 1.0.1:
 
 - Hold repair uses delay cells only and two margins a level, the smaller
   for scan hops within one leaf net (656dbc6). The routed ECO inserts delay
@@ -77,16 +78,23 @@ hold cells and has not had its release run yet. Changes since 1.0.1:
 - `make hold-cells` sorts both levels' hold cells, `make hold-shift`
   measures the move of hold from repair to sign-off, and the command tables
   moved to `doc/user_guide.rst`.
+- The top's ECO runs flat timing at FF first and mends the top's endpoints
+  that miss hold only flat, by slower threshold voltages on their hold cells
+  (0f3e72c).
 
-Run "hold record" (`runs/hold_recovery.rst`) built both levels with these
-changes but the last slew margin: 728 hold cells in the slice and 2,271 at
-the top (from 1,636 and 12,401), 201,339 routed standard cells in all, and
-the slice's drop at 0.445% (from 0.597%). The slice failed sign-off only on
-slew at FF, which e35c198 mends, and a slice build at e35c198 gave SIGNOFF
-PASS with 735 hold cells. The top's layout and timing checks passed, with
-setup +7.4 ps at SS and hold +5.8 ps at FF; its drc, bench, mutants and
-levels checks were not run on it. The targets table above still gives
-release 1.0.1.
+Run "release 1.1 candidate" (`make signoff RELEASE=1` from a clean clone at
+3e2dfdd, `runs/release_1_1_candidate.rst`) gave SIGNOFF PASS with
+`--release` on both levels and passed every own check but flat timing: 735
+hold cells in the slice and 2,271 at the top (from 1,636 and 12,401),
+201,413 routed standard cells (from 218,714), the slice's drop 0.445% (from
+0.597%), the IR map 1.69% (from 1.88%), power ratios 11.3% and 33.2%, and a
+second build with equal digests at every stage of both levels. Flat timing
+read -5.9 ps of hold at FF on ingress capture registers: flat, the port
+budgets count from another register than in the top's own timing, about 10
+ps earlier. On a copy of that run's top, the ECO's flat step mended all 73
+listed endpoints with 74 threshold-voltage swaps and no new cell, and flat
+hold at FF then read +2.1 ps. The targets table above still gives release
+1.0.1.
 
 **1.0.1, commit 69bb086.** Changed since 1.0 (b817c8c):
 
@@ -185,7 +193,11 @@ fixed (default 8), since the thread count is a stage input.
   and gated clocks) to see the power-on hazard of the gates, which the ports
   cannot show.
 - Flat timing can read hold inside a block a few picoseconds worse than the
-  block alone.
+  block alone. At the top it also counts the port budgets from another
+  register, since the constraints' mean clock arrival then takes in the
+  slices' registers: about 10 ps earlier at FF in run "release 1.1
+  candidate". The top's ECO reads flat timing for that reason, which adds
+  two flat sessions (about ten minutes) to its stage.
 - The routed ECO repairs setup only by threshold-voltage swaps: rebuffering
   on a routed database stops with RSZ-0074, because the guides kept after
   detailed routing do not reach every pin. Hold misses get delay cells in a
@@ -201,13 +213,13 @@ fixed (default 8), since the thread count is a stage input.
   the extracted capacitance on long M4 and M5 wires. A calibrated estimate
   brought hold closer but made setup at global route optimistic by up to
   15 ps, so the flow keeps the kit's values.
-- The hold cells that remain have causes (run "hold record"). The top's
-  1,577 input-port cells serve the port budgets, which count from the mean
+- The hold cells that remain have causes (run "release 1.1 candidate"). The
+  top's 1,611 input-port cells serve the port budgets, which count from the mean
   clock arrival: the capture registers sit at that mean, but the hold check
   takes the reference's early arrival against the register's late one, 53
   ps apart at FF under the 5% derates, and their gates' enables come from
   the same ports, so the clock cannot come earlier. The slice's 215
-  input-port, 248 scan and 237 SRAM cells come from the skew of its own
+  input-port, 251 scan and 237 SRAM cells come from the skew of its own
   tree: its ungated registers and the SRAM clocks taken from them arrive 35
   to 40 ps after its gated branches at FF.
 - The top's detailed route takes 1 h 11 min at eight threads on the build
