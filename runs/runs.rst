@@ -352,6 +352,36 @@ A dash means that the run did not reach the stage that gives the figure.
      - -
      - 25 violations with 73 delay cells (failed); none with 74 swaps
      - 0 cells added in the second version
+   * - release 1.1
+     - 33f8809, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +24.5
+     - 0
+     - +3.1 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,882.2; 735 hold cells; SIGNOFF PASS; digests equal to "release 1.1 candidate"
+   * - release 1.1
+     - 33f8809, clean clone
+     - lro_top
+     - GDS, ``--release`` sign-off run and own checks
+     - +9.9
+     - 0
+     - +4.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 8,130.4; 2,271 hold cells, 74 swapped to RVT by the ECO; SIGNOFF PASS; flat hold +2.1 ps; SIGNOFF ALL PASS
+   * - second build
+     - 33f8809, clean clone
+     - both
+     - GDS
+     - +9.9
+     - 0
+     - +4.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - every stage digest equal to "release 1.1"
 
 Records:
 
@@ -401,3 +431,6 @@ Records:
 - ``release_1_1_candidate.rst``: ``make signoff RELEASE=1`` from a clean clone
   at 3e2dfdd, against release 1.0.1, with its second build, the cause of its
   flat hold miss and the trial of the ECO that mends it.
+- ``release_1_1.rst``: release 1.1, ``make signoff RELEASE=1`` from a clean
+  clone at commit 33f8809, with the ECO's flat hold mend, the targets of the
+  hold-cell recovery, the comparison with release 1.0.1 and the second build.
