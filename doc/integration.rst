@@ -12,10 +12,10 @@ area. The ports, beat and record formats and registers are given in
 in *Lovebird-LRO specification*. This page gives what you need to place and
 connect the block.
 
-The outlines below are frozen. This page describes release 1.0.1, commit
-69bb086: ``make signoff RELEASE=1`` at that commit rebuilt both levels from a
+The outlines below are frozen. This page describes release 1.1, commit
+33f8809: ``make signoff RELEASE=1`` at that commit rebuilt both levels from a
 clean clone, signed both off with the release bars and wrote the hand-off
-views (run "release 1.0.1" in ``runs/``), and its figures are those quoted
+views (run "release 1.1" in ``runs/``), and its figures are those quoted
 here. Positions that the pin and grid scripts derive from the outline are
 given here for the frozen one, and the exact shapes are those of the hand-off
 LEF.
@@ -130,8 +130,8 @@ Clocks and resets
      - 1.0 GHz in operation, 100 MHz in shift
      - every data path of both levels. It enters at the south pins and rises
        in the central channel to the spine. Its mean insertion delay to the
-       block's registers is 581.3 ps at SS and 361.8 ps at FF on the routed
-       top (flat timing of run "release 1.0.1").
+       block's registers is 597.4 ps at SS and 368.0 ps at FF on the routed
+       top (flat timing of run "release 1.1").
    * - ``clk_ref``
      - 156.25 MHz in operation, 100 MHz in shift
      - the time reference, asynchronous to ``clk_core``, which reaches only
@@ -259,10 +259,10 @@ from the bumps to the slice pins and 0.75% inside a slice at 1.25 times peak
 (1.8% and 0.6% at peak). The analysis holds each bump at the ideal supply, so
 the drop of the package and of the chip's supply network up to the bumps is
 not in it and must be budgeted by the chip. The peak power is that of the
-workload's mass-expiry window, 193.28 mW at TT (an estimate, since
+workload's mass-expiry window, 192.87 mW at TT (an estimate, since
 the SRAM power is estimated), about 276 mA, and at 1.25 times
-242 mW. The top routed in the frozen outline takes 1.81% on VDD and 1.88% on VSS at
-1.25 times peak, both levels' drops added (run "release 1.0.1", estimates), as
+241 mW. The top routed in the frozen outline takes 1.65% on VDD and 1.69% on VSS at
+1.25 times peak, both levels' drops added (run "release 1.1", estimates), as
 *Lovebird-LRO power and IR* shows with its map; the chip's own network may
 use the rest of its budget.
 
@@ -361,11 +361,11 @@ Open items
 ==========
 
 Both levels pass sign-off with the release bars (SIGNOFF PASS with
-``--release``) in run "release 1.0.1" at commit 69bb086, and
+``--release``) in run "release 1.1" at commit 33f8809, and
 ``signoff/pending`` is empty. Flat timing of both levels, the power ratios,
 the IR map, the layout checks and scan shift pass on the same databases. The
 hand-off views of the release are those that ``make handoff`` wrote in that
-run (22 files, the manifest naming 69bb086 with no tracked file changed); the
+run (22 files, the manifest naming 33f8809 with no tracked file changed); the
 repository does not hold them, and ``make signoff`` or ``make handoff`` at
 that commit writes them again.
 
@@ -374,5 +374,5 @@ arrival at the port registers from a helper of the sign-off installation
 (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``), so outside this
 build machine you must replace those lines with the arrivals of the routed
 block. The power and IR figures are estimates, because the SRAMs have
-typical-only models and estimated power, and the slice's drop on VSS at peak
-uses 4.18 mV of its 4.20 mV.
+typical-only models and estimated power. The slice's drop on VSS at peak
+uses 3.12 mV of its 4.20 mV.

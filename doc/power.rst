@@ -11,8 +11,8 @@ partial load at most 40% of full load. The workload run gives the peak power
 for the IR analysis, and the IR map scales that analysis to 1.25 times peak,
 where the drop must stay within 3% per rail.
 
-Every figure on this page comes from run "release 1.0.1" in ``runs/``:
-``make signoff RELEASE=1`` at commit 69bb086, which rebuilt the slice
+Every figure on this page comes from run "release 1.1" in ``runs/``:
+``make signoff RELEASE=1`` at commit 33f8809, which rebuilt the slice
 (98.28 x 101.52 um) and the top (534.60 x 267.30 um) in their frozen outlines
 from a clean clone, measured the power ratios with ``make power-ratio`` and
 the power spans with ``make power-windows``, ran both levels' sign-off runs
@@ -74,7 +74,7 @@ slice instance, and sets the window's activity on these pins:
      - Of
    * - register outputs, paired with the trace by their RTL names
      - 38,553 registers
-     - 39,069
+     - 39,073
    * - SRAM outputs
      - 3,040
      - 3,040
@@ -85,9 +85,9 @@ slice instance, and sets the window's activity on these pins:
      - 675
      - 675
 
-The 516 registers left out are the scan lockup latches, which the flow adds
+The 520 registers left out are the scan lockup latches, which the flow adds
 and the RTL does not name; they hold still outside scan shift. The annotated
-pins are 42,322, 5.5% of the 768,317 pins of the flat netlist. The
+pins are 42,322, 5.8% of the 733,719 pins of the flat netlist. The
 others take the activity that the timer propagates from them through the
 logic. The same figures hold for all three windows, and the parasitics were
 read without a warning. The check ``scripts/power_ratio_check.tcl`` fails a
@@ -116,35 +116,36 @@ Liberty.
      - SRAM ratio (estimate)
      - Limit, verdict
    * - full load
-     - 16.404
-     - 8.026
+     - 16.142
+     - 7.856
      -
      - 52.206
      -
      -
    * - partial load
-     - 5.541
-     - 3.189
-     - 33.8%
+     - 5.361
+     - 3.035
+     - 33.2%
      - 19.056
      - 36.5%
      - 40%, pass
    * - idle
-     - 2.000
-     - 1.580
-     - 12.2%
+     - 1.828
+     - 1.411
+     - 11.3%
      - 6.237
      - 11.9%
      - 15%, pass
 
-With the SRAMs the totals are 68.62, 24.60 and 8.24 mW (estimates), which puts
-partial load at 35.9% and idle at 12.0% of full load. The limits apply to
+With the SRAMs the totals are 68.35, 24.42 and 8.06 mW (estimates), which puts
+partial load at 35.7% and idle at 11.8% of full load. The limits apply to
 standard-cell power alone, and both ratios pass. The SRAMs' leakage of 5.16 mW
 (estimate) is the same in every window. On the last top of the old outline
 (run "top clock balance", before the coarse clock gates) the same check read
-idle 19.6% and partial load 40.5%. The top of run "top frozen route", with
-2,133 hold cells against this run's 12,401, read 16.371, 5.531 and
-1.998 mW: the added hold cells cost about 0.03 mW at full load.
+idle 19.6% and partial load 40.5%. Release 1.0.1, with 1,636 hold cells in
+each slice and 12,401 at the top against this run's 735 and 2,271, read
+16.404, 5.541 and 2.000 mW (idle 12.2%, partial load 33.8%): the hold cells
+that this release recovers took 0.26 mW at full load and 0.17 mW at idle.
 
 The same reports give each slice instance's power, and with the SRAMs taken
 out they split the standard-cell power between the levels:
@@ -158,19 +159,19 @@ out they split the standard-cell power between the levels:
      - Eight slices' cells (mW)
      - Top's share
    * - full load
-     - 8.91
-     - 7.49
+     - 8.68
+     - 7.47
      - 54%
    * - partial load
-     - 3.22
-     - 2.32
-     - 58%
+     - 3.05
+     - 2.31
+     - 57%
    * - idle
-     - 1.56
+     - 1.39
      - 0.44
-     - 78%
+     - 76%
 
-At idle the slices are gated between ticks and take little, and 79% of the
+At idle the slices are gated between ticks and take little, and 77% of the
 standard-cell power is in the clock group: the free-running part of the top's
 tree above the coarse gates, its delay cells and the ungated registers.
 
@@ -221,7 +222,7 @@ against the full-load window of the power run by the method of the power
 ratios: the same traces of the RTL, the same annotation of the routed
 netlists of both levels and the same ``report_power`` at TT. It fails when
 another span is higher than the window in standard cells, SRAMs or the total.
-In run "release 1.0.1" it gave:
+In run "release 1.1" it gave:
 
 .. list-table::
    :header-rows: 1
@@ -235,22 +236,22 @@ In run "release 1.0.1" it gave:
      - Total (mW, estimate)
    * - whole workload run
      - 0 to 24,266
-     - 16.571
-     - 8.035
+     - 16.338
+     - 7.888
      - 59.411
-     - 75.981
+     - 75.749
    * - mass-expiry window
      - 10,304 to 14,400
-     - 35.494
-     - 15.580
+     - 35.119
+     - 15.417
      - 98.462
-     - 133.956
+     - 133.581
    * - full load (``+test=power``)
      - 3,325 to 8,325
-     - 16.404
-     - 8.026
+     - 16.142
+     - 7.856
      - 52.206
-     - 68.610
+     - 68.349
 
 The window's standard-cell power is 2.1 times the mean of the whole run and
 2.2 times full load, and its SRAM power 1.7 and 1.9 times. The mean of the
@@ -271,14 +272,15 @@ top counts each slice with the power of the slice's own sign-off run.
      - Power at TT in the window (mW, estimate)
      - Static drop at peak, VDD and VSS (estimate)
    * - slice, each
-     - 22.18, of which SRAMs 19.78
-     - 0.571% (4.00 mV) and 0.597% (4.18 mV), against 0.6%
+     - 22.17, of which SRAMs 19.78
+     - 0.441% (3.09 mV) and 0.445% (3.12 mV), against 0.6%
    * - top with eight slices
-     - 193.28: own cells 15.85, slices 177.43
-     - 0.876% (6.13 mV) and 0.905% (6.33 mV), against 1.8%
+     - 192.87: own cells 15.54, slices 177.33
+     - 0.88% (6.13 mV) and 0.90% (6.33 mV), against 1.8%
 
-The slice's drop on VSS uses 4.18 mV of the 4.20 mV that its share allows,
-at the level-1 wheel SRAM.
+The slice's drop on VSS uses 3.12 mV of the 4.20 mV that its share allows,
+at the level-1 wheel SRAM, whose grid was designed again for release 1.1
+(below). In release 1.0.1 it used 4.18 mV.
 
 Up to release 1.0 the sign-off took the mean of the whole run (16.07 mW a
 slice and 136.75 mW for the top in run "release 1.0"), which the drain and
@@ -302,7 +304,7 @@ single node of the top's analysis.
 ``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
 sign-off runs, scales every drop by 1.25, paints the slice's own map into each
 slice area of the top on top of the drop at that slice's pins, and judges the
-worst total against 3%. On both sign-off runs of run "release 1.0.1" it
+worst total against 3%. On both sign-off runs of run "release 1.1" it
 gave these drops (estimates):
 
 .. list-table::
@@ -315,24 +317,26 @@ gave these drops (estimates):
      - Worst total
      - Limit, verdict
    * - VDD
-     - 0.71% (5.00 mV)
-     - 1.10% (7.67 mV), ``g_slice[0]``
-     - 1.81% (12.66 mV)
+     - 0.55% (3.86 mV)
+     - 1.09% (7.66 mV), ``g_slice[0]``
+     - 1.65% (11.52 mV)
      - 3%, pass
    * - VSS
-     - 0.75% (5.22 mV)
-     - 1.13% (7.92 mV), ``g_slice[0]``
-     - 1.88% (13.14 mV)
+     - 0.56% (3.90 mV)
+     - 1.13% (7.91 mV), ``g_slice[0]``
+     - 1.69% (11.81 mV)
      - 3%, pass
 
 The worst drop lies at the pins of slice 0 on both rails; the other slices
 read 0.67% to 1.07% at their pins. Inside the slice it lies at the level-1
 wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the slice), and
-on VSS it reaches the slice's 0.75% budget. The top's own cells reach 0.82%
-on VDD and 0.73% on VSS at clock balance buffers in the spine
-(``u_front/clkbal_398621`` and ``clkbal_678649``). Up to release 1.0, with
-the mean of the whole workload run, the map read 1.26% on VDD and 1.31% on
-VSS.
+uses 0.56% of the slice's 0.75% budget on VSS (0.75% in release 1.0.1,
+before the wheel's grid below). The top's own cells reach 0.77% on VDD at a
+clock balance buffer in the spine (``clkbal_1518732``) and 0.74% on VSS at a
+clock buffer of the front end at the west edge
+(``clkbuf_2_3_0_u_front/_2275_``). Release 1.0.1 read 1.81% on VDD and
+1.88% on VSS; up to release 1.0, with the mean of the whole workload run,
+the map read 1.26% and 1.31%.
 
 .. figure:: ../runs/lro_top_ir_map.png
 
@@ -390,3 +394,8 @@ At the core pitch the solve read 4.14 mV, against 4.18 mV in the sign-off
 run. The 1.08 um pitch keeps the drop under 0.57% with room for the rest of
 the slice's current, and its straps take about a fifth of the M5 tracks over
 the wheel.
+
+With the 1.08 um pitch, the routed slice of run "release 1.1" read 3.09 mV
+on VDD and 3.12 mV on VSS (0.441% and 0.445%) at the wheel in its sign-off
+run, against 4.18 mV on VSS in release 1.0.1 and the floorplan solve's
+3.09 mV.

@@ -84,7 +84,7 @@ Commands
    * - ``make reset-bypass``
      - the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode
    * - ``make signoff``
-     - from an empty ``build/``: both levels to GDS with the routed ECO, their views, ``signoff run`` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios, the power windows, the cell counts, the hold-cell classes and hold moves of both levels and the IR map, with one summary of verdicts and figures; ``RECORD=1`` passes ``--record`` and ``RELEASE=1`` passes ``--release`` to both sign-off runs; signoff refuses the two together, and so does ``make signoff``. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at 69bb086 it took 3 h 41 min on the 15-core build machine at eight threads (run "release 1.0.1"), with another build of the top beside it for its first 75 minutes; run "release 1.0" took 3 h 17 min alone
+     - from an empty ``build/``: both levels to GDS with the routed ECO, their views, ``signoff run`` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios, the power windows, the cell counts, the hold-cell classes and hold moves of both levels and the IR map, with one summary of verdicts and figures; ``RECORD=1`` passes ``--record`` and ``RELEASE=1`` passes ``--release`` to both sign-off runs; signoff refuses the two together, and so does ``make signoff``. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at 33f8809 it took 3 h 55 min on the 15-core build machine at eight threads (run "release 1.1"), with a second build of both levels beside it to GDS; run "release 1.0.1" took 3 h 41 min with another build of the top beside it for its first 75 minutes, and run "release 1.0" 3 h 17 min alone
    * - ``make handoff``
      - GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in ``build/handoff/`` with a manifest of names, sizes and commit
    * - ``make scan-shift LEVEL=... SCAN_STAGE=final``

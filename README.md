@@ -10,115 +10,94 @@ the slices' descriptors onto one 128-bit stream, holds the configuration
 registers and keeps the time base. `lro_slice` is hardened once with its five
 SRAMs, and `lro_top` places it eight times.
 
-Release 1.0.1 is commit 69bb086. At that commit `make signoff RELEASE=1`
+Release 1.1 is commit 33f8809. At that commit `make signoff RELEASE=1`
 rebuilt both levels from an empty `build/` in a clean clone and passed every
-step (run "release 1.0.1", `runs/release_1_0_1.rst`): `signoff run
---release` gave **SIGNOFF PASS** on the slice and on the top, and flat timing
-of both levels, the layout checks, scan shift, the four-state run, the power
-ratios, the power windows, the cell counts and the IR map pass on the same
+step (run "release 1.1", `runs/release_1_1.rst`): `signoff run --release`
+gave **SIGNOFF PASS** on the slice and on the top, and flat timing of both
+levels, the layout checks, scan shift, the four-state run, the power ratios,
+the power windows, the cell counts and the IR map pass on the same
 databases. `signoff/pending` is empty.
 
 <img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
 ## Targets and measured results
 
-Every figure comes from run "release 1.0.1": `make signoff RELEASE=1
-NUM_THREADS=8` at commit 69bb086, from a clean clone
-(`runs/release_1_0_1.rst`). Earlier runs are in `runs/`, and
+Every figure comes from run "release 1.1": `make signoff RELEASE=1
+NUM_THREADS=8` at commit 33f8809, from a clean clone
+(`runs/release_1_1.rst`). Earlier runs are in `runs/`, and
 `runs/runs.rst` has a row for each run. Power and IR figures are estimates,
 because the SRAMs have typical-only models and estimated power.
 
-| target | limit | measured in run "release 1.0.1" at 69bb086 | source in that run |
+| target | limit | measured in run "release 1.1" at 33f8809 | source in that run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks passed | `signoff run signoff/lro_slice.toml --release` |
-| slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 53.1% routed | sign-off run, layout check |
-| slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +19.0 ps at SS, hold +2.4 ps at FF; shift setup +6.78 ns | slice sign-off run |
-| slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 254.9 ps at SS, skew 55.1 ps, slew 50.8 ps | slice sign-off run |
-| slice power and IR | IR drop at most 0.6% inside a slice at the peak workload's power | 22.18 mW at TT in the workload window (SRAMs 19.78 mW); drop 0.571% on VDD, **0.597%** on VSS (4.18 mV) | slice sign-off run |
+| slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 52.3% routed | sign-off run, layout check |
+| slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +24.5 ps at SS, hold +3.1 ps at FF; shift setup +6.72 ns | slice sign-off run |
+| slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 255.6 ps at SS, skew 52.0 ps, slew 52.6 ps | slice sign-off run |
+| slice power and IR | IR drop at most 0.6% inside a slice at the peak workload's power | 22.17 mW at TT in the workload window (SRAMs 19.78 mW); drop 0.441% on VDD, 0.445% on VSS (3.12 mV) | slice sign-off run |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | slice sign-off run |
-| slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, 1,726 bits each, no error | scan shift of the routed slice |
+| slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, no error | scan shift of the routed slice |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks passed; drc passes on 292 of 1,458 windows | `signoff run signoff/lro_top.toml --release` |
 | top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | layout checks |
-| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 581.3 ps at SS and 361.8 ps at FF, 28.2 ps of skew between the slice pins at SS; **12,401 hold cells** with a hold margin of 20 ps (`runs/release_1_0_1.rst` sorts them by endpoint) | top sign-off run, flat timing, build |
-| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +16.0 ps, hold +9.8 ps (the flow's own final timing reads the same) | top sign-off run |
-| top power and IR | IR drop at most 1.8% at the peak workload's power | 193.28 mW at TT in the workload window, of which the eight slices 177.43 mW; drop 0.876% on VDD, 0.905% on VSS (6.33 mV), at the pins of slice 0 | top sign-off run |
-| peak window | the workload window is the highest span | **pass**: window 133.96 mW (standard cells 35.49, SRAMs 98.46), whole run 75.98 mW, full load 68.61 mW; top and slices at TT | `make power-windows` (`doc/power.rst`) |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 597.4 ps at SS and 368.0 ps at FF, 11.2 ps of skew between the slice pins at SS; **2,271 hold cells** | top sign-off run, flat timing, `make cell-counts` |
+| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +9.9 ps at SS, hold +4.5 ps at FF (the flow's own final timing reads the same) | top sign-off run |
+| top power and IR | IR drop at most 1.8% at the peak workload's power | 192.87 mW at TT in the workload window, of which the eight slices 177.33 mW; drop 0.88% on VDD, 0.90% on VSS (6.33 mV), at the pins of slice 0 | top sign-off run |
+| peak window | the workload window is the highest span | **pass**: window 133.58 mW (standard cells 35.12, SRAMs 98.46), whole run 75.75 mW, full load 68.35 mW; top and slices at TT | `make power-windows` (`doc/power.rst`) |
 | top slew | at most 320 ps | electrical check passes: no pin over 320 ps | top sign-off run |
-| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +16.0 ps at SS, hold +5.7 ps at FF; shift setup +688.5 ps at SS, hold +5.7 ps at FF | `make flat-timing` |
+| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +9.9 ps at SS, hold +2.1 ps at FF; shift setup +695.1 ps at SS, hold +3.1 ps at FF | `make flat-timing` |
 | headers accepted | at least 1000 per kcycle | 1000 | `+test=workload` in both sign-off runs |
 | inserts into one slice | at least 500 per kcycle | 500 | `+test=single_slice` in both sign-off runs |
 | closing-header latency | at most 14 cycles | 13 | `+test=latency` in both sign-off runs |
-| placed cells, 8 slices and top | about 214,000 | **218,714** routed standard cells (8 x 20,311 + 56,226): 164,751 logic, 25,489 hold, 9,594 clock tree, 18,880 repair; 193,225 without the hold cells; 40 SRAMs; fill and taps left out | `make cell-counts` |
+| placed cells, 8 slices and top | about 214,000 | **201,413** routed standard cells (8 x 19,415 + 46,093): 164,751 logic, 8,151 hold, 9,591 clock tree, 18,920 repair; 193,262 without the hold cells; 40 SRAMs; fill and taps left out | `make cell-counts` |
+| hold cells, routed | at most 2,500 at the top and 900 in each slice | **pass**: top 2,271 (input port 1,611, scan 355, register data 305); slice 735 (input port 215, scan 251, SRAM 237, register data 32) | `make cell-counts`, `make hold-cells` |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | layout checks |
-| SLVT share | at most 25% of cells | slice 2.9% routed; top 1.2% routed | layout checks |
+| SLVT share | at most 25% of cells | slice 3.2% routed; top 1.2% routed | layout checks |
 | mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | both sign-off runs |
 | mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | both sign-off runs |
 | RTL line and branch coverage | 90% | slice and top 100% of lines and branches | both sign-off runs |
-| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 516 lockup latches, and one `clk_ref` chain of 11; all shift without error | build's chain reports, scan shift of both routed netlists |
-| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 12.2%, partial load 33.8% (16.40, 5.54 and 2.00 mW) | `make power-ratio` (`doc/power.rst`) |
-| IR at 1.25 times peak | at most 3% per rail | **pass**: 1.81% on VDD, 1.88% on VSS, both levels' drops added | `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
-| repeatable build | two builds from one commit equal | **equal**: a second build and the release build gave the same digests at every stage of both levels, and both equal run "release 1.0" from global route on | stage digests (`runs/top_repeat.rst`) |
+| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 520 lockup latches, and one `clk_ref` chain of 11; all shift without error | build's chain reports, scan shift of both routed netlists |
+| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 11.3%, partial load 33.2% (16.14, 5.36 and 1.83 mW) | `make power-ratio` (`doc/power.rst`) |
+| IR at 1.25 times peak | at most 3% per rail; the slice's own drop at most 0.57% at peak | **pass**: 1.65% on VDD, 1.69% on VSS, both levels' drops added; the slice's own 0.441% and 0.445% | `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
+| repeatable build | two builds from one commit equal | **equal**: a second build from 33f8809 and the release build gave the same digests at every stage of both levels | stage digests (`runs/release_1_1.rst`) |
 
 ## Release
 
-**1.1, in preparation.** The flow on the main branch recovers most of the
-hold cells. Its first release run failed on flat timing alone, and the fix
-has not had a release run yet. Changes since 1.0.1:
+**1.1, commit 33f8809.** The release recovers most of the hold cells at
+their causes: 735 in the slice and 2,271 at the top, from 1,636 and 12,401 in
+release 1.0.1, and 201,413 routed standard cells from 218,714, with no change
+to the RTL or the testbench. Changed since 1.0.1 (69bb086):
 
 - Hold repair uses delay cells only and two margins a level, the smaller
-  for scan hops within one leaf net (656dbc6). The routed ECO inserts delay
-  cells for any hold miss left on the extracted wires and routes the block
-  again (d5641c8, 0bada0d), and swaps failing scan lockup latches to SLVT
-  (ece4633).
-- The flow's SRAM hold check is no longer derated below the 50 ps that
-  sign-off reads (656dbc6), and the slice repairs slew at global route with
-  a 20% margin (e35c198).
-- The slice's grid has three times the M5 straps over the level-1 wheel
-  SRAM, where its worst drop was (ecca3b5, `doc/power.rst`).
-- `make hold-cells` sorts both levels' hold cells, `make hold-shift`
-  measures the move of hold from repair to sign-off, and the command tables
-  moved to `doc/user_guide.rst`.
-- The top's ECO runs flat timing at FF first and mends the top's endpoints
-  that miss hold only flat, by slower threshold voltages on their hold cells
-  (0f3e72c).
+  for scan hops within one leaf net, from the measured move of hold between
+  the repair and extraction (656dbc6, `runs/hold_recovery.rst`). The
+  flow's SRAM hold check is no longer derated below the 50 ps that sign-off
+  reads (656dbc6).
+- The routed ECO inserts delay cells for any hold miss left on the extracted
+  wires and routes the block again (d5641c8, 0bada0d), and swaps failing
+  scan lockup latches to SLVT (ece4633). At the top it also runs flat timing
+  at FF and mends the top's endpoints that miss hold only flat, by slower
+  threshold voltages on their hold cells (0f3e72c): 74 swaps, no cell added,
+  in this release.
+- The slice repairs slew at global route with a 20% margin (e35c198), and
+  its grid has three times the M5 straps over the level-1 wheel SRAM, where
+  its worst drop was: 0.445% on VSS from 0.597% (ecca3b5, `doc/power.rst`).
+- `make hold-cells` sorts both levels' hold cells by endpoint, `make
+  hold-shift` measures the move of hold from repair to sign-off (1293161),
+  and the command tables moved to `doc/user_guide.rst` (7e225d1).
 
-Run "release 1.1 candidate" (`make signoff RELEASE=1` from a clean clone at
-3e2dfdd, `runs/release_1_1_candidate.rst`) gave SIGNOFF PASS with
-`--release` on both levels and passed every own check but flat timing: 735
-hold cells in the slice and 2,271 at the top (from 1,636 and 12,401),
-201,413 routed standard cells (from 218,714), the slice's drop 0.445% (from
-0.597%), the IR map 1.69% (from 1.88%), power ratios 11.3% and 33.2%, and a
-second build with equal digests at every stage of both levels. Flat timing
-read -5.9 ps of hold at FF on ingress capture registers: flat, the port
-budgets count from another register than in the top's own timing, about 10
-ps earlier. On a copy of that run's top, the ECO's flat step mended all 73
-listed endpoints with 74 threshold-voltage swaps and no new cell, and flat
-hold at FF then read +2.1 ps. The targets table above still gives release
-1.0.1.
+The release's figures against release 1.0.1 are in `runs/release_1_1.rst`;
+the first release run of this flow (run "release 1.1 candidate", 3e2dfdd)
+failed on flat hold alone, which 0f3e72c mends. Commits after 33f8809 change
+only the documents, the run records and the pictures.
 
-**1.0.1, commit 69bb086.** Changed since 1.0 (b817c8c):
+Open: the SRAM timing and power figures are estimates on typical-only
+models, `runs/signoff.csv` still holds the slice's figures of release 1.0.1
+and the top's of run "hold record", and the points under Known weaknesses.
 
-- The sign-off power, and so the IR analysis, is that of the workload's
-  mass-expiry window (10,304 to 14,400 ns) in place of the mean of the whole
-  run, with goals that pin the window (0298fd7). The slice takes 22.18 mW in
-  place of 16.07 mW and the top 193.28 mW in place of 136.75 mW.
-  `make power-windows` shows that no other span of the bench is higher.
-  `runs/signoff.csv` holds the window's power (69bb086).
-- The flow mirrors cells at the start of the clock-tree and global-route
-  sessions, where the step repeats, and every stage writes a digest of its
-  database (25b89e7). Two builds of the top from one commit now give the same
-  databases, stage by stage (`runs/top_repeat.rst`).
-- `make signoff` also counts the routed cells, sorts the top's hold cells by
-  endpoint and compares the power spans (69bb086).
-
-The slice's final database equals that of release 1.0, and the top's
-databases equal release 1.0's from global route on, so both levels' figures
-other than power and IR are release 1.0's as well. Commits after 69bb086
-change only the documents, the run records and the IR map picture.
-
-Open: the SRAM timing and power figures are estimates on typical-only models,
-the slice's drop on VSS uses 4.18 mV of its 4.20 mV at peak, and the points
-under Known weaknesses.
+**1.0.1, commit 69bb086** (run "release 1.0.1", `runs/release_1_0_1.rst`):
+the sign-off power and IR are those of the workload's mass-expiry window
+(0298fd7), the flow's stages repeat and write digests (25b89e7), and `make
+signoff` counts the routed cells and sorts the top's hold cells (69bb086).
 
 Release 1.0 is commit b817c8c (run "release 1.0", `runs/release.rst`).
 
@@ -195,9 +174,10 @@ fixed (default 8), since the thread count is a stage input.
 - Flat timing can read hold inside a block a few picoseconds worse than the
   block alone. At the top it also counts the port budgets from another
   register, since the constraints' mean clock arrival then takes in the
-  slices' registers: about 10 ps earlier at FF in run "release 1.1
-  candidate". The top's ECO reads flat timing for that reason, which adds
-  two flat sessions (about ten minutes) to its stage.
+  slices' registers: about 10 ps earlier at FF. The top's ECO reads flat
+  timing for that reason and swaps hold cells on the endpoints that miss
+  only flat (74 in run "release 1.1"). The margin left is small: flat hold
+  at FF reads +2.1 ps, against +4.5 ps in the top's own sign-off run.
 - The routed ECO repairs setup only by threshold-voltage swaps: rebuffering
   on a routed database stops with RSZ-0074, because the guides kept after
   detailed routing do not reach every pin. Hold misses get delay cells in a
@@ -213,7 +193,7 @@ fixed (default 8), since the thread count is a stage input.
   the extracted capacitance on long M4 and M5 wires. A calibrated estimate
   brought hold closer but made setup at global route optimistic by up to
   15 ps, so the flow keeps the kit's values.
-- The hold cells that remain have causes (run "release 1.1 candidate"). The
+- The hold cells that remain have causes (run "release 1.1"). The
   top's 1,611 input-port cells serve the port budgets, which count from the mean
   clock arrival: the capture registers sit at that mean, but the hold check
   takes the reference's early arrival against the register's late one, 53
@@ -222,10 +202,10 @@ fixed (default 8), since the thread count is a stage input.
   input-port, 251 scan and 237 SRAM cells come from the skew of its own
   tree: its ungated registers and the SRAM clocks taken from them arrive 35
   to 40 ps after its gated branches at FF.
-- The top's detailed route takes 1 h 11 min at eight threads on the build
-  machine of run "release 1.0" (2 h 35 min on the slower machine of run
-  "top hold margin"), most of it in its first two passes (14,622 and 1,787
-  violations, mostly on M2).
+- The top's detailed route takes 1 h 15 to 1 h 30 min at eight threads on
+  the build machine, with a second build beside it (runs "release 1.1
+  candidate" and "release 1.1"), most of it in its first two passes (14,961
+  and 1,735 violations, mostly on M2).
 - Running a target at another `NUM_THREADS` than the build's rebuilds that
   build from global placement, since the thread count is a stage input.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
