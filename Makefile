@@ -412,3 +412,6 @@ RELEASE ?= 0
 signoff:
 	+BUILD_ROOT=$(BUILD_ROOT) NUM_THREADS=$(NUM_THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) MAKE="$(MAKE)" \
 	  DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) bash scripts/signoff_all.sh
+
+# functional ECOs on the frozen top
+include eco/eco1.mk
