@@ -270,3 +270,159 @@ mode were not examined by it. Removing an enable term (the pair stage's
      - low
      - None. The terms stay, and such a survivor is equivalent.
      - review only
+
+
+ECO 1: non-IP steering
+======================
+
+The change of release 1.2 (*Lovebird-LRO ECO 1*) was checked in the same way
+before the ECO was written, from the requirements, the changed sections of the
+specification and the interface, and the ECO plan alone. Each case was worked
+through the documents, and the hash figures were computed from the keys and
+tuples that the interface gives. The IPv4 and IPv6 check vectors came out as
+the interface states them. Rows EC-1 to EC-15 come from that check, and EC-16
+from the testbench work that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The plan reads flops of packet bytes 0 to 11 and their keep bits that
+       nothing reads in release 1.1. Synthesis could have removed them, and
+       the ECO would then need 108 new flops on the clock tree and the scan
+       chains, with hold cells, for about 450 of its 500 cells.
+     - high
+     - They exist: the parse module keeps its own hierarchy in synthesis, so
+       the whole ingress register reaches its input port and is kept. The ECO
+       script traces each of the 142 data and keep bits from its port to one
+       flop's D pin and stops otherwise.
+     - ``eco/eco1.tcl`` on the frozen database (its log lists the registers
+       found)
+   * - EC-2
+     - The OR2 adds a stage to every path through tuple bytes 0 to 11, among
+       them the IPv4 ports, which may carry the worst setup path (+9.9 ps at SS
+       in run "release 1.1"). The plan gave no estimate of the endpoints that
+       fail or of the repair's cost.
+     - high
+     - The routed ECO times the change at SS and FF on extracted wires, and
+       the frozen flow's repair swaps threshold voltage in place, which adds no
+       cell. The run record gives the slack before and after and the swaps.
+     - ECO sign-off run (setup and hold at SS, TT, FF in both modes), flat
+       timing of the ECO's netlist
+   * - EC-3
+     - Only SS setup was planned. Faster cells can break hold at FF, and the
+       plan named neither the other corners and modes nor the project's own
+       checks on the ECO database (scan shift, four-state run, power ratios,
+       power windows, IR map, flat timing).
+     - medium
+     - The ECO's sign-off configuration carries every timing check of the top,
+       and ``make signoff`` runs the project's own checks on the ECO'd top,
+       which is the hand-off level.
+     - ``make signoff RELEASE=1``
+   * - EC-4
+     - Cell counting was undefined: fill removed and placed again, threshold
+       swaps and hold cells could count against the 500 cells, and the
+       swapped cells have no exception.
+     - medium
+     - Fill is not counted by the frozen check, and a swap is a resize, not an
+       addition or a removal. The new cells carry the prefix ``eco1_`` and are
+       excepted by it, hold cells by their names.
+     - frozen check of the ECO's sign-off run, goal on cells added plus
+       removed
+   * - EC-5
+     - Few MAC pairs do not spread. One pair at line rate is taken at 500
+       headers per kcycle and holds ingress for every slice, and two or three
+       pairs of equal rate share a slice with probability 1/8 and 1/3. The
+       Toeplitz hash is linear, so sources that differ in a few low bits can
+       share a slice.
+     - medium
+     - None in the ECO: the hash stays as it is, as for few five-tuples. The
+       specification states the limits (Insert rate).
+     - review only
+   * - EC-6
+     - Non-IP traffic at line rate fills the egress with one bypass record a
+       cycle, so any timer close, flush, response or low ``descriptor_ready``
+       holds ingress.
+     - medium
+     - The specification qualifies the rate (Egress rate), as it does for any
+       bypass traffic.
+     - the non-IP phase of ``+test=directed`` measures the rate with the
+       egress free
+   * - EC-7
+     - A non-IP header can have the same flow index and digest as an IPv4
+       flow (64:50:0a:ea:06:e6 to 42:09:95:bb:a1:8e against the IPv4 check
+       vector).
+     - medium
+     - None needed: a bypass insert touches no flow word, so its digest is
+       never compared. The specification now says so.
+     - every run's descriptor checks against the model
+   * - EC-8
+     - The interface promised order for all bypass descriptors of one MAC pair,
+       but an ARP frame, an IPv4 fragment and an IPv4 TCP header of one pair go
+       to three slices.
+     - low
+     - The interface now promises order only for non-IP headers of one pair.
+     - review only
+   * - EC-9
+     - A non-IP check vector left to the model could share a byte-order error
+       with the RTL.
+     - low
+     - The vector in the interface (00:25:90:12:34:56 to 00:1b:21:3a:4f:50)
+       was computed from the documents alone, and the bench checks its model
+       and the design against it.
+     - ``+test=directed`` (its non-IP phase)
+   * - EC-10
+     - Keep bit 12 clear with bit 13 set would classify differently by the
+       presence rule and by a decode of keep bit 13 alone.
+     - low
+     - None needed: keep is contiguous from byte 0 (Ports).
+     - review only
+   * - EC-11
+     - The tuple nets might not survive synthesis and repair under their names.
+     - medium
+     - The parse module keeps its hierarchy, so each tuple bit is a net at its
+       output. The script checks each one's fan-in against the register of
+       packet byte 26 + *j* and stops on a miss, and the equivalence check
+       compares the whole result with the patched RTL.
+     - ``eco/eco1.tcl``, equivalence in the ECO's sign-off run
+   * - EC-12
+     - A run of full frames from many pairs would not reach the edge rows
+       (runts, short tagged headers, tagged 0x88B5, mixed VLANs on one pair),
+       so mutants there could survive.
+     - medium
+     - The non-IP phase sends those cases too, and the model checks each
+       descriptor's slice and flow.
+     - ``+test=directed`` (its non-IP phase), mutants of the ECO's sign-off
+       run
+   * - EC-13
+     - One pair is taken at 8 in 18 cycles, not one every two, while the engine
+       waits for its bank.
+     - low
+     - The specification now says so.
+     - review only
+   * - EC-14
+     - 44 coalesced headers cost 15.7 egress records by the specification's own
+       rule, not 15.3.
+     - low
+     - Corrected in the specification (Egress rate).
+     - review only
+   * - EC-15
+     - The order of a response and records that wait together at the egress
+       while ``descriptor_ready`` is low was not stated.
+     - low
+     - The interface now states it as free.
+     - review only
+   * - EC-16
+     - The plan and the sign-off command allow twelve testbench runs, and all
+       twelve are in use, so a new run for non-IP traffic does not fit.
+     - medium
+     - The non-IP traffic is a phase of ``+test=directed``, which prints the
+       figure. ``+test=non_ip`` runs the same phase alone, for the figure of
+       the frozen RTL (``make eco1-before``).
+     - ``+test=directed``, ``make eco1-before``

@@ -405,12 +405,32 @@ x SLICES) >> 16``.
      - from the header when present, else zeros (32 bytes)
      - from the header when the version is 6, the next header is 6 or 17 and the
        ports are present, else zeros (4 bytes)
-   * - any other
-     - zeros (8 bytes)
-     - zeros (4 bytes)
+   * - any other, or not present, except a configuration packet
+     - destination MAC address, then source MAC address (bytes 0 to 11 in packet
+       order), each byte whose keep bit is 0 taken as zero (12 bytes)
+     - none
+
+The last row takes every header that is not a configuration packet (untagged,
+EtherType 0x88B5) and whose EtherType is neither 0x0800 nor 0x86DD. It includes
+these headers:
+
+- a header whose EtherType is not present (byte 13 not present, or tagged and
+  byte 17 not present)
+- a header with a second tag
+- a tagged header with inner EtherType 0x88B5
+
+Every header in the last row is a bypass header. Its MAC bytes are all present
+unless it is shorter than 12 bytes. A header of *n* bytes, *n* below 12, puts
+bytes 0 to *n* - 1 into the tuple and zeros in place of the others. A header
+with EtherType 0x0800 or 0x86DD whose addresses are not present is hashed over
+zeros by the first two rows, so it goes to flow 0 of slice 0. In release 1.1
+the tuple of every header in the last row was all zeros, so all of them went to
+flow 0 of slice 0.
 
 Data headers and bypass headers use the same tuple, so one TCP flow stays in one
-slice and keeps its order.
+slice and keeps its order. The headers of one MAC pair that fall in the last row
+also stay in one slice, on one flow index, and keep their order, whatever their
+EtherType and VLAN.
 
 The key digest runs over two bytes followed by the same tuple, with the digest
 key. The first byte is {tagged, IPv6, 0, 0, VLAN ID bits 11 to 8} and the second
@@ -428,7 +448,7 @@ against untagged, therefore have different digests.
      - ``6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa``
        (40 bytes)
    * - digest key
-     - ``243f6a8885a308d313198a2e03707344a4093822299f31d0082efa98ec4e6c89452821e638d01377be5466cf``
+     - ``12880a00888804047122300c08263046030e10027b144410a8019ac922017005481463140120a09181152240``
        (44 bytes)
 
 .. list-table::
@@ -442,15 +462,23 @@ against untagged, therefore have different digests.
    * - IPv4 66.9.149.187 port 2794 to 161.142.100.80 port 1766, untagged
      - 0x51CCC178
      - 376, 2
-     - 0xB398BFFD
+     - 0xEAA969CD
    * - the same on VLAN 10
      - 0x51CCC178
      - 376, 2
-     - 0xBBAD7C47
+     - 0x7A014967
    * - IPv6 3ffe:2501:200:1fff::7 port 2794 to 3ffe:2501:200:3::1 port 1766
      - 0x40207D3D
      - 317, 2
-     - 0x3EA891B7
+     - 0xAB6BD9D4
+   * - EtherType 0x0806 from 00:25:90:12:34:56 to 00:1b:21:3a:4f:50, untagged
+     - 0xE59D8BBB
+     - 443, 7
+     - 0x5B0016EF
+   * - EtherType 0x88CC from 3c:fd:fe:a5:0b:72 to 01:80:c2:00:00:0e, untagged
+     - 0x54AFD3C1
+     - 449, 2
+     - 0xCD3DECE9
 
 
 Records
@@ -851,10 +879,16 @@ The order is free.
 Responses against descriptors at the merge
 ------------------------------------------
 
-A response and slice records that reach the egress register in the same cycle
-leave in either order. The order is free. Records of one slice leave in the
+A response and slice records that reach the egress register in the same cycle,
+or wait there together while ``descriptor_ready`` is low, leave in either order.
+The order is free. Records of one slice leave in the
 order the slice made them, so the records of a flow keep their order. Records of
-different slices have no order between them.
+different slices have no order between them. Bypass descriptors follow the same
+rule. Those of one five-tuple come from one slice and keep their order, and so
+do those of one MAC pair whose EtherType, the inner one when tagged, is neither
+0x0800 nor 0x86DD (see Hashes). An IPv4 or IPv6 header and a non-IP header of the
+same MAC pair can come from different slices and then have no order between
+them.
 
 First access after a reset
 --------------------------

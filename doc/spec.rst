@@ -4,8 +4,9 @@ Lovebird-LRO specification
 
 Lovebird-LRO coalesces the payloads of UDP flows into host descriptors for one
 400 Gb/s receive path of the NIC. It takes one packet header per cycle from the
-header parser, hashes the header's five-tuple, steers it to one of eight slices
-and merges the slices' descriptors onto one stream toward the DMA queue manager.
+header parser, hashes the header's five-tuple (the MAC addresses of a non-IP
+header), steers it to one of eight slices and merges the slices' descriptors
+onto one stream toward the DMA queue manager.
 Each slice owns 512 direct-mapped flows and closes a descriptor on size, an RTP
 sequence gap, a key collision, timer expiry or a flush. The block is built in
 ASAP7 for 1.0 GHz at the slow corner.
@@ -33,10 +34,11 @@ trial synthesis runs large. Steering, merging and refill work for either value.
    * - top
      - ingress and parser
      - Registers the beat at the west edge and decodes Ethernet, one VLAN tag,
-       IPv4, IPv6, UDP and RTP. Configuration packets are taken out here.
+       IPv4, IPv6, UDP and RTP. Builds the hash tuple. Configuration packets
+       are taken out here.
    * - top
      - hash and steering
-     - Two Toeplitz networks over the five-tuple give the flow hash and the key
+     - Two Toeplitz networks over the hash tuple give the flow hash and the key
        digest in two pipeline stages. A steering buffer of four entries per
        slice follows.
    * - top
@@ -83,6 +85,37 @@ Slice inputs are registered at the pin, and slice outputs come straight from a
 register. The same holds at the top, except for ``descriptor_ready``, which
 drives the egress register's load enable directly. Registering it would halve
 the egress rate.
+
+Parse and hash
+--------------
+
+The ingress register holds the beat, its keep bits and the payload handle. In
+the cycle after a header is accepted, the parser finds the VLAN tag, classifies
+the header and builds the 36-byte hash tuple from the registered beat. An IPv4
+or IPv6 header puts its addresses and then its ports into the tuple, or zeros
+where a field is absent or not used. Every other header puts bytes 0 to 11, its
+destination and source MAC addresses, into the first 12 bytes of the tuple, with
+each byte whose keep bit is 0 cleared, and zeros into the rest. This includes a
+header too short to show its EtherType, a header with a second tag and a tagged
+header with inner EtherType 0x88B5. A configuration packet keeps a tuple of
+zeros, since it goes to no slice. The exact fields, the keys and the check
+vectors are given in *Lovebird-LRO interface*, Hashes.
+
+Both Toeplitz networks take the tuple, and the digest network takes the VLAN
+ID, the tagged flag and the IP version in two bytes ahead of it. The flow hash
+network is split into 12 groups of input bits and the digest network into 16.
+The XOR of each group is registered in the parse register, and the hash stage
+joins the groups, computes the slice and registers the flow index, the slice and
+the digest.
+
+Release 1.1 hashed every header other than IPv4 and IPv6 over a tuple of zeros,
+so all non-IP traffic went to flow 0 of slice 0. Because one slice takes one
+insert every two cycles, non-IP traffic was accepted at no more than one header
+every two cycles, and the full steering buffer of slice 0 held ingress for every
+slice. Release 1.2 (ECO 1) hashes them over their MAC addresses, configuration
+packets apart, so non-IP traffic spreads over the slices as IP traffic does. The
+non-IP headers of one MAC pair all go to one slice and one flow index and keep
+their order. IPv4 and IPv6 headers are hashed exactly as in release 1.1.
 
 
 Floorplan
@@ -1312,6 +1345,17 @@ three, which covers uneven hashing. A run of headers to one slice fills that
 slice's steering buffer and skid stages by half a header a cycle, and
 ``ingress_tready`` falls once they are full, after about 16 headers.
 
+Non-IP headers are steered by their MAC addresses (Parse and hash), so non-IP
+traffic of many MAC pairs is accepted at one header a cycle, as IP traffic is,
+while the egress is free for its bypass records (Egress rate). The non-IP
+headers of one MAC pair, like those of one five-tuple, all go to one slice and
+are taken at one every two cycles, or 8 in 18 cycles while the engine waits for
+their bank. Few pairs spread no better than few five-tuples do. One pair at
+line rate holds ingress as in release 1.1, and two or three pairs of equal rate
+land on fewer slices than they need about once in eight and once in three
+times. Because the Toeplitz hash is linear in its input, source addresses that
+differ in a few low bits can also share a slice.
+
 A slice sustains one insert every two cycles while it expires and flushes, as
 long as its inserts use both banks. The engine then waits for a bank only for
 the last flows of a bucket or for a relink, and an insert waits only when 8
@@ -1330,10 +1374,15 @@ Egress rate
 
 The egress carries at most one record a cycle. A coalescing header costs one
 third of a handle record and its share of a descriptor. At the default limit,
-1,472-byte payloads fill a descriptor with 44 segments, 15.3 records for 44
-headers, so one header a cycle uses 0.35 of the egress and leaves 0.65 for timer
+1,472-byte payloads fill a descriptor with 44 segments, 15.7 records for 44
+headers, so one header a cycle uses 0.36 of the egress and leaves 0.64 for timer
 closes. Headers that each close a descriptor, such as bypass traffic, use the
-whole egress at one header a cycle.
+whole egress at one header a cycle. Non-IP traffic at line rate is therefore
+accepted at one header a cycle only while no timer close, flush or response
+competes for the egress, ``descriptor_ready`` stays high and the host refills
+one buffer pointer a cycle, since each bypass descriptor takes one. A bypass
+insert touches no flow word, so the key digest of a non-IP header is never
+compared with a flow's key.
 
 
 Design for test
