@@ -101,6 +101,36 @@ $(ECO1)/final.gds: $(ECO1)/final.def $(ECO1)/klayout.lyt
 eco1-route: $(ECO1)/route.odb
 eco1: $(ECO1)/final.gds $(ECO1)/synth/synth.v
 
+# routed views of the ECO'd top for the chip, by the frozen views script
+$(ECO1)/views.stamp: $(ECO1)/final.spef FORCE
+	@$(STAMP) $@ $(ECO1)/final.odb $(ECO1)/final.spef flow/top_views.tcl flow/setup.tcl \
+	  flow/lro_top/settings.tcl $(SDC_lro_top) $(SLICE_ROUTED_VIEWS)
+
+$(ECO1)/views/model.sdc: $(ECO1)/views.stamp
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC_lro_top) > $@
+
+$(ECO1)/views/lro_top_%.lib: $(ECO1)/views/model.sdc
+	LEVEL=lro_top BUILD=$(ECO1) SDC=$< CORNER=$* \
+	  $(OPENROAD_RUN) -log $(ECO1)/logs/views_$*.log flow/top_views.tcl
+
+$(ECO1)/views/lro_top.lef: $(ECO1)/views/lro_top_SS.lib
+
+# The project's checks and views of the top, each run on the ECO'd top by the
+# frozen top's target, with its results in the ECO's folder; make -k
+# eco1-checks goes on past a failed check. Hold shift reads the repair stages
+# of a built level and stays with the frozen top.
+ECO1_TOP = TOP_DIR=$(ECO1) TOP_START=$(BUILD_ROOT)/lro_top TOP_DESIGN=designs/lro_top_eco1.json \
+  TOP_SIGNOFF=$(BUILD_ROOT)/signoff/lro_top_eco1 TOP_SOURCES=$(ECO1_SOURCES)
+ECO1_CHECKS = flat-timing layout-checks cell-counts hold-cells scan-shift four-state power-ratio power-windows \
+  reset-bypass ir-map
+.PHONY: eco1-checks eco1-top-views $(addprefix eco1-,$(ECO1_CHECKS))
+$(addprefix eco1-,$(ECO1_CHECKS) top-views): eco1-%:
+	+$(MAKE) --no-print-directory $* LEVEL=lro_top SCAN_STAGE=final $(ECO1_TOP)
+
+eco1-four-state: $(ECO1_SOURCES)/patched
+eco1-checks: $(addprefix eco1-,$(ECO1_CHECKS))
+
 # Measure the non-IP header rate of the frozen RTL, with the patched bench hashing
 # non-IP headers over zeros as release 1.1 does.
 .PHONY: eco1-before
