@@ -310,9 +310,13 @@ from the testbench work that followed.
        in run "release 1.1"). The plan gave no estimate of the endpoints that
        fail or of the repair's cost.
      - high
-     - The routed ECO times the change at SS and FF on extracted wires, and
-       the frozen flow's repair swaps threshold voltage in place, which adds no
-       cell. The run record gives the slack before and after and the swaps.
+     - Each tuple bit's AO32 gate is replaced by an SLVT AO322 of twice the
+       drive that takes the address term, so no path gains a stage, and the
+       decode reads the type and keep registers through buffers of its own.
+       On a trial at the clock-tree stage an OR2 behind the AO32 cost up to 47
+       ps, and the decode's loads on the type registers up to 30 ps. The
+       frozen flow's routed ECO repairs what is left by threshold-voltage
+       swaps in place. The run record gives the slack before and after.
      - ECO sign-off run (setup and hold at SS, TT, FF in both modes), flat
        timing of the ECO's netlist
    * - EC-3
@@ -330,9 +334,10 @@ from the testbench work that followed.
        swaps and hold cells could count against the 500 cells, and the
        swapped cells have no exception.
      - medium
-     - Fill is not counted by the frozen check, and a swap is a resize, not an
-       addition or a removal. The new cells carry the prefix ``eco1_`` and are
-       excepted by it, hold cells by their names.
+     - The frozen check counts no fill (seen on a trial of the check on the
+       slice), and it reports resized cells apart from added and removed
+       ones. New cells break no kept item. Each replaced AO32 is a removed
+       start cell and stands under ``except`` by name.
      - frozen check of the ECO's sign-off run, goal on cells added plus
        removed
    * - EC-5

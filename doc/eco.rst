@@ -75,13 +75,17 @@ their hold cells from the ports. The ECO therefore adds logic only.
      - 46
      - the EtherType decode and one select per MAC address byte, from the
        inverted outputs of the type and keep flops
-   * - ``eco1_address_gate[*]``
+   * - ``eco1_decode_buffer_*``
+     - 34
+     - a buffer from each type and keep flop to the decode
+   * - ``eco1_address_gate_*``
      - 96
      - NOR2: the address bit, gated by its byte's select
-   * - ``eco1_tuple_or[*]`` or ``eco1_tuple_gate[*]``
+   * - ``eco1_tuple_gate_*``
      - 96
-     - the address bit joined to the tuple bit: an OR2 behind the parse
-       logic's AO32, or an AO322 in the AO32's place
+     - AO322 in place of the parse logic's AO32, with the address bit as its
+       third term (an OR2, ``eco1_tuple_or_*``, would follow any other
+       driver)
 
 The script finds every object by query. It traces each needed data and keep
 bit from its ingress port through the hold cells to the flop's D pin, and
@@ -109,14 +113,17 @@ Each tuple bit of bytes 0 to 11 is driven by an AO32 gate of the parse logic,
 and feeds about 20 XOR gates of the two hash networks. These bits carry the
 IPv4 addresses and ports and the first 12 bytes of the IPv6 addresses, and the
 parse-to-hash stage (ingress register to ``parse_rss`` and ``parse_digest``)
-had the top's worst setup slack in run "release 1.1", +9.9 ps at SS. An OR2
-behind the AO32 adds one stage, about 15 ps. Before it changes anything, the
-script times the frozen database on its own extraction at SS and, for each
-bit whose worst path has less than 30 ps of slack, replaces the AO32 with an
-AO322 whose third term is the address bit, which adds no stage. That costs a
-removed and an added cell where the OR2 costs one added cell. The address
-term itself is short: the decode and the NOR2 run beside the parse logic.
-Any miss left after the change is repaired by the frozen flow's routed ECO.
+had the top's worst setup slack in run "release 1.1", +9.9 ps at SS. The ECO
+therefore adds no stage to these paths. Each AO32 is replaced by an SLVT AO322
+of twice the drive whose third term is the address bit, and the decode reads
+the type and keep registers, which also start the parse logic's slowest
+paths, through a small buffer each. A trial of the script on the clock-tree
+database, timed on estimated wires, showed why: an OR2 behind the AO32 cost
+a path to ``parse_rss[260]`` 47 ps, and the decode's loads on the type
+registers' outputs about 8 ps more. With the AO322 and the buffers the worst
+parse-to-hash path of that trial lost about 20 ps, from +34.7 to +11.8 ps.
+The frozen flow's routed ECO repairs any miss left after the change with
+threshold-voltage swaps.
 
 
 Sign-off
@@ -126,10 +133,11 @@ Sign-off
 reads the patched RTL and bench, and takes the ECO's final database. Its
 frozen table names the frozen top's final database as the start and keeps
 ports, pins, pin order, outline, clock tree and placement. New cells break
-none of these. Each AO32 that the ECO replaces is a removed start cell, and
-stands under ``except`` by name. The frozen check counts no fill cell, and a
-threshold-voltage swap counts as a resized cell, not as an addition or a
-removal.
+none of these. The script adds 272 cells and removes 96, 368 against the
+goal's 500 before any repair. Each AO32 that it replaces is a removed start
+cell and stands under ``except`` by name. The frozen check counts no fill
+cell, and it reports resized cells, such as threshold-voltage swaps, apart
+from added and removed ones.
 
 .. list-table::
    :header-rows: 1

@@ -47,13 +47,13 @@ $(ECO1)/decode.v: $(ECO1)/decode.stamp
 # start cell locked, and their nets routed
 ECO1_RUN = LEVEL=lro_top BUILD=$(ECO1) SDC=$(SDC_lro_top)
 
-$(ECO1)/route.stamp: $(BUILD_ROOT)/lro_top/final.odb $(BUILD_ROOT)/lro_top/final.spef $(ECO1)/decode.v FORCE
-	@$(STAMP) $@ $(BUILD_ROOT)/lro_top/final.odb $(BUILD_ROOT)/lro_top/final.spef $(ECO1)/decode.v eco/eco1.tcl flow/corners.tcl flow/timing.tcl flow/digest.tcl \
-	  flow/lro_top/settings.tcl $(SDC_lro_top) $(SLICE_ROUTED_VIEWS) NUM_THREADS=$(NUM_THREADS)
+$(ECO1)/route.stamp: $(BUILD_ROOT)/lro_top/final.odb $(ECO1)/decode.v FORCE
+	@$(STAMP) $@ $(BUILD_ROOT)/lro_top/final.odb $(ECO1)/decode.v eco/eco1.tcl flow/corners.tcl flow/digest.tcl \
+	  flow/lro_top/settings.tcl $(SLICE_ROUTED_VIEWS) NUM_THREADS=$(NUM_THREADS)
 
 $(ECO1)/route.odb: $(ECO1)/route.stamp
 	@mkdir -p $(ECO1)/reports $(ECO1)/logs
-	$(ECO1_RUN) ECO_START=$(BUILD_ROOT)/lro_top/final.odb ECO_SPEF=$(BUILD_ROOT)/lro_top/final.spef $(OPENROAD_RUN) -log $(ECO1)/logs/eco1.log eco/eco1.tcl
+	$(ECO1_RUN) ECO_START=$(BUILD_ROOT)/lro_top/final.odb $(OPENROAD_RUN) -log $(ECO1)/logs/eco1.log eco/eco1.tcl
 
 # the frozen flow's timing repair in place, with flat hold of the ECO's netlist
 ECO1_FLAT = $(ECO1)/eco_flat
