@@ -382,6 +382,36 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - every stage digest equal to "release 1.1"
+   * - frozen rebuild
+     - e3d3c94, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +24.5
+     - 0
+     - +3.1 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,882.2; SIGNOFF PASS; figures equal to "release 1.1"
+   * - eco1 bench
+     - e1c10cc
+     - lro_top_eco1
+     - bench and coverage of the patched design
+     - -
+     - -
+     - -
+     - -
+     - -
+     - non-IP 1000 headers per kcycle (500 on the frozen RTL); coverage 100%
+   * - eco1 trial
+     - before e1c10cc (AO322 in LVT)
+     - lro_top_eco1
+     - ECO script to legalization on the frozen clock-tree database
+     - -9.1 (a slice scan input, as before)
+     - -
+     - not timed
+     - -
+     - -
+     - 272 cells added, 96 removed; worst parse-to-hash path +34.7 to +11.8 ps
 
 Records:
 
@@ -434,3 +464,6 @@ Records:
 - ``release_1_1.rst``: release 1.1, ``make signoff RELEASE=1`` from a clean
   clone at commit 33f8809, with the ECO's flat hold mend, the targets of the
   hold-cell recovery, the comparison with release 1.0.1 and the second build.
+- ``eco1.rst``: the first runs of ECO 1 of release 1.2: the frozen rebuild of
+  the slice, the bench of the patched design, the trial of the ECO script on
+  the clock-tree database and the route trial on the slice.
