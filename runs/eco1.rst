@@ -1,6 +1,6 @@
-=====================
+=================
 ECO 1: first runs
-=====================
+=================
 
 These runs prepared ECO 1 of release 1.2 (*Lovebird-LRO ECO 1*), which hashes
 non-IP headers over their MAC addresses. They ran on 2026-12-23 and 24 on the
@@ -12,13 +12,15 @@ flow equal those of release 1.1 (33f8809).
 Frozen rebuild
 ==============
 
-The slice of run "frozen rebuild" gave the figures of run "release 1.1" to
-the last digit: setup +24.5 ps and hold +3.1 ps on the flow's extraction,
-and its sign-off run with ``--release`` ended in **SIGNOFF PASS**, 29 checks
-passed, power 22.166 mW. The stage digests of run "release 1.1" were not
-committed, so the rebuild is compared by its figures. Its stage digests are
-now in the build folder, and the top's first detailed-route pass ended with
-14,961 violations, as in run "release 1.1".
+Run "frozen rebuild" gave the figures of run "release 1.1" to the last
+digit. The slice reads setup +24.5 ps and hold +3.1 ps on the flow's
+extraction, and its sign-off run with ``--release`` ended in **SIGNOFF
+PASS**, 29 checks passed, power 22.166 mW. The top reads setup +9.9 ps and
+hold +4.5 ps, its detailed route passed through 14,961, 1,735 and 876
+violations to none, and the hand-off step wrote its 22 files with no tracked
+file changed. The stage digests of run "release 1.1" were not committed, so
+the rebuild is compared by its figures. The top's sign-off run with
+``--release`` was still running when these records were written.
 
 A record run of the slice's configuration on that database (``signoff run
 signoff/lro_slice.toml --record --only
@@ -129,9 +131,33 @@ the second attempt rerouted net2809 and ended with no violation, about 30
 minutes after the first began, at four threads.
 
 
+ECO on the frozen top's final database
+======================================
+
+``make build/lro_top_eco1/final.gds`` started at 04:07 on the final database
+of run "frozen rebuild", beside that run's sign-off of the top (ten jobs)
+and its own checks. The script found every object by its query and made the
+change as on the trial::
+
+    eco1: found the registers of 128 data bits and 14 keep bits from their ports
+    eco1: 46 cells decode the EtherType
+    eco1: 96 tuple bits gated, 272 cells added, 96 gates replaced
+    eco1: 552 nets routed again
+
+The detailed router's first attempt stopped on a pin of a routed spine
+register, as on the route trial of the slice, and the script routed again
+without that pin's net::
+
+    [ERROR DRT-1231] Pin g_slice\[7\].u_insert_spine.spare_data\[72\]_reg/SE does not have access point
+    eco1: routing again without the wires of net8350
+
+
 Not run yet
 ===========
 
-The ECO on the frozen top's final database, its sign-off run, the own checks
-on the ECO'd top and the top's record run wait for the frozen top's detailed
-route, which was in its second pass when these records were written.
+The second routing attempt, the frozen flow's timing ECO and finish on the
+ECO's database, the ECO's sign-off run, the own checks on the ECO'd top and
+the record runs of the top and of the ECO configuration had not ended when
+these records were written. The frozen table's ``except`` list of the 96
+replaced AO32 gates waits for the ECO's cell report
+(``build/lro_top_eco1/reports/eco1_cells.txt``).

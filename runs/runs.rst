@@ -392,6 +392,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 2,882.2; SIGNOFF PASS; figures equal to "release 1.1"
+   * - frozen rebuild
+     - e3d3c94, clean clone
+     - lro_top
+     - GDS and hand-off; sign-off run not ended at the record
+     - +9.9
+     - 0
+     - +4.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - figures equal to "release 1.1"
    * - eco1 bench
      - e1c10cc
      - lro_top_eco1
@@ -412,6 +422,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - -
      - -
      - 272 cells added, 96 removed; worst parse-to-hash path +34.7 to +11.8 ps
+   * - eco1 route
+     - e1c10cc
+     - lro_top_eco1
+     - detailed route of the ECO, second attempt, not ended at the record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 272 cells added, 96 removed, 552 nets routed again
 
 Records:
 
