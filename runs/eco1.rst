@@ -155,9 +155,10 @@ without that pin's net::
 Not run yet
 ===========
 
-The second routing attempt, the frozen flow's timing ECO and finish on the
-ECO's database, the ECO's sign-off run, the own checks on the ECO'd top and
-the record runs of the top and of the ECO configuration had not ended when
-these records were written. The frozen table's ``except`` list of the 96
-replaced AO32 gates waits for the ECO's cell report
+At 04:50 the second routing attempt was 60% through its first pass with 1,094
+violations. That attempt, the frozen flow's timing ECO and finish on the ECO's
+database, the ECO's sign-off run, the own checks on the ECO'd top and the
+record runs of the top and of the ECO configuration had not ended when these
+records were written. The frozen table's ``except`` list of the 96 replaced
+AO32 gates waits for the ECO's cell report
 (``build/lro_top_eco1/reports/eco1_cells.txt``).
