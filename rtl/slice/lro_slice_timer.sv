@@ -110,6 +110,11 @@ module lro_slice_timer
   logic        relink_hold_next;
   logic        relink_taken;
 
+  // A relink that gives way to a reload reads its target heads again, because
+  // the reload may load or write back that bucket.
+  logic        relink_resume;
+  logic        relink_resume_next;
+
   // Flush walk, one count per bank. Each bank goes in index order, and the
   // engine takes whichever bank the insert of the slot leaves free.
   logic [1:0][8:0] flush_remaining;
@@ -276,6 +281,14 @@ module lro_slice_timer
   // else waits, so the decision that follows the bank read stays short.
   assign interrupt = swap_request || time_moved || jump_pending;
 
+  // A walk, flush or relink that waits for queue room or a bank gives way to a
+  // tick or a time write, so inserts never take a deadline from a stale push
+  // time. Insert swaps do not count, because a relink that gave way to each
+  // could come back in the same slot phase every time and never get its bank.
+  logic give_way;
+
+  assign give_way = (time_moved || jump_pending) && !operation_valid && !engine_launch;
+
   // The flush ends with the visit that leaves both bank counts at zero.
   assign flush_bank = operation_flow[0];
   assign walk_bank = operation_flow[0];
@@ -299,6 +312,7 @@ module lro_slice_timer
     plan_bucket_next = plan_bucket;
     relink_flow_next = relink_flow;
     relink_hold_next = relink_hold;
+    relink_resume_next = relink_resume;
     flush_remaining_next = flush_remaining;
     flush_index_next = flush_index;
     swap_last_next = swap_last;
@@ -306,7 +320,7 @@ module lro_slice_timer
     // A tick that the push time has not taken yet counts as other work, so
     // that a run of insert swaps cannot hold the push time behind.
     other_work = (walking != 2'b00) || level0_pending || (walk_time != push_time_q) || (flush_pending != 2'b00) || jump ||
-                 time_moved;
+                 time_moved || relink_resume;
 
     case (state)
       STATE_IDLE: begin
@@ -336,6 +350,9 @@ module lro_slice_timer
             if (jump) begin
               jump_pending_next = 1'b0;
               walk_time_next = time_now;
+            end else if (relink_resume) begin
+              relink_resume_next = 1'b0;
+              state_next = STATE_HEAD_READ;
             end else if (walking != 2'b00) begin
               state_next = STATE_WALK;
             end else if (level0_pending) begin
@@ -400,6 +417,8 @@ module lro_slice_timer
           end else if ((visit_walk_end && !walking[!walk_bank]) || interrupt) begin
             state_next = STATE_IDLE;
           end
+        end else if (give_way) begin
+          state_next = STATE_IDLE;
         end
       end
       STATE_HEAD_READ: begin
@@ -430,6 +449,11 @@ module lro_slice_timer
             state_next = STATE_IDLE;
           end
         end
+        // give up the heads read and take them again after the reload
+        if (give_way) begin
+          relink_resume_next = 1'b1;
+          state_next = STATE_IDLE;
+        end
       end
       STATE_FLUSH: begin
         if (operation_taken) begin
@@ -438,6 +462,8 @@ module lro_slice_timer
           if (interrupt || (walking != 2'b00) || level0_pending || (walk_time != push_time_q) || flush_last) begin
             state_next = STATE_IDLE;
           end
+        end else if (give_way) begin
+          state_next = STATE_IDLE;
         end
       end
       default: begin
@@ -462,6 +488,7 @@ module lro_slice_timer
       flush_remaining <= '0;
       flush_index <= '0;
       jump_pending <= 1'b0;
+      relink_resume <= 1'b0;
     end else begin
       state <= state_next;
       push_time_q <= push_time_next;
@@ -472,6 +499,7 @@ module lro_slice_timer
       flush_remaining <= flush_remaining_next;
       flush_index <= flush_index_next;
       jump_pending <= jump_pending_next;
+      relink_resume <= relink_resume_next;
     end
   end
 
@@ -668,7 +696,7 @@ module lro_slice_timer
 
   assign wheel_head = read_level ? wheel1_read_data[19:0] : wheel0_read_data[19:0];
 
-  assign busy = (state != STATE_IDLE) || (walking != 2'b00) || level0_pending || (flush_pending != 2'b00) || operation_valid || time_moved || (walk_time != push_time_q) || jump_pending;
+  assign busy = (state != STATE_IDLE) || (walking != 2'b00) || level0_pending || (flush_pending != 2'b00) || operation_valid || time_moved || (walk_time != push_time_q) || jump_pending || relink_resume;
 
   // Hold the checks until the first reset. Before it the synchronized reset
   // and every register are arbitrary. Only the checks read this flag.
@@ -680,12 +708,24 @@ module lro_slice_timer
     end
   end
 
+  // Mark relink heads read since the last reload. Only the checks read this flag.
+  logic plan_current = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_HEAD_WAIT) begin
+      plan_current <= 1'b1;
+    end else if (state == STATE_SWAP_SWITCH) begin
+      plan_current <= 1'b0;
+    end
+  end
+
   // engine invariants
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && !init_active) begin
       // the wheel never holds a stale copy of the push bucket
       if (state == STATE_HEAD_WRITE) begin
         assert (!(push_loaded_q && (plan_bucket == push_bucket_q)));
+        assert (plan_current);
       end
       if (state == STATE_DETACH_READ) begin
         assert (!(push_loaded_q && (detach_bucket == push_bucket_q)));
