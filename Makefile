@@ -222,51 +222,30 @@ clock-report: $(BUILD_ROOT)/$(LEVEL)/$(CLOCK_STAGE).odb
 	  cat $(BUILD_ROOT)/$(LEVEL)/reports/clock_$(CLOCK_STAGE)_$$corner.txt; \
 	done
 
-# The top that the project's own checks read: its build folder, the frozen
-# build that its layout starts from, its design file, its sign-off run and the
-# folder that holds its rtl/ and tb/. An ECO'd top keeps its results in its own
-# folder. The scripts get these only for another top than the frozen one, so
-# that the frozen top's commands stay as they were.
-TOP_DIR ?= $(BUILD_ROOT)/lro_top
-TOP_START ?= $(TOP_DIR)
-TOP_DESIGN ?= designs/lro_top.json
-TOP_SIGNOFF ?= $(BUILD_ROOT)/signoff/lro_top
-TOP_SOURCES ?= .
-TOP_OTHER = $(filter-out $(BUILD_ROOT)/lro_top designs/lro_top.json $(BUILD_ROOT)/signoff/lro_top .,\
-  $(TOP_DIR) $(TOP_START) $(TOP_DESIGN) $(TOP_SIGNOFF) $(TOP_SOURCES))
-TOP_ENV = $(if $(TOP_OTHER),TOP_DIR=$(TOP_DIR) TOP_START=$(TOP_START) TOP_DESIGN=$(TOP_DESIGN) TOP_SOURCES=$(TOP_SOURCES) )
-
-# the build folder of LEVEL, and of the shell's $level in a loop over both levels
-LEVEL_DIR = $(if $(filter lro_top,$(LEVEL)),$(TOP_DIR),$(BUILD_ROOT)/$(LEVEL))
-LOOP_LEVEL_DIR = $(if $(TOP_OTHER),$$(test $$level = lro_top && echo $(TOP_DIR) || echo $(BUILD_ROOT)/$$level),$(BUILD_ROOT)/$$level)
-
 # flat timing of the top with every slice on both levels' extracted parasitics,
 # one sta session for each mode and corner
 STA ?= sta
-FLAT_REPORTS ?= $(TOP_DIR)/reports
-FLAT_LOGS ?= $(TOP_DIR)/logs
-# The script is an input of the top's ECO stage and stays as it is, so another
-# top's netlist and parasitics go in as that stage passes its own.
-FLAT_TOP = $(if $(TOP_OTHER),FLAT_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TOP_SPEF=$(TOP_DIR)/final.spef )
-flat-timing: $(BUILD_ROOT)/lro_slice/final.v $(BUILD_ROOT)/lro_slice/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
+FLAT_REPORTS ?= $(BUILD_ROOT)/lro_top/reports
+FLAT_LOGS ?= $(BUILD_ROOT)/lro_top/logs
+flat-timing: $(foreach level,lro_slice lro_top,$(BUILD_ROOT)/$(level)/final.v $(BUILD_ROOT)/$(level)/final.spef)
 	@mkdir -p $(FLAT_REPORTS) $(FLAT_LOGS)
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  log=$(FLAT_LOGS)/flat_$${mode}_$$corner.log; \
 	  BUILD_ROOT=$(BUILD_ROOT) FLAT_REPORTS=$(FLAT_REPORTS) FLAT_PARASITICS=extracted MODE=$$mode CORNER=$$corner \
-	    $(FLAT_TOP)$(STA) -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    $(STA) -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E "^flat $$mode $$corner: (PASS|FAIL) " $$log || { echo "flat $$mode $$corner: FAIL without a summary, log $$log"; failed=1; }; \
 	done; done; \
 	exit $$failed
 
 # layout checks of both routed levels; every report is written before a failure stops make
 .PHONY: layout-checks
-layout-checks: $(BUILD_ROOT)/lro_slice/final.odb $(TOP_DIR)/final.odb
+layout-checks: $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_top/final.odb
 	status=0; for level in lro_slice lro_top; do \
-	  mkdir -p $(LOOP_LEVEL_DIR)/reports; \
-	  DATABASE=$(LOOP_LEVEL_DIR)/final.odb LEVEL=$$level STAGE=routed $(OPENROAD_RUN) scripts/check_floorplan.tcl \
-	    > $(LOOP_LEVEL_DIR)/reports/layout_checks.txt 2>&1 || status=1; \
-	  cat $(LOOP_LEVEL_DIR)/reports/layout_checks.txt; \
+	  mkdir -p $(BUILD_ROOT)/$$level/reports; \
+	  DATABASE=$(BUILD_ROOT)/$$level/final.odb LEVEL=$$level STAGE=routed $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD_ROOT)/$$level/reports/layout_checks.txt 2>&1 || status=1; \
+	  cat $(BUILD_ROOT)/$$level/reports/layout_checks.txt; \
 	done; exit $$status
 
 # Cell counts of both routed levels by origin, against the cell budget, and the
@@ -275,21 +254,20 @@ layout-checks: $(BUILD_ROOT)/lro_slice/final.odb $(TOP_DIR)/final.odb
 # stage of the build that it reads.
 .PHONY: cell-counts hold-cells
 cell-counts: FORCE
-	@for file in $(BUILD_ROOT)/lro_slice/final.odb $(TOP_DIR)/final.odb; do \
+	@for file in $(BUILD_ROOT)/lro_slice/final.odb $(BUILD_ROOT)/lro_top/final.odb; do \
 	  test -f $$file || { echo "cell counts: FAIL, no $$file"; exit 1; }; \
 	done
-	BUILD_ROOT=$(BUILD_ROOT) $(TOP_ENV)$(OPENROAD_RUN) scripts/cell_counts.tcl
+	BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/cell_counts.tcl
 
 hold-cells: FORCE
-	@for file in $(LEVEL_DIR)/final.odb $(if $(filter lro_top,$(LEVEL)),$(BUILD_ROOT)/lro_slice/views/lro_slice_FF.lib); do \
+	@for file in $(BUILD_ROOT)/$(LEVEL)/final.odb $(if $(filter lro_top,$(LEVEL)),$(BUILD_ROOT)/lro_slice/views/lro_slice_FF.lib); do \
 	  test -f $$file || { echo "hold cells: FAIL, no $$file"; exit 1; }; \
 	done
-	LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) $(TOP_ENV)$(OPENROAD_RUN) scripts/hold_cells.tcl
+	LEVEL=$(LEVEL) BUILD_ROOT=$(BUILD_ROOT) $(OPENROAD_RUN) scripts/hold_cells.tcl
 
 # Hold slack of LEVEL's endpoints at FF at the tree stage, at global route, on
 # the flow's routed extraction and on sign-off's, with the move of each class
-# from one to the next. It reads the level's sign-off run. It takes no other
-# top than the frozen one, since an ECO'd top has no repair stages of its own.
+# from one to the next. It reads the level's sign-off run.
 .PHONY: hold-shift
 hold-shift: FORCE
 	LEVEL=$(LEVEL) BUILD=$(BUILD_ROOT)/$(LEVEL) $(if $(filter lro_top,$(LEVEL)),SLICES=$(SLICES)) \
@@ -350,7 +328,7 @@ runs-pictures: $(BUILD_ROOT)/lro_slice/place.png $(BUILD_ROOT)/lro_top/place.png
 # four-state reset simulation in Icarus Verilog
 .PHONY: four-state
 four-state:
-	$(TOP_ENV)bash scripts/four_state.sh
+	bash scripts/four_state.sh
 
 # reduced routed pictures of both levels for the run records
 .PHONY: runs-route-pictures
@@ -362,33 +340,32 @@ runs-route-pictures: $(BUILD_ROOT)/lro_slice/final.png $(BUILD_ROOT)/lro_top/fin
 # the ratio script against spoiled reports of the last run
 .PHONY: power-ratio power-ratio-selftest
 power-ratio:
-	BUILD_ROOT=$(BUILD_ROOT) POWER_THREADS=3 $(TOP_ENV)bash scripts/power_ratio.sh
+	BUILD_ROOT=$(BUILD_ROOT) POWER_THREADS=3 bash scripts/power_ratio.sh
 
 power-ratio-selftest:
-	BUILD_ROOT=$(BUILD_ROOT) $(TOP_ENV)bash scripts/power_ratio.sh selftest
+	BUILD_ROOT=$(BUILD_ROOT) bash scripts/power_ratio.sh selftest
 
 # power of the whole workload run, its mass-expiry window and the full-load
 # window on the routed netlists, one method for all three
 .PHONY: power-windows
 power-windows:
-	BUILD_ROOT=$(BUILD_ROOT) POWER_THREADS=3 $(TOP_ENV)bash scripts/power_windows.sh
+	BUILD_ROOT=$(BUILD_ROOT) POWER_THREADS=3 bash scripts/power_windows.sh
 
 # proof of the shift-mode reset exception on the top's netlist, and its
 # failure in functional mode
 .PHONY: reset-bypass
 reset-bypass:
-	BUILD_ROOT=$(BUILD_ROOT) $(TOP_ENV)$(STA) -no_splash -exit scripts/reset_bypass.tcl
-	! BUILD_ROOT=$(BUILD_ROOT) TEST_MODE=0 $(TOP_ENV)$(STA) -no_splash -exit scripts/reset_bypass.tcl > $(TOP_DIR)/logs/reset_bypass_func.log 2>&1
-	@grep -q "reset bypass: FAIL" $(TOP_DIR)/logs/reset_bypass_func.log
-	@echo "reset bypass: functional mode fails, as it must ($(TOP_DIR)/logs/reset_bypass_func.log)"
+	BUILD_ROOT=$(BUILD_ROOT) $(STA) -no_splash -exit scripts/reset_bypass.tcl
+	! BUILD_ROOT=$(BUILD_ROOT) TEST_MODE=0 $(STA) -no_splash -exit scripts/reset_bypass.tcl > $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log 2>&1
+	@grep -q "reset bypass: FAIL" $(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log
+	@echo "reset bypass: functional mode fails, as it must ($(BUILD_ROOT)/lro_top/logs/reset_bypass_func.log)"
 
 # IR map at 1.25 times the workload power from the sign-off's voltage files,
 # and its check against spoiled inputs; IR_PICTURE=runs/lro_top_ir_map.png
 # also writes the picture of the top's rails for the documents
 .PHONY: ir-map ir-map-selftest
-IR_MAP_DIR = $(if $(TOP_OTHER),$(TOP_DIR),$(BUILD_ROOT))/ir_map
 ir-map:
-	python3 scripts/ir_map.py --signoff $(BUILD_ROOT)/signoff --out $(IR_MAP_DIR) $(if $(TOP_OTHER),--top-signoff $(TOP_SIGNOFF) )$(if $(IR_PICTURE),--picture $(IR_PICTURE))
+	python3 scripts/ir_map.py --signoff $(BUILD_ROOT)/signoff --out $(BUILD_ROOT)/ir_map $(if $(IR_PICTURE),--picture $(IR_PICTURE))
 
 ir-map-selftest:
 	python3 tests/cases/ir_map_cases.py --out $(BUILD_ROOT)/ir_map/selftest
@@ -410,34 +387,28 @@ $(BUILD_ROOT)/lro_top/views/lro_top_%.lib: $(BUILD_ROOT)/lro_top/views/model.sdc
 $(BUILD_ROOT)/lro_top/views/lro_top.lef: $(BUILD_ROOT)/lro_top/views/lro_top_SS.lib
 
 .PHONY: top-views
-top-views: $(TOP_DIR)/views/lro_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/views/lro_top_$(corner).lib)
+top-views: $(BUILD_ROOT)/lro_top/views/lro_top.lef $(foreach corner,SS TT FF,$(BUILD_ROOT)/lro_top/views/lro_top_$(corner).lib)
 
-# hand-off views of the slice and of the release's top, the top after ECO 1,
-# whose files keep the names lro_top.*
-HANDOFF_TOP ?= $(BUILD_ROOT)/lro_top_eco1
-handoff_views = $(1)/final.gds $(1)/final.v $(1)/final.spef $(1)/views/$(2).lef \
-  $(foreach corner,SS TT FF,$(1)/views/$(2)_$(corner).lib)
-HANDOFF_INPUTS = $(call handoff_views,$(BUILD_ROOT)/lro_slice,lro_slice) $(call handoff_views,$(HANDOFF_TOP),lro_top)
+# hand-off views of both levels with their manifest
+HANDOFF_INPUTS = $(foreach level,lro_slice lro_top,$(BUILD_ROOT)/$(level)/final.gds $(BUILD_ROOT)/$(level)/final.v \
+  $(BUILD_ROOT)/$(level)/final.spef $(BUILD_ROOT)/$(level)/views/$(level).lef \
+  $(foreach corner,SS TT FF,$(BUILD_ROOT)/$(level)/views/$(level)_$(corner).lib))
 
 .PHONY: handoff
 handoff: $(HANDOFF_INPUTS)
-	BUILD_ROOT=$(BUILD_ROOT) TOP_DIR=$(HANDOFF_TOP) bash scripts/handoff.sh
+	BUILD_ROOT=$(BUILD_ROOT) bash scripts/handoff.sh
 
 # scan shift through every chain of a routed level
 SCAN_STAGE ?= final
 .PHONY: scan-shift
-scan-shift: $(LEVEL_DIR)/$(SCAN_STAGE).odb $(if $(filter lro_top,$(LEVEL)),$(BUILD_ROOT)/lro_slice/$(SCAN_STAGE).odb)
-	SCAN_STAGE=$(SCAN_STAGE) $(TOP_ENV)tclsh scripts/scan_shift.tcl $(LEVEL) $(BUILD_ROOT)
+scan-shift: $(BUILD_ROOT)/$(LEVEL)/$(SCAN_STAGE).odb $(if $(filter lro_top,$(LEVEL)),$(BUILD_ROOT)/lro_slice/$(SCAN_STAGE).odb)
+	SCAN_STAGE=$(SCAN_STAGE) tclsh scripts/scan_shift.tcl $(LEVEL) $(BUILD_ROOT)
 
-# Rebuild both levels and the ECO'd top to GDS, sign the three off and run the
-# project's own checks on the slice and the ECO'd top, going on past a failure.
-# Under make -n the script lists its steps.
+# Rebuild both levels to GDS, sign them off and run the project's own checks,
+# going on past a failure. Under make -n the script lists its steps.
 RECORD ?= 0
 RELEASE ?= 0
 .PHONY: signoff
 signoff:
 	+BUILD_ROOT=$(BUILD_ROOT) NUM_THREADS=$(NUM_THREADS) RECORD=$(RECORD) RELEASE=$(RELEASE) MAKE="$(MAKE)" \
 	  DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) bash scripts/signoff_all.sh
-
-# functional ECOs on the frozen top
-include eco/eco1.mk

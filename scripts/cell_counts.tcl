@@ -5,19 +5,6 @@ set levels {lro_slice lro_top}
 set table_file $build_root/cell_counts.txt
 set failures {}
 
-# Another top, such as the ECO'd top, is read from its own folder (TOP_DIR),
-# and the flow logs and reports of the build that it starts from (TOP_START)
-# stand for its stages up to there. Its table goes into its own folder.
-set level_dirs [dict create lro_slice $build_root/lro_slice lro_top $build_root/lro_top]
-set start_dirs $level_dirs
-set source_text $build_root
-if {[info exists ::env(TOP_DIR)]} {
-  dict set level_dirs lro_top $::env(TOP_DIR)
-  dict set start_dirs lro_top [expr {[info exists ::env(TOP_START)] ? $::env(TOP_START) : $::env(TOP_DIR)}]
-  set table_file $::env(TOP_DIR)/reports/cell_counts.txt
-  set source_text "$build_root, the top from $::env(TOP_DIR) on [dict get $start_dirs lro_top]"
-}
-
 # Stop with a reason
 proc fail {text} {
   puts "cell counts: FAIL, $text"
@@ -96,13 +83,12 @@ set rows {
   repair design {wire*, load_slew*, max_length* on signal nets (repair_design)}
   repair setup {rebuffer*, clone*, split* (repair_timing -setup)}
   repair lockup {scan_lockup_* (scan stitching lockup latches)}
-  eco functional {eco<N>_* (cells of a functional ECO)}
   macro sram {fakeram*}
   macro slice {lro_slice}
   excluded fill {FILLER*, FILLERxp5*, DECAP*}
   excluded tap {TAPCELL* (taps and row-end caps)}
 }
-set kept_classes {logic hold {clock tree} repair eco}
+set kept_classes {logic hold {clock tree} repair}
 
 # Sort every instance of one level into a row
 proc count_level {level block} {
@@ -155,8 +141,6 @@ proc count_level {level block} {
       set row setup
     } elseif {[regexp {^scan_lockup_} $name]} {
       set row lockup
-    } elseif {[regexp {^eco[0-9]+_} $name]} {
-      set row functional
     } elseif {[$inst getSourceType] eq "NONE"} {
       set row synthesis
     }
@@ -175,7 +159,7 @@ set counts [dict create]
 set masters [dict create]
 set other [dict create]
 foreach level $levels {
-  set database [dict get $level_dirs $level]/final.odb
+  set database $build_root/$level/final.odb
   if {![file exists $database]} {
     fail "no routed database $database"
   }
@@ -219,7 +203,7 @@ foreach level $levels {
 
 # Write the table
 set lines {}
-lappend lines "Cell counts of the routed levels ($source_text), fill and tap cells left out"
+lappend lines "Cell counts of the routed levels ($build_root), fill and tap cells left out"
 lappend lines ""
 set slices [expr {[info exists ::env(SLICES)] ? $::env(SLICES) : 8}]
 lappend lines [format "%-11s %-64s %10s %10s %12s" class "subclass (names or masters)" lro_slice lro_top "$slices slices+top"]
@@ -273,22 +257,14 @@ foreach level $levels {
 lappend lines ""
 lappend lines "Cross-checks with the flow's logs and reports:"
 foreach level $levels {
-  set logs [dict get $start_dirs $level]/logs
+  set logs $build_root/$level/logs
   set tree [tree_hold_count $logs/cts.log]
   set route [repair_hold_count $logs/route_global.log]
   set eco [logged_count $logs/eco_hold.log {eco: ([0-9]+) hold cells added}]
   set counted [count $level hold]
   set logged [expr {$tree + $route + $eco}]
-  set terms "$tree at the tree stage + $route at global route + $eco in the ECO"
-
-  # add the hold repair of a top built on another's database
-  if {[dict get $level_dirs $level] ne [dict get $start_dirs $level]} {
-    set later [logged_count [dict get $level_dirs $level]/logs/eco_hold.log {eco: ([0-9]+) hold cells added}]
-    incr logged $later
-    append terms " + $later in the repair after the functional ECO"
-  }
   set agree [expr {$logged == $counted}]
-  lappend lines "  $level hold cells: logs $terms = $logged,\
+  lappend lines "  $level hold cells: logs $tree at the tree stage + $route at global route + $eco in the ECO = $logged,\
 database $counted: [expr {$agree ? "agree" : "DIFFER"}]"
   if {!$agree} {
     lappend failures "$level hold cells differ from the logs"
@@ -297,7 +273,7 @@ database $counted: [expr {$agree ? "agree" : "DIFFER"}]"
 
 # Compare synthesis gates and macros with the synthesis report; only its buffers may go
 foreach level $levels {
-  set report [dict get $start_dirs $level]/reports/synth_stat.txt
+  set report $build_root/$level/reports/synth_stat.txt
   set lines_of_report [report_lines $report]
   set last [lsearch -all -regexp $lines_of_report {^\s+[0-9]+\s+\S+\s+cells$}]
   if {[llength $last] == 0} {
@@ -342,7 +318,7 @@ macros $synthesis_macros and $macros: [expr {$agree ? "agree" : "DIFFER"}];\
 
 # Compare the lockup latches with the scan chain report
 foreach level $levels {
-  set report [dict get $start_dirs $level]/reports/scan_chains.txt
+  set report $build_root/$level/reports/scan_chains.txt
   set rows [report_lines $report]
   set header [lindex $rows 0]
   set listed 0
@@ -368,7 +344,6 @@ if {[llength $failures] == 0} {
 } else {
   lappend lines "" "cell counts: FAIL, [join $failures {; }]"
 }
-file mkdir [file dirname $table_file]
 set channel [open $table_file w]
 puts $channel [join $lines \n]
 close $channel

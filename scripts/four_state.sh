@@ -3,11 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Another top's RTL, such as the ECO'd top's patched copy, is read from its own
-# folder, and its results go into that top's build folder.
-rtl=${TOP_SOURCES:+$TOP_SOURCES/}rtl
 out=build/four_state
-[ -n "${TOP_DIR:-}" ] && out=$TOP_DIR/four_state
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 bench=tests/four_state/lro_top_x_tb.sv
 log=$out/simulation.log
@@ -48,11 +44,9 @@ grep -q "^primitive altos_latch " "$out/models/ICGx1_ASAP7_75t_R.v" || verdict_f
 grep -q "^module ICGx1_ASAP7_75t_R " "$out/models/ICGx1_ASAP7_75t_R.v" || verdict_fail "ICGx1_ASAP7_75t_R not found in $cells"
 
 # the design's own sources, with an optional replacement of one
-[ -d "$rtl" ] || verdict_fail "no RTL folder $rtl"
-[ -z "${TOP_SOURCES:-}" ] || echo "four-state: reading the RTL in $rtl"
 sources=()
 replaced=0
-for file in "$rtl"/common/*.sv "$rtl"/slice/*.sv "$rtl"/top/*.sv; do
+for file in rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv; do
   if [ -n "${FOUR_STATE_REPLACE:-}" ] && [ "$(basename "$FOUR_STATE_REPLACE")" = "$(basename "$file")" ]; then
     echo "four-state: $file replaced by $FOUR_STATE_REPLACE"
     file=$FOUR_STATE_REPLACE

@@ -5,9 +5,6 @@ cd "$(dirname "$0")/.."
 
 root=${BUILD_ROOT:-build}
 out=${HANDOFF_DIR:-$root/handoff}
-# The top's views come from its folder, the ECO'd top's when make hands it
-# off, and keep the names lro_top.*.
-top=${TOP_DIR:-$root/lro_top}
 
 # stop with a verdict
 verdict_fail() {
@@ -23,18 +20,16 @@ changed=$(git status --porcelain --untracked-files=no | awk '{ print $NF }')
 # List each hand-off file beside its source
 sources=()
 for level in lro_slice lro_top; do
-  folder=$root/$level
-  [ $level = lro_top ] && folder=$top
-  sources+=("$level.gds" "$folder/final.gds")
-  sources+=("$level.lef" "$folder/views/$level.lef")
+  sources+=("$level.gds" "$root/$level/final.gds")
+  sources+=("$level.lef" "$root/$level/views/$level.lef")
   for corner in SS TT FF; do
-    sources+=("${level}_$corner.lib" "$folder/views/${level}_$corner.lib")
+    sources+=("${level}_$corner.lib" "$root/$level/views/${level}_$corner.lib")
   done
-  sources+=("$level.v" "$folder/final.v")
+  sources+=("$level.v" "$root/$level/final.v")
 
   # ASAP7 has one set of extraction rules, so every corner gets the same extraction.
   for corner in SS TT FF; do
-    sources+=("${level}_$corner.spef" "$folder/final.spef")
+    sources+=("${level}_$corner.spef" "$root/$level/final.spef")
   done
   for mode in func shift; do
     sources+=("${level}_$mode.sdc" "constraints/${level}_$mode.sdc")
@@ -42,7 +37,7 @@ for level in lro_slice lro_top; do
 done
 
 # check every source before copying any
-echo "handoff: checking ${#sources[@]} sources under $root, the top from $top"
+echo "handoff: checking ${#sources[@]} sources under $root"
 for ((index = 1; index < ${#sources[@]}; index += 2)); do
   [ -s "${sources[index]}" ] || verdict_fail "missing or empty ${sources[index]}"
 done
@@ -62,7 +57,6 @@ manifest=$out/manifest.txt
 {
   echo "# Lovebird-LRO hand-off views, written by scripts/handoff.sh (make handoff)"
   echo "commit $commit"
-  echo "lro_top from $top"
   if [ -z "$changed" ]; then
     echo "tracked files changed since the commit: none"
   else

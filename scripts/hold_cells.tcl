@@ -2,12 +2,7 @@
 
 set build_root $::env(BUILD_ROOT)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "lro_top"}]
-# the level's build folder; the ECO'd top's comes as TOP_DIR
-set level_dir $build_root/$level
-if {$level eq "lro_top" && [info exists ::env(TOP_DIR)]} {
-  set level_dir $::env(TOP_DIR)
-}
-set reports $level_dir/reports
+set reports $build_root/$level/reports
 set classes {{input port} {scan input} {SRAM input} {slice input} {register data} {clock gate enable} {output port}}
 set bins {{<0 -inf 0} {0-2 0 2} {2-4 2 4} {4-6 4 6} {6-8 6 8} {8-10 8 10} {10-15 10 15} {15-20 15 20} {>=20 20 inf}}
 set own_mode {{input port} func {scan input} shift {SRAM input} func {slice input} func {register data} func
@@ -49,7 +44,7 @@ if {![info exists ::env(MODE)]} {
       fail "$variable is not set"
     }
   }
-  foreach input [list $level_dir/final.odb {*}$inputs constraints/${level}_func.sdc \
+  foreach input [list $build_root/$level/final.odb {*}$inputs constraints/${level}_func.sdc \
     constraints/${level}_shift.sdc] {
     if {![file exists $input]} {
       fail "no $input"
@@ -94,7 +89,7 @@ if {![info exists ::env(MODE)]} {
   set channel [open $reports/hold_cells_func.txt]
   set header [split [gets $channel] \t]
   close $channel
-  lappend lines "Hold cells of the $level_name ($level_dir/final.odb) by the endpoint that they serve"
+  lappend lines "Hold cells of the $level_name ($build_root/$level/final.odb) by the endpoint that they serve"
   lappend lines ""
   lappend lines "Hold slack at [lindex $header 1] on placement estimates of every net, with and without the hold cells;\
 the extracted parasitics no longer fit once the cells are removed. [lindex $header 2] hold cells in all,\
@@ -185,7 +180,7 @@ cells and gates to the endpoints that it delays."
 # One mode: read the routed level at FF with the mode's constraints
 set mode $::env(MODE)
 set ::env(LEVEL) $level
-set ::env(BUILD) $level_dir
+set ::env(BUILD) $build_root/$level
 set ::env(SDC) constraints/${level}_$mode.sdc
 set ::env(CORNERS) FF
 source flow/corners.tcl

@@ -458,8 +458,6 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="sign-off results (LEVEL/ir, LEVEL/layout)")
     parser.add_argument("--out", default="build/ir_map")
     parser.add_argument("--top", default="lro_top")
-    parser.add_argument("--top-signoff", help="sign-off results of the top, such as an ECO'd top's "
-                                              "(default: SIGNOFF/TOP)")
     parser.add_argument("--slice", default="lro_slice")
     parser.add_argument("--limits", default=os.path.join(here, "signoff"), help="folder of LEVEL.limits.toml")
     parser.add_argument("--supply", type=float, help="supply in V (default: the kit's TT libraries)")
@@ -476,10 +474,7 @@ def main():
     progress(f"done in {time.time() - started:.1f} s")
     if arguments.picture:
         maps = [os.path.join(arguments.out, f"{arguments.top}_{rail}.png") for rail in RAILS]
-        source = arguments.signoff
-        if arguments.top_signoff:
-            source = f"{os.path.join(arguments.signoff, arguments.slice)} and {arguments.top_signoff}"
-        caption = [f"Written by scripts/ir_map.py --picture from {source}",
+        caption = [f"Written by scripts/ir_map.py --picture from {arguments.signoff}",
                    f"{arguments.top}: {' above, '.join(RAILS)} below"]
         try:
             write_picture(arguments.picture, maps, caption)
@@ -506,13 +501,12 @@ def run(arguments):
     for stale in glob.glob(os.path.join(arguments.out, "*.png")) + [os.path.join(arguments.out, "summary.txt")]:
         if os.path.exists(stale):
             os.remove(stale)
-    top_signoff = arguments.top_signoff or os.path.join(arguments.signoff, arguments.top)
-    top_dir = os.path.join(top_signoff, "ir")
+    top_dir = os.path.join(arguments.signoff, arguments.top, "ir")
     slice_dir = os.path.join(arguments.signoff, arguments.slice, "ir")
 
     # read both layouts
     progress(f"reading layouts of {arguments.top} and {arguments.slice}")
-    top_layout = read_layout(os.path.join(top_signoff, "layout/final.def"), arguments.slice)
+    top_layout = read_layout(os.path.join(arguments.signoff, arguments.top, "layout/final.def"), arguments.slice)
     slice_layout = read_layout(os.path.join(arguments.signoff, arguments.slice, "layout/final.def"), None)
     slice_width = slice_layout["die"][2] - slice_layout["die"][0]
     slice_height = slice_layout["die"][3] - slice_layout["die"][1]

@@ -41,11 +41,10 @@ EOF
 }
 
 # Read the sources, the core period and the single bench run of each named
-# test from the top's design description into rtl, bench, period and runs.
+# test from the design description into rtl, bench, period and runs.
 read_design() {
-  local design_file=${TOP_DESIGN:-designs/lro_top.json}
   local design
-  design=$(python3 - "$design_file" "$@" <<'EOF'
+  design=$(python3 - designs/lro_top.json "$@" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 print(" ".join(design["files"]))
@@ -55,7 +54,7 @@ for test in sys.argv[2:]:
     runs = [run for run in design["bench"]["plusargs"] if f"+test={test}" in run.split()]
     print(runs[0] if len(runs) == 1 else "")
 EOF
-  ) || verdict_fail "$design_file unreadable"
+  ) || verdict_fail "designs/lro_top.json unreadable"
   rtl=$(sed -n 1p <<< "$design")
   bench=$(sed -n 2p <<< "$design")
   period=$(sed -n 3p <<< "$design")
@@ -63,7 +62,7 @@ EOF
   local tests=("$@")
   local index
   for index in "${!tests[@]}"; do
-    [ -n "${runs[index]:-}" ] || verdict_fail "no single +test=${tests[index]} run in $design_file"
+    [ -n "${runs[index]:-}" ] || verdict_fail "no single +test=${tests[index]} run in designs/lro_top.json"
   done
 }
 

@@ -4,13 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 root=${BUILD_ROOT:-build}
-# the top's build folder; another top than the frozen one keeps the results there
-top=${TOP_DIR:-$root/lro_top}
-results=${TOP_DIR:-$root}
 stage=${STAGE:-final}
 case $stage in
-  final) out=${POWER_DIR:-$results/power} ;;
-  cts) out=${POWER_DIR:-$results/power_cts} ;;
+  final) out=${POWER_DIR:-$root/power} ;;
+  cts) out=${POWER_DIR:-$root/power_cts} ;;
   *) echo "POWER RATIO FAIL unknown stage $stage, expected final or cts"; exit 1 ;;
 esac
 threads=${POWER_THREADS:-3}
@@ -87,10 +84,10 @@ fi
 # check the tools and the netlists: the slice is always routed, the top routed
 # or at the clock-tree stage
 if [ "$stage" = final ]; then
-  top_inputs="$top/final.v $top/final.spef"
+  top_inputs="$root/lro_top/final.v $root/lro_top/final.spef"
 else
   command -v openroad > /dev/null || verdict_fail "openroad not found"
-  top_inputs="$top/$stage.odb"
+  top_inputs="$root/lro_top/$stage.odb"
 fi
 require "$root"/lro_slice/final.v "$root"/lro_slice/final.spef $top_inputs
 mkdir -p "$out"
@@ -98,14 +95,14 @@ rm -f "$out"/power_*.txt "$out/power_ratio.txt"
 
 # Before routing, take the top's netlist from the stage's database and its
 # wires from placement estimates, in place of the extracted parasitics.
-top_netlist=$top/final.v
-top_spef=$top/final.spef
+top_netlist=$root/lro_top/final.v
+top_spef=$root/lro_top/final.spef
 if [ "$stage" != final ]; then
   top_netlist=$out/lro_top_$stage.v
   top_spef=$out/lro_top_$stage.spef
   rm -f "$top_netlist" "$top_spef"
   echo "power: writing the $stage netlist and estimated parasitics of the top"
-  LEVEL=lro_top BUILD="$top" CORNER=TT SDC=constraints/lro_top_func.sdc NUM_THREADS="$threads" \
+  LEVEL=lro_top BUILD="$root/lro_top" CORNER=TT SDC=constraints/lro_top_func.sdc NUM_THREADS="$threads" \
     SLICES=${SLICES:-8} STAGE="$stage" TOP_NETLIST="$top_netlist" TOP_SPEF="$top_spef" \
     openroad -no_init -no_splash -exit -threads "$threads" scripts/power_ratio_stage.tcl > "$out/stage.log" 2>&1 \
     || verdict_fail "netlist of the $stage stage not written, log $out/stage.log"

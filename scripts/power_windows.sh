@@ -4,10 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 root=${BUILD_ROOT:-build}
-# the top's build folder; another top than the frozen one keeps the results there
-top=${TOP_DIR:-$root/lro_top}
-results=${TOP_DIR:-$root}
-out=${POWER_DIR:-$results/power_windows}
+out=${POWER_DIR:-$root/power_windows}
 threads=${POWER_THREADS:-3}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 export PLATFORM_DIR=${PLATFORM_DIR:-$kit}
@@ -17,7 +14,7 @@ verdict="POWER WINDOWS"
 source scripts/power_common.sh
 
 # check the tools and both routed netlists
-require "$root"/lro_slice/final.v "$root"/lro_slice/final.spef "$top"/final.v "$top"/final.spef
+require "$root"/lro_slice/final.v "$root"/lro_slice/final.spef "$root"/lro_top/final.v "$root"/lro_top/final.spef
 mkdir -p "$out"
 rm -f "$out/power_windows.txt"
 
@@ -71,7 +68,7 @@ measure() {
 
   # power of the windows on both routed netlists
   echo "power windows: reading the routed netlists at TT for $name"
-  report_power "$dir" "$windows" "$top/final.v" "$top/final.spef" \
+  report_power "$dir" "$windows" "$root/lro_top/final.v" "$root/lro_top/final.spef" \
     || verdict_fail "power analysis of $name failed, log $dir/power.log"
 }
 

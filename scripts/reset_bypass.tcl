@@ -8,8 +8,7 @@
 
 set build_root $::env(BUILD_ROOT)
 set test_mode [expr {[info exists ::env(TEST_MODE)] ? $::env(TEST_MODE) : 1}]
-set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$build_root/lro_top"}]
-set netlist $top_dir/final.v
+set netlist $build_root/lro_top/final.v
 if {![file exists $netlist]} {
   puts "reset bypass: FAIL no netlist $netlist"
   exit 1

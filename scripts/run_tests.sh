@@ -51,14 +51,6 @@ top_job=$!
 step bench_slice signoff run signoff/lro_slice.toml --only lock,design,bench,mutants -j 5 --out build/signoff-test/lro_slice &
 slice_job=$!
 
-# function checks of the top after ECO 1, on the patched copies of the RTL and bench
-eco1_bench() {
-  make --no-print-directory eco1-sources &&
-    signoff run signoff/lro_top_eco1.toml --only lock,design,bench,mutants -j 4 --out build/signoff-test/lro_top_eco1
-}
-step bench_top_eco1 eco1_bench &
-eco1_job=$!
-
 # line and branch coverage of both levels beside them
 step coverage_top signoff run signoff/lro_top.toml --only coverage -j 2 --out build/signoff-test/lro_top.coverage &
 top_coverage_job=$!
@@ -96,10 +88,9 @@ flow() {
 flow || failed+=(flow)
 
 # collect the sign-off runs, which ran in subshells
-steps=$((steps + 5))
+steps=$((steps + 4))
 wait $top_job || { failed+=(bench_top); failures=$((failures + 1)); }
 wait $slice_job || { failed+=(bench_slice); failures=$((failures + 1)); }
-wait $eco1_job || { failed+=(bench_top_eco1); failures=$((failures + 1)); }
 wait $top_coverage_job || { failed+=(coverage_top); failures=$((failures + 1)); }
 wait $slice_coverage_job || { failed+=(coverage_slice); failures=$((failures + 1)); }
 

@@ -28,22 +28,9 @@ set platform [expr {[info exists env(PLATFORM_DIR)] ? $env(PLATFORM_DIR) : "/opt
 set threads [expr {[info exists env(NUM_THREADS)] ? min($env(NUM_THREADS), 4) : 4}]
 # Take the netlists of the placed databases, or of another stage (SCAN_STAGE=final)
 set stage [expr {[info exists env(SCAN_STAGE)] ? $env(SCAN_STAGE) : "place"}]
-
-# Take another top, such as the ECO'd top, from its own folder (TOP_DIR), with
-# the chains as the build that it starts from (TOP_START) stitched them.
-set level_dirs [dict create lro_slice $build_root/lro_slice lro_top $build_root/lro_top]
-set chain_dir $build_root/$level
-if {[info exists env(TOP_DIR)]} {
-  dict set level_dirs lro_top $env(TOP_DIR)
-  if {$level eq "lro_top"} {
-    set chain_dir [expr {[info exists env(TOP_START)] ? $env(TOP_START) : $env(TOP_DIR)}]
-    puts "scan shift: lro_top from $env(TOP_DIR), its chains from $chain_dir"
-  }
-}
-set level_dir [dict get $level_dirs $level]
-set work [file normalize $level_dir/scan_shift[expr {$stage eq "place" ? "" : "_$stage"}]]
+set work [file normalize $build_root/$level/scan_shift[expr {$stage eq "place" ? "" : "_$stage"}]]
 if {$netlist ne ""} {
-  set work [file normalize $level_dir/scan_shift_[file rootname [file tail $netlist]]]
+  set work [file normalize $build_root/$level/scan_shift_[file rootname [file tail $netlist]]]
 }
 file mkdir $work
 
@@ -91,7 +78,7 @@ proc read_chains {report} {
 set netlists {}
 set levels [expr {$level eq "lro_top" ? {lro_slice lro_top} : {lro_slice}}]
 foreach name $levels {
-  set database [dict get $level_dirs $name]/$stage.odb
+  set database $build_root/$name/$stage.odb
   if {$name eq $level && $netlist ne ""} {
     if {![file exists $netlist]} {
       fail "no netlist $netlist"
@@ -160,7 +147,7 @@ close $file
 puts "scan shift: [llength $gate_names] clock gate models"
 
 # build the simulation
-set chains [read_chains $chain_dir/reports/scan_chains.txt]
+set chains [read_chains $build_root/$level/reports/scan_chains.txt]
 
 # Count the lockup latches of the level's netlist against the chain report.
 # They add no shift stage, so the bit counts stay as the flops give them.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels and the ECO'd top
+# Full sign-off of both levels
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -169,16 +169,14 @@ check_build() {
   verdict PASS "GDS written; own extraction: setup $setup ps, hold $hold ps (worst corner)"
 }
 
-# routed views of one level in its folder, named after the level
+# routed views of one level
 check_views() {
-  local folder=$1 level=$2
-  [ "$3" = 0 ] || { verdict FAIL "make exited with $3"; return; }
-  need_files "$folder/views/$level.lef" "$folder/views/${level}_SS.lib" "$folder/views/${level}_TT.lib" \
-    "$folder/views/${level}_FF.lib" || return
+  local level=${current#views_}
+  [ "$1" = 0 ] || { verdict FAIL "make exited with $1"; return; }
+  need_files "$root/$level/views/$level.lef" "$root/$level/views/${level}_SS.lib" "$root/$level/views/${level}_TT.lib" \
+    "$root/$level/views/${level}_FF.lib" || return
   verdict PASS "LEF and SS, TT, FF Liberty"
 }
-check_views_lro_slice() { check_views "$root/lro_slice" lro_slice "$1"; }
-check_views_lro_top_eco1() { check_views "$top" lro_top "$1"; }
 
 # hand-off folder
 check_handoff() {
@@ -255,8 +253,8 @@ check_flat() {
   local lines=() mode corner line failed=0
   for mode in func shift; do
     for corner in SS FF; do
-      line=$(last_match "^flat $mode $corner: (PASS|FAIL) " "$top/logs/flat_${mode}_$corner.log")
-      [ -n "$line" ] || { verdict FAIL "no verdict for $mode $corner in $top/logs/flat_${mode}_$corner.log"; return; }
+      line=$(last_match "^flat $mode $corner: (PASS|FAIL) " "$root/lro_top/logs/flat_${mode}_$corner.log")
+      [ -n "$line" ] || { verdict FAIL "no verdict for $mode $corner in $root/lro_top/logs/flat_${mode}_$corner.log"; return; }
       [[ $line == *": PASS "* ]] || failed=1
       lines+=("$mode $corner $(sed -E 's/.*(setup WNS [-0-9.]+).*(hold WNS [-0-9.]+).*/\1, \2/' <<< "$line")")
     done
@@ -268,20 +266,20 @@ check_flat() {
 
 # layout checks of both routed databases
 check_layout() {
-  local folder line failed=0 figure=""
-  for folder in "$root/lro_slice" "$top"; do
-    line=$(last_match '^floorplan check: [0-9]+ checks' "$folder/reports/layout_checks.txt")
-    [ -n "$line" ] || { verdict FAIL "no check count in $folder/reports/layout_checks.txt"; return; }
+  local level line failed=0 figure=""
+  for level in lro_slice lro_top; do
+    line=$(last_match '^floorplan check: [0-9]+ checks' "$root/$level/reports/layout_checks.txt")
+    [ -n "$line" ] || { verdict FAIL "no check count in $root/$level/reports/layout_checks.txt"; return; }
     [[ $line == *", 0 failed, 0 skipped" ]] || failed=1
-    figure="$figure${folder##*/} ${line#floorplan check: }; "
-    [ $failed = 0 ] || figure="$figure$(grep -m3 '^FAIL' "$folder/reports/layout_checks.txt" | tr '\n' ' ')"
+    figure="$figure$level ${line#floorplan check: }; "
+    [ $failed = 0 ] || figure="$figure$(grep -m3 '^FAIL' "$root/$level/reports/layout_checks.txt" | tr '\n' ' ')"
   done
   [ "$1" = 0 ] && [ $failed = 0 ] && verdict PASS "${figure%; }" || verdict FAIL "${figure%; }"
 }
 
 # idle and partial-load power ratios
 check_power() {
-  local report=$top/power/power_ratio.txt
+  local report=$root/power/power_ratio.txt
   need_files "$report" || return
   local ratios
   ratios=$(grep -oE '(idle|partial) is [0-9.]+% of full load \(limit [0-9]+%\)' "$report" | paste -sd';' | sed 's/;/; /g')
@@ -295,7 +293,7 @@ check_power() {
 
 # routed cell counts of both levels against the cell budget
 check_cells() {
-  local report=$top/reports/cell_counts.txt
+  local report=$root/cell_counts.txt
   need_files "$report" || return
   local total
   total=$(last_match '^standard cells, 8 slices and the top: ' "$report")
@@ -321,7 +319,7 @@ check_hold_cells() {
   [ "$2" = 0 ] && verdict PASS "${classes%, }" || verdict FAIL "${classes%, }"
 }
 check_hold_cells_lro_slice() { check_hold_cells lro_slice "$1"; }
-check_hold_cells_lro_top_eco1() { check_hold_cells lro_top_eco1 "$1"; }
+check_hold_cells_lro_top() { check_hold_cells lro_top "$1"; }
 
 # hold move from the repair stages to sign-off
 check_hold_shift() {
@@ -334,7 +332,7 @@ check_hold_shift_lro_top() { check_hold_shift lro_top "$1"; }
 
 # power of the workload window against the whole run and full load
 check_power_windows() {
-  local report=$top/power_windows/power_windows.txt
+  local report=$root/power_windows/power_windows.txt
   need_files "$report" || return
   local window
   window=$(awk '$1 == "workload_window" { print $2 " ns: " $6 " mW, standard cells " $3 " mW" }' "$report")
@@ -348,8 +346,8 @@ check_power_windows() {
 
 # IR map at 1.25 times peak and its picture
 check_ir() {
-  local report=$top/ir_map/summary.txt
-  need_files "$report" "$top/ir_map/lro_top_VDD.png" "$top/ir_map/lro_top_VSS.png" "$picture" || return
+  local report=$root/ir_map/summary.txt
+  need_files "$report" "$root/ir_map/lro_top_VDD.png" "$root/ir_map/lro_top_VSS.png" "$picture" || return
   local totals
   totals=$(grep -oE 'lro_top (VDD|VSS): worst total [0-9.]+%' "$report" | sed 's/: worst total//' | paste -sd, | sed 's/,/, /g')
   [ -n "$totals" ] || { verdict FAIL "no worst totals in $report"; return; }
@@ -389,8 +387,6 @@ if [ "$(realpath -m "$root")" != "$(realpath -m build)" ]; then
   signoff_ready=0
 fi
 picture=runs/lro_top_ir_map.png
-top=$root/lro_top_eco1
-echo "signoff all: the project's checks read the slice and the ECO'd top in $top"
 levels_make=("$make_tool" --no-print-directory BUILD_ROOT="$root" NUM_THREADS="$threads")
 
 
@@ -415,46 +411,37 @@ signoff_step() {
 
 # the slice to GDS and its routed views
 step build_lro_slice "" check_build "${levels_make[@]}" gds LEVEL=lro_slice
-step views_lro_slice "build_lro_slice" check_views_lro_slice "${levels_make[@]}" views
+step views_lro_slice "build_lro_slice" check_views "${levels_make[@]}" views
 
 # the slice's sign-off run beside the top's build, since the top's levels
 # check reads it
 signoff_step lro_slice "build_lro_slice" "$slice_jobs"
 
-# the frozen top to GDS
+# the top to GDS, its views and the hand-off folder
 step build_lro_top "views_lro_slice" check_build "${levels_make[@]}" gds LEVEL=lro_top
+step views_lro_top "build_lro_top" check_views "${levels_make[@]}" top-views
+step handoff "build_lro_slice views_lro_slice build_lro_top views_lro_top" check_handoff "${levels_make[@]}" handoff
 
-# the frozen top's sign-off run, once the slice's has ended
+# the top's sign-off run, once the slice's has ended
 signoff_step lro_top "build_lro_top ran:signoff_lro_slice" "$top_jobs"
 
-# ECO 1 on the frozen top's final database beside that run, the ECO'd top's
-# views and the hand-off folder, in which the ECO'd top stands for the top
-step build_lro_top_eco1 "build_lro_top" check_build "${levels_make[@]}" eco1
-step views_lro_top_eco1 "build_lro_top_eco1" check_views_lro_top_eco1 "${levels_make[@]}" eco1-top-views
-step handoff "build_lro_slice views_lro_slice build_lro_top_eco1 views_lro_top_eco1" check_handoff "${levels_make[@]}" handoff
-
-# the ECO'd top's sign-off run, once the frozen top's has ended
-signoff_step lro_top_eco1 "build_lro_top_eco1 ran:signoff_lro_slice ran:signoff_lro_top" "$top_jobs"
-
-# Project checks beside it, on the slice and on the ECO'd top, which is the
-# hand-off level. They replace the frozen top's, except for its hold shift,
-# which reads the repair stages that only the frozen top has.
+# project checks on the routed netlists and databases beside it
 step scan_lro_slice "build_lro_slice" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_slice
-step scan_lro_top_eco1 "build_lro_slice build_lro_top_eco1" check_scan "${levels_make[@]}" eco1-scan-shift
-step four_state "" check_four_state "${levels_make[@]}" eco1-four-state
-step flat_timing "build_lro_slice build_lro_top_eco1" check_flat "${levels_make[@]}" eco1-flat-timing
-step layout_checks "build_lro_slice build_lro_top_eco1" check_layout "${levels_make[@]}" eco1-layout-checks
-step reset_bypass "build_lro_top_eco1" check_reset_bypass "${levels_make[@]}" eco1-reset-bypass
-step power_ratio "build_lro_slice build_lro_top_eco1" check_power "${levels_make[@]}" eco1-power-ratio
-step power_windows "build_lro_slice build_lro_top_eco1" check_power_windows "${levels_make[@]}" eco1-power-windows
-step cell_counts "build_lro_slice build_lro_top_eco1" check_cells "${levels_make[@]}" eco1-cell-counts
+step scan_lro_top "build_lro_slice build_lro_top" check_scan "${levels_make[@]}" scan-shift LEVEL=lro_top
+step four_state "" check_four_state "${levels_make[@]}" four-state
+step flat_timing "build_lro_slice build_lro_top" check_flat "${levels_make[@]}" flat-timing
+step layout_checks "build_lro_slice build_lro_top" check_layout "${levels_make[@]}" layout-checks
+step reset_bypass "build_lro_top" check_reset_bypass "${levels_make[@]}" reset-bypass
+step power_ratio "build_lro_slice build_lro_top" check_power "${levels_make[@]}" power-ratio
+step power_windows "build_lro_slice build_lro_top" check_power_windows "${levels_make[@]}" power-windows
+step cell_counts "build_lro_slice build_lro_top" check_cells "${levels_make[@]}" cell-counts
 step hold_cells_lro_slice "build_lro_slice" check_hold_cells_lro_slice "${levels_make[@]}" hold-cells LEVEL=lro_slice
-step hold_cells_lro_top_eco1 "build_lro_slice build_lro_top_eco1" check_hold_cells_lro_top_eco1 "${levels_make[@]}" eco1-hold-cells
+step hold_cells_lro_top "build_lro_slice build_lro_top" check_hold_cells_lro_top "${levels_make[@]}" hold-cells LEVEL=lro_top
 step hold_shift_lro_slice "build_lro_slice ran:signoff_lro_slice" check_hold_shift_lro_slice "${levels_make[@]}" hold-shift LEVEL=lro_slice
 step hold_shift_lro_top "build_lro_slice build_lro_top ran:signoff_lro_top" check_hold_shift_lro_top "${levels_make[@]}" hold-shift LEVEL=lro_top
 
-# IR map from the slice's and the ECO'd top's voltage files
-step ir_map "ran:signoff_lro_slice ran:signoff_lro_top_eco1" check_ir "${levels_make[@]}" eco1-ir-map IR_PICTURE="$picture"
+# IR map from both sign-off runs' voltage files
+step ir_map "ran:signoff_lro_slice ran:signoff_lro_top" check_ir "${levels_make[@]}" ir-map IR_PICTURE="$picture"
 
 if [ -n "$dry_run" ]; then
   exit 0
@@ -471,9 +458,9 @@ for name in "${names[@]}"; do
 done
 {
   echo "Sign-off of commit $commit, build root $root, $threads threads"
-  printf '%-24s %-8s %7s  %s\n' step verdict minutes figures
+  printf '%-18s %-8s %7s  %s\n' step verdict minutes figures
   for name in "${names[@]}"; do
-    printf '%-24s %-8s %7s  %s\n' "$name" "${verdict_of[$name]}" "${minutes_of[$name]}" "${figures_of[$name]}"
+    printf '%-18s %-8s %7s  %s\n' "$name" "${verdict_of[$name]}" "${minutes_of[$name]}" "${figures_of[$name]}"
   done
   echo "run time $((elapsed / 3600)) h $((elapsed % 3600 / 60)) min; logs in $out/logs"
   [ $status = 0 ] && echo "SIGNOFF ALL PASS" || echo "SIGNOFF ALL FAIL"
