@@ -152,7 +152,7 @@ from added and removed ones.
    * - the three locked bench goals
      - as for the frozen top
    * - hold cells at the top
-     - at most 2,500
+     - at most 2,500, a bound of the project's hold-cell check (``make hold-cells``), not a goal of the configuration
 
 The non-IP phase of ``+test=directed`` offers non-IP headers at line rate
 over 80 MAC pairs, tagged and untagged, with seven EtherTypes and one header

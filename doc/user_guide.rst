@@ -76,7 +76,7 @@ Commands
    * - ``make cell-counts``
      - the routed cells of both levels by origin (logic, hold, clock tree, repair), fill and taps left out, against the cell budget, cross-checked with the flow's logs
    * - ``make hold-cells LEVEL=...``
-     - the level's hold cells sorted by the endpoint that they serve, with each class's worst and median hold slack at FF with and without them and a histogram of the slack without them
+     - the level's hold cells sorted by the endpoint that they serve, with each class's worst and median hold slack at FF with and without them and a histogram of the slack without them; fails above 2,500 hold cells at the top or 900 in the slice
    * - ``make hold-shift LEVEL=...``
      - every endpoint's hold slack at FF at the tree stage, at global route, on the flow's routed extraction and on the sign-off run's, and the move of each class of endpoint between them; it reads the level's sign-off run
    * - ``make ir-map``

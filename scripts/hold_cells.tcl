@@ -24,16 +24,23 @@ proc progress {text} {
 switch -- $level {
   lro_top {
     set level_name top
+    set hold_bound 2500
     set inputs [list $build_root/lro_slice/views/lro_slice_FF.lib]
   }
   lro_slice {
     set level_name slice
+    set hold_bound 900
     set classes [lsearch -all -inline -not -exact $classes {slice input}]
     set inputs {}
   }
   default {
     fail "unknown level $level, expected lro_slice or lro_top"
   }
+}
+
+# A lower bound can be given to see the check fail.
+if {[info exists ::env(HOLD_BOUND)]} {
+  set hold_bound $::env(HOLD_BOUND)
 }
 
 # Run one session for each mode, since a session holds one set of
@@ -108,6 +115,7 @@ does. The cells are removed only in the analysis session; the database file is n
       $worst $without $with $missed $margin $median]
   }
   lappend lines [format "%-17s %6d" total $total]
+  lappend lines "bound: at most $hold_bound hold cells in the $level_name"
   lappend lines ""
   lappend lines "Slack in ps. without, with: the worst endpoint's hold slack without and with the hold cells.\
 missed: endpoints below 0 without the hold cells; margin: endpoints from 0 up to the margin without them;\
@@ -174,6 +182,12 @@ cells and gates to the endpoints that it delays."
   close $channel
   puts [join [lrange $lines 0 [expr {[lsearch $lines "The hold cells are sorted*"] - 1}]] \n]
   progress "written to $reports/hold_cells.txt in [expr {[clock seconds] - $started}] s"
+
+  # hold the count to the level's bound
+  if {$total > $hold_bound} {
+    fail "$total hold cells in the $level_name, above the bound of $hold_bound"
+  }
+  progress "$total hold cells in the $level_name, within the bound of $hold_bound"
   exit 0
 }
 

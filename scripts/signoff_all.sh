@@ -315,8 +315,13 @@ check_hold_cells() {
     match($0, / +[0-9]+ /)
     split(substr($0, RSTART), fields, " ")
     if (fields[1] > 0) printf "%s %s, ", substr($0, 1, RSTART - 1), fields[1] }' "$report")
-  grep -qE '^total +[0-9]+$' "$report" || { verdict FAIL "no total in $report"; return; }
-  [ "$2" = 0 ] && verdict PASS "${classes%, }" || verdict FAIL "${classes%, }"
+  local total bound
+  total=$(awk '/^total +[0-9]+$/ { print $2 }' "$report")
+  [ -n "$total" ] || { verdict FAIL "no total in $report"; return; }
+  bound=$(sed -nE 's/^bound: at most ([0-9]+) hold cells.*/\1/p' "$report")
+  [ -n "$bound" ] || { verdict FAIL "no bound in $report"; return; }
+  [ "$2" = 0 ] && [ "$total" -le "$bound" ] && verdict PASS "$total of at most $bound: ${classes%, }" ||
+    verdict FAIL "$total of at most $bound: ${classes%, }"
 }
 check_hold_cells_lro_slice() { check_hold_cells lro_slice "$1"; }
 check_hold_cells_lro_top() { check_hold_cells lro_top "$1"; }

@@ -58,7 +58,7 @@ because the SRAMs have typical-only models and estimated power.
 | inserts into one slice | at least 500 per kcycle | 500 | `+test=single_slice` in both sign-off runs |
 | closing-header latency | at most 14 cycles | 13 | `+test=latency` in both sign-off runs |
 | placed cells, 8 slices and top | about 214,000 | **201,413** routed standard cells (8 x 19,415 + 46,093): 164,751 logic, 8,151 hold, 9,591 clock tree, 18,920 repair; 193,262 without the hold cells; 40 SRAMs; fill and taps left out | `make cell-counts` |
-| hold cells, routed | at most 2,500 at the top and 900 in each slice | **pass**: top 2,271 (input port 1,611, scan 355, register data 305); slice 735 (input port 215, scan 251, SRAM 237, register data 32) | `make cell-counts`, `make hold-cells` |
+| hold cells, routed | at most 2,500 at the top and 900 in each slice | **pass**: top 2,271 (input port 1,611, scan 355, register data 305); slice 735 (input port 215, scan 251, SRAM 237, register data 32) | `make hold-cells`, which fails above either bound, in `make signoff` |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | layout checks |
 | SLVT share | at most 25% of cells | slice 3.2% routed; top 1.2% routed | layout checks |
 | mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | both sign-off runs |
