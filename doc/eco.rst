@@ -2,7 +2,10 @@
 Lovebird-LRO ECO 1: non-IP steering
 =====================================
 
-Release 1.2 changes one function of the frozen top as an ECO on the routed
+ECO 1 is deferred. Its patches and scripts run at commit e4ec27b, on the
+databases of release 1.1, and are not part of the build at later commits.
+
+ECO 1 changes one function of the frozen top as an ECO on the routed
 database of release 1.1 (commit 33f8809). A header whose EtherType, the inner
 one when tagged, is neither IPv4 nor IPv6 and which is not a configuration
 packet is hashed over its destination and source MAC addresses instead of a

@@ -84,17 +84,9 @@ Commands
    * - ``make reset-bypass``
      - the proof of the shift-mode reset exception on the top's netlist, and its failure in functional mode
    * - ``make signoff``
-     - from an empty ``build/``: both frozen levels to GDS with the routed ECO and the slice's views, ``signoff run`` on the slice and then the frozen top, then ECO 1 on the frozen top's final database (``make eco1``), its views and the hand-off, ``signoff run`` on the ECO'd top, and the own checks on the slice and the ECO'd top: scan shift through every chain, the four-state run on the patched RTL, flat timing, the layout checks, the power ratios, the power windows, the cell counts, the hold-cell classes, the hold moves of the slice and the frozen top, and the IR map, with one summary of verdicts and figures. ``RECORD=1`` passes ``--record`` and ``RELEASE=1`` passes ``--release`` to every sign-off run; signoff refuses the two together, and so does ``make signoff``. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the ECO. Without the ECO, from a clean clone at 33f8809, it took 3 h 55 min on the 15-core build machine at eight threads (run "release 1.1"), with a second build of both levels beside it to GDS
+     - from an empty ``build/``: both levels to GDS with the routed ECO, their views, ``signoff run`` on the slice and then the top, the scan shift through every chain of both routed netlists, the four-state run, flat timing, the layout checks, the power ratios, the power windows, the cell counts, the hold-cell classes and hold moves of both levels and the IR map, with one summary of verdicts and figures; ``RECORD=1`` passes ``--record`` and ``RELEASE=1`` passes ``--release`` to both sign-off runs; signoff refuses the two together, and so does ``make signoff``. The slice's sign-off run (six jobs) runs beside the top's build, and the top's (ten jobs) beside the own checks. From a clean clone at 33f8809 it took 3 h 55 min on the 15-core build machine at eight threads (run "release 1.1"), with a second build of both levels beside it to GDS; run "release 1.0.1" took 3 h 41 min with another build of the top beside it for its first 75 minutes, and run "release 1.0" 3 h 17 min alone
    * - ``make handoff``
-     - GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of the slice and the ECO'd top in ``build/handoff/`` with a manifest of names, sizes, folders and commit
-   * - ``make eco1-sources``, ``make eco1-synth``
-     - copies of ``rtl/`` and ``tb/`` under ``build/lro_top_eco1/src/`` with ``eco/rtl.patch`` and ``eco/tb.patch`` applied, and their synthesis by the frozen script, the equivalence reference of the ECO'd top
-   * - ``make eco1``
-     - ECO 1 (``eco/eco1.tcl``) on ``build/lro_top/final.odb``, then the frozen flow's routed ECO and finish, to ``build/lro_top_eco1/final.gds``
-   * - ``make eco1-checks``, ``make eco1-top-views``
-     - every own check, and the views, of the ECO'd top, each by the frozen top's target with its results under ``build/lro_top_eco1/``
-   * - ``make eco1-before``
-     - the non-IP phase of the ECO's bench alone on the frozen RTL, with the model's release 1.1 tuple, for the figure before the change
+     - GDS, LEF, SS/TT/FF Liberty (a session a corner), netlist, SPEF and SDC of both levels in ``build/handoff/`` with a manifest of names, sizes and commit
    * - ``make scan-shift LEVEL=... SCAN_STAGE=final``
      - the scan shift simulation through every chain of a routed netlist
    * - ``make ci-place LEVEL=lro_slice``

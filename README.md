@@ -18,14 +18,18 @@ levels, the layout checks, scan shift, the four-state run, the power ratios,
 the power windows, the cell counts and the IR map pass on the same
 databases. `signoff/pending` is empty.
 
-Release 1.2 is in progress. It changes one function of the frozen top as an
-ECO on the routed database of release 1.1: ECO 1 hashes every header whose
-EtherType is neither IPv4 nor IPv6 over its MAC addresses, so that non-IP
-traffic spreads over the slices (`doc/eco.rst`). `rtl/` and `tb/` stay as
-frozen; the change is a patch in `eco/` that make applies to copies, a script
-on the frozen top's final database and its own sign-off configuration,
-`signoff/lro_top_eco1.toml`. Until a release run signs the ECO'd top off,
-the hand-off level is release 1.1's top and the figures below are its own.
+Release 1.2 is in progress. It mends the slice timer so that a walk held by a
+full descriptor queue no longer holds the push time (RTL changes after the
+freeze), and so hardens the slice and the top again. Until its release run
+signs both levels off, the figures below are release 1.1's.
+
+ECO 1, which hashes non-IP headers over their MAC addresses as an ECO on
+release 1.1's top (`doc/eco.rst`), is deferred. Its patches and scripts
+(`eco/`, `signoff/lro_top_eco1.toml`, `designs/lro_top_eco1.json`,
+`scripts/non_ip_before.sh`) stay in the tree but outside the build and CI.
+They run at commit e4ec27b, whose Makefile includes `eco/eco1.mk`, against
+the release 1.1 databases, and their routed stage has not completed
+(`runs/eco1.rst`).
 
 <img src="runs/lro_top_route.png" width="600" alt="Routed top in the frozen outline">
 
@@ -149,9 +153,7 @@ OpenROAD-flow-scripts where it is installed (`FLOW_HOME`, default
 |---|---|
 | `make test` | the test command that CI runs: bench, mutants, coverage and early sign-off of both levels, the slice through global placement and the own checks' failure cases (about 12 minutes on 15 cores) |
 | `make gds LEVEL=lro_slice`, `make views`, `make gds LEVEL=lro_top` | the slice to GDS, its views, and the top to GDS with the slice as a macro |
-| `make signoff RELEASE=1` | from an empty `build/`: both frozen levels and the ECO'd top, their three sign-off runs with the release bars and every own check on the slice and the ECO'd top, with one summary of verdicts and figures |
-| `make eco1`, `make eco1-checks` | the ECO on the frozen top's final database, to its own GDS, and the own checks on the ECO'd top |
-| `make eco1-before` | the non-IP traffic of the ECO's bench on the frozen RTL, for the figure before the change |
+| `make signoff RELEASE=1` | from an empty `build/`: both levels, their sign-off runs with the release bars and every own check, with one summary of verdicts and figures |
 
 `doc/user_guide.rst` lists every command and folder. Keep `NUM_THREADS`
 fixed (default 8), since the thread count is a stage input.
@@ -172,16 +174,15 @@ fixed (default 8), since the thread count is a stage input.
   fixed seed (`+verilator+rand+reset+2 +verilator+seed+3`). It is one start,
   not a sweep, and two-state values hide X propagation, which the four-state
   run covers.
-- In the signed-off top of release 1.1, non-IP bypass traffic all goes to
-  slice 0, flow 0, and one full steering queue holds ingress for every slice:
-  500 headers per kcycle at line rate (`make eco1-before`, `runs/eco1.rst`).
-  ECO 1 of release 1.2, not yet signed off, spreads such traffic by MAC
-  pair: 1000 per kcycle over 80 pairs on the patched RTL (run "eco1 bench"). One MAC pair, or a few, still load one
-  slice as one five-tuple does (*Lovebird-LRO specification*, Insert rate).
-- The frozen bench's model takes an untagged configuration packet cut before
-  byte 22 for a bypass header, where the RTL and the interface answer it with
-  error 1. No run of the frozen bench sends one. The ECO's bench patch
-  corrects the model and sends one in the config run.
+- Non-IP bypass traffic all goes to slice 0, flow 0, and one full steering
+  queue holds ingress for every slice: 500 headers per kcycle at line rate
+  (`make eco1-before` at e4ec27b, `runs/eco1.rst`). ECO 1, deferred, spreads
+  such traffic by MAC pair: 1000 per kcycle over 80 pairs on its patched RTL
+  (run "eco1 bench").
+- The bench's model takes an untagged configuration packet cut before byte
+  22 for a bypass header, where the RTL and the interface answer it with
+  error 1. No run of the bench sends one. ECO 1's bench patch corrects the
+  model and sends one in the config run.
 - The slice's descriptor ready depends on the partner slice's valid through two
   gates in the first merge stage, and so crosses the slice boundary twice.
   Flat timing of the top in the frozen outline (run "top frozen route") puts
