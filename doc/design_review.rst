@@ -275,13 +275,15 @@ mode were not examined by it. Removing an enable term (the pair stage's
 ECO 1: non-IP steering
 ======================
 
-The change of release 1.2 (*Lovebird-LRO ECO 1*) was checked in the same way
+ECO 1 (*Lovebird-LRO ECO 1*), now deferred, was checked in the same way
 before the ECO was written, from the requirements, the changed sections of the
 specification and the interface, and the ECO plan alone. Each case was worked
 through the documents, and the hash figures were computed from the keys and
 tuples that the interface gives. The IPv4 and IPv6 check vectors came out as
 the interface states them. Rows EC-1 to EC-15 come from that check, and EC-16
-from the testbench work that followed.
+from the testbench work that followed. The sections of the specification and
+the interface that it changed describe the design without ECO 1 again, and the
+tests named in these rows are those of its bench patch at commit e4ec27b.
 
 .. list-table::
    :header-rows: 1

@@ -150,9 +150,10 @@ Clocks and resets
 
 Either reset can be asserted alone. A core reset alone clears every core register, restarts the time at 0 and
 runs each slice's initialization sweep. ``ingress_tready`` and
-``refill_ready`` stay low until the 260th ``clk_core`` edge after the release,
-and ``descriptor_valid`` is low from the assertion, so no port accepts a
-transfer while the logic behind it is in reset. Open descriptors and the
+``refill_ready`` are low from the assertion until the 260th ``clk_core`` edge
+after the release, so no port accepts a transfer while the logic behind it is
+in reset. ``descriptor_valid`` falls at the first ``clk_core`` edge after the
+assertion, so a record taken at that edge leaves whole. Open descriptors and the
 buffer pointers that the block holds are lost, and the host must take back
 every pointer that has not returned on a transferred descriptor. A reference
 reset alone stops the ticks, so the time holds and nothing expires while
@@ -163,8 +164,8 @@ transfer after each.
 
 ``clk_core`` must run while ``rst_core_n`` is low, because every flip-flop
 other than the synchronizers resets synchronously, and the reset holds the
-slices' clock gates open for it. The testbench holds the core reset for at
-least 16 ``clk_core`` cycles, and a shorter one has not been simulated.
+slices' clock gates open for it. The shortest core reset with the full effect
+is one ``clk_core`` cycle.
 ``test_mode`` must be 0 in operation. With
 ``test_mode`` at 1 the synchronizers are bypassed and the reset pins drive the
 resets directly.
@@ -275,8 +276,11 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100
 MHz. Every flip-flop is on a chain except the four of the two reset
 synchronizers, and every clock gate's test enable is on ``scan_en``. The
 chains are stitched by location and run through the slices' own chains. No
-chain mixes the two clocks. The chains of the last routed top have no lockup
-latches.
+chain mixes the two clocks. The scan step puts a ``DLLx1`` lockup latch at
+each step of a top chain to another branch of ``clk_core`` (between gated
+branches, between the top's registers and a slice, or between slices), beside
+the element before the step and clocked by that element's clock. The chains of
+the release 1.1 top hold 520 of these latches.
 
 .. list-table::
    :header-rows: 1

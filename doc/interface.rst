@@ -397,40 +397,21 @@ x SLICES) >> 16``.
      - Addresses (source, destination)
      - Ports (source, destination)
    * - 0x0800
-     - from the header when present, else zeros (8 bytes)
+     - from the header when both addresses are present, else zeros (8 bytes)
      - from the header when version and IHL are 0x45, the packet is not a
-       fragment, the protocol is 6 or 17 and the ports are present, else zeros
-       (4 bytes)
+       fragment, the protocol is 6 or 17 and both ports are present, else
+       zeros (4 bytes)
    * - 0x86DD
-     - from the header when present, else zeros (32 bytes)
-     - from the header when the version is 6, the next header is 6 or 17 and the
-       ports are present, else zeros (4 bytes)
-   * - any other, or not present, except a configuration packet
-     - destination MAC address, then source MAC address (bytes 0 to 11 in packet
-       order), each byte whose keep bit is 0 taken as zero (12 bytes)
-     - none
-
-The last row takes every header that is not a configuration packet (untagged,
-EtherType 0x88B5) and whose EtherType is neither 0x0800 nor 0x86DD. It includes
-these headers:
-
-- a header whose EtherType is not present (byte 13 not present, or tagged and
-  byte 17 not present)
-- a header with a second tag
-- a tagged header with inner EtherType 0x88B5
-
-Every header in the last row is a bypass header. Its MAC bytes are all present
-unless it is shorter than 12 bytes. A header of *n* bytes, *n* below 12, puts
-bytes 0 to *n* - 1 into the tuple and zeros in place of the others. A header
-with EtherType 0x0800 or 0x86DD whose addresses are not present is hashed over
-zeros by the first two rows, so it goes to flow 0 of slice 0. In release 1.1
-the tuple of every header in the last row was all zeros, so all of them went to
-flow 0 of slice 0.
+     - from the header when both addresses are present, else zeros (32 bytes)
+     - from the header when the version is 6, the next header is 6 or 17 and
+       both ports are present, else zeros (4 bytes)
+   * - any other
+     - zeros (8 bytes)
+     - zeros (4 bytes)
 
 Data headers and bypass headers use the same tuple, so one TCP flow stays in one
-slice and keeps its order. The headers of one MAC pair that fall in the last row
-also stay in one slice, on one flow index, and keep their order, whatever their
-EtherType and VLAN.
+slice and keeps its order. Every header in the last row, and every header whose
+addresses are not present, is hashed over zeros and goes to flow 0 of slice 0.
 
 The key digest runs over two bytes followed by the same tuple, with the digest
 key. The first byte is {tagged, IPv6, 0, 0, VLAN ID bits 11 to 8} and the second
@@ -471,14 +452,6 @@ against untagged, therefore have different digests.
      - 0x40207D3D
      - 317, 2
      - 0xAB6BD9D4
-   * - EtherType 0x0806 from 00:25:90:12:34:56 to 00:1b:21:3a:4f:50, untagged
-     - 0xE59D8BBB
-     - 443, 7
-     - 0x5B0016EF
-   * - EtherType 0x88CC from 3c:fd:fe:a5:0b:72 to 01:80:c2:00:00:0e, untagged
-     - 0x54AFD3C1
-     - 449, 2
-     - 0xCD3DECE9
 
 
 Records
@@ -769,7 +742,8 @@ Registers
      - headers
      - RO
      - 0
-     - data headers accepted (configuration packets excluded), wrapping
+     - headers steered to a slice, bypass headers included (configuration
+       packets excluded), wrapping
    * - 0x024
      - bypasses
      - RO
@@ -810,9 +784,10 @@ counter counts a header when it is steered to its slice.
 A write to control, size limit or timeout applies to all headers behind the
 configuration packet and to none ahead of it. A write to control with bit 2 set
 also starts a flush, and the written bits 1:0 take effect as for any control
-write. A write to the time register moves the time base at once. Timer closes
-are specified only for time writes made while no flow is linked, that is, after
-a core reset and before the first data header.
+write. A write to the time register moves the time base when the block makes
+the packet's response, between the packet's acceptance and the transfer of that
+response. Timer closes are specified only for time writes made while no flow is
+linked, that is, after a core reset and before the first data header.
 
 
 Requests that meet
@@ -852,9 +827,9 @@ earlier bucket comes round (see the specification, Timer engine).
 A configuration read against traffic
 ------------------------------------
 
-The header counter counts exactly the data headers accepted before the packet. A
-descriptor counter or the time returns a value between the one at the acceptance
-of the packet and the one at the transfer of its response.
+The header counter counts exactly the headers, bypass headers included, accepted
+before the packet. A descriptor counter or the time returns a value between the
+one at the acceptance of the packet and the one at the transfer of its response.
 
 Refill against pops on one ring
 -------------------------------
@@ -885,10 +860,8 @@ The order is free. Records of one slice leave in the
 order the slice made them, so the records of a flow keep their order. Records of
 different slices have no order between them. Bypass descriptors follow the same
 rule. Those of one five-tuple come from one slice and keep their order, and so
-do those of one MAC pair whose EtherType, the inner one when tagged, is neither
-0x0800 nor 0x86DD (see Hashes). An IPv4 or IPv6 header and a non-IP header of the
-same MAC pair can come from different slices and then have no order between
-them.
+do those of all headers hashed over zeros (see Hashes), which all come from
+slice 0.
 
 First access after a reset
 --------------------------

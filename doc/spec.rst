@@ -4,9 +4,8 @@ Lovebird-LRO specification
 
 Lovebird-LRO coalesces the payloads of UDP flows into host descriptors for one
 400 Gb/s receive path of the NIC. It takes one packet header per cycle from the
-header parser, hashes the header's five-tuple (the MAC addresses of a non-IP
-header), steers it to one of eight slices and merges the slices' descriptors
-onto one stream toward the DMA queue manager.
+header parser, hashes the header's five-tuple, steers it to one of eight slices and merges
+the slices' descriptors onto one stream toward the DMA queue manager.
 Each slice owns 512 direct-mapped flows and closes a descriptor on size, an RTP
 sequence gap, a key collision, timer expiry or a flush. The block is built in
 ASAP7 for 1.0 GHz at the slow corner.
@@ -93,12 +92,8 @@ The ingress register holds the beat, its keep bits and the payload handle. In
 the cycle after a header is accepted, the parser finds the VLAN tag, classifies
 the header and builds the 36-byte hash tuple from the registered beat. An IPv4
 or IPv6 header puts its addresses and then its ports into the tuple, or zeros
-where a field is absent or not used. Every other header puts bytes 0 to 11, its
-destination and source MAC addresses, into the first 12 bytes of the tuple, with
-each byte whose keep bit is 0 cleared, and zeros into the rest. This includes a
-header too short to show its EtherType, a header with a second tag and a tagged
-header with inner EtherType 0x88B5. A configuration packet keeps a tuple of
-zeros, since it goes to no slice. The exact fields, the keys and the check
+where a field is absent or not used. Every other header, and a configuration
+packet, has a tuple of zeros. The exact fields, the keys and the check
 vectors are given in *Lovebird-LRO interface*, Hashes.
 
 Both Toeplitz networks take the tuple, and the digest network takes the VLAN
@@ -108,14 +103,10 @@ The XOR of each group is registered in the parse register, and the hash stage
 joins the groups, computes the slice and registers the flow index, the slice and
 the digest.
 
-Release 1.1 hashed every header other than IPv4 and IPv6 over a tuple of zeros,
-so all non-IP traffic went to flow 0 of slice 0. Because one slice takes one
-insert every two cycles, non-IP traffic was accepted at no more than one header
-every two cycles, and the full steering buffer of slice 0 held ingress for every
-slice. Release 1.2 (ECO 1) hashes them over their MAC addresses, configuration
-packets apart, so non-IP traffic spreads over the slices as IP traffic does. The
-non-IP headers of one MAC pair all go to one slice and one flow index and keep
-their order. IPv4 and IPv6 headers are hashed exactly as in release 1.1.
+All non-IP traffic therefore goes to flow 0 of slice 0. Because one slice takes
+one insert every two cycles, non-IP traffic is accepted at no more than one
+header every two cycles, and the full steering buffer of slice 0 then holds
+ingress for every slice.
 
 
 Floorplan
@@ -234,10 +225,10 @@ escapes, 650 wires need 36 um, which is rounded to 40 um. The spine's registers
 and merges fill about a third of its area.
 
 The keep-out for the die's thermal and process monitor is the 40 x 40 um square
-at the northeast corner (x = 472 to 512, y = 216 to 256). It is a placement
-blockage and a routing blockage on M1 to M7, and slice 3 ends 4 um west of it.
-It takes 16% of the east edge, and the descriptor and refill pins lie well below
-it.
+at the northeast corner (x = 494.60 to 534.60 um and y = 227.30 to 267.30 um in
+the outline of record). It is a placement blockage and a routing blockage on M1
+to M7, and slice 3 ends 14.54 um west of it. It takes 15% of the east edge, and
+the descriptor and refill pins lie well below it.
 
 The west end column holds the ingress register, the parser and the hash. The
 east end column below the keep-out holds the egress register, the refill
@@ -324,8 +315,7 @@ same netlist and stages (run "slice at 53%" in ``runs/``). Global route had no
 overflow, with 47.0% of the M2 and 52.1% of the M3 tracks in use, and read
 WNS -9.7 ps at SS on the timer's clock-gate enables and hold +9.6 ps. Its
 detailed route, stopped after two passes, left 963 violations where the routed
-slice had 924 at the same pass. The outline is proposed on that evidence. It is
-not yet the outline of record.
+slice had 924 at the same pass. The outline is proposed on that evidence.
 
 Power grid and IR drop
 ----------------------
@@ -1033,10 +1023,10 @@ Each segment that is added to an open descriptor (segment 2 onward) puts its
 flow index and handle into the slice's handle pack, in arrival order. The pack
 holds up to three entries. It leaves as one handle record when it holds three,
 and before any descriptor of a flow that has an entry in it, whatever closes
-that descriptor. It is never sent on its own otherwise, so a partial pack can
-wait indefinitely. This is safe because every close that sends it comes from an
-insert, a tick or a flush marker, and each of these opens the slice's clock
-gate.
+that descriptor (a bypass descriptor does not send it). It is never sent on its
+own otherwise, so a partial pack can wait indefinitely. This is safe because
+every close that sends it comes from an insert, a tick or a flush marker, and
+each of these opens the slice's clock gate.
 
 At the head of the queue, each descriptor (reasons size to bypass) takes the
 next host buffer pointer, which the slice prefetches from its free ring into a
@@ -1343,6 +1333,13 @@ take the egress first, which adds one edge. The requirement of 14 cycles holds
 in that case too. A handle record of the same flow sent just ahead of the
 descriptor is a record ahead of it, not part of this count.
 
+An oversize segment that closes an open descriptor with appended segments makes
+three records, which leave on consecutive edges: the handle record, the closed
+descriptor within 14 edges of the acceptance and the segment's own descriptor on
+the next edge, up to 15. The requirement of 14 cycles counts the descriptor that
+the header closes, and the segment's own descriptor follows on the next edge
+because the egress carries one record a cycle.
+
 Insert rate
 -----------
 
@@ -1350,18 +1347,12 @@ The top accepts one header per cycle. Each slice takes one insert per slot of
 two cycles, so eight slices take up to four inserts a cycle and six slices
 three, which covers uneven hashing. A run of headers to one slice fills that
 slice's steering buffer and skid stages by half a header a cycle, and
-``ingress_tready`` falls once they are full, after about 16 headers.
+``ingress_tready`` falls once they are full, after 11 to 13 headers.
 
-Non-IP headers are steered by their MAC addresses (Parse and hash), so non-IP
-traffic of many MAC pairs is accepted at one header a cycle, as IP traffic is,
-while the egress is free for its bypass records (Egress rate). The non-IP
-headers of one MAC pair, like those of one five-tuple, all go to one slice and
-are taken at one every two cycles, or 8 in 18 cycles while the engine waits for
-their bank. Few pairs spread no better than few five-tuples do. One pair at
-line rate holds ingress as in release 1.1, and two or three pairs of equal rate
-land on fewer slices than they need about once in eight and once in three
-times. Because the Toeplitz hash is linear in its input, source addresses that
-differ in a few low bits can also share a slice.
+Non-IP headers all go to slice 0 (Parse and hash), like the headers of one
+five-tuple, so they are taken at one every two cycles, or 8 in 18 cycles while
+the engine waits for their bank, and at line rate they hold ingress for every
+slice.
 
 A slice sustains one insert every two cycles while it expires and flushes, as
 long as its inserts use both banks. The engine then waits for a bank only for
@@ -1384,12 +1375,8 @@ third of a handle record and its share of a descriptor. At the default limit,
 1,472-byte payloads fill a descriptor with 44 segments, 15.7 records for 44
 headers, so one header a cycle uses 0.36 of the egress and leaves 0.64 for timer
 closes. Headers that each close a descriptor, such as bypass traffic, use the
-whole egress at one header a cycle. Non-IP traffic at line rate is therefore
-accepted at one header a cycle only while no timer close, flush or response
-competes for the egress, ``descriptor_ready`` stays high and the host refills
-one buffer pointer a cycle, since each bypass descriptor takes one. A bypass
-insert touches no flow word, so the key digest of a non-IP header is never
-compared with a flow's key.
+whole egress at one header a cycle. A bypass insert touches no flow word, so
+its key digest is never compared with a flow's key.
 
 
 Design for test
@@ -1424,12 +1411,15 @@ slice's ``scan_out`` and never on the first stage of the tick synchronizer. No
 chain mixes the two clock domains. The scan flip-flops have only an inverting
 output, so a chain inverts the data that it shifts when its length is odd.
 
-Chains cross between gated branches of ``clk_core``, between the top's
-registers and a slice, and between slices, without lockup latches. The top's
-tree clocks the slices' registers at the same mean time as its own (Clock
-distribution), so each crossing is an ordinary hold path at the 10 ns shift
-period and is repaired like any other. A shift simulation flushes a pattern
-through each chain at both levels.
+The scan step puts a lockup latch (``DLLx1``) at each step of a top chain to
+another branch of ``clk_core``, that is, between gated branches, between the
+top's registers and a slice, and between slices. Each latch is placed beside the
+element before the step and is clocked by that element's clock. It holds the
+shifted bit until that clock falls, so the step keeps about half of the 10 ns
+shift period as hold margin. The release 1.1 top has 520 of these latches. A
+slice's own chains have none, and hold repair covers their steps between gated
+branches. A shift simulation flushes a pattern through each chain at both
+levels.
 
 
 Verification
@@ -1541,10 +1531,11 @@ specification.
      - input 480 ps, output 520 ps
    * - slice ports
      - as in Slice port budgets
-   * - slice core and utilization
-     - 100 x 104 um to start, 53% on the routed slice
+   * - slice die and utilization
+     - 98.28 x 101.52 um, 53% on the routed slice
    * - top outline
-     - 512 x 256 um (2:1), slices in two rows of four, pins facing the spine
+     - 534.60 x 267.30 um (2:1), slices in two rows of four, pins facing the
+       spine
    * - plain channels
      - at most 12 um
    * - keep-out
