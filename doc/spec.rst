@@ -1452,7 +1452,7 @@ steering, merge and time base around it.
    * - ``config``
      - every register, then a timeout change in traffic and a flush
    * - ``backpressure``
-     - a small refill pool recycled and the descriptor stream stalled
+     - a small refill pool recycled and the descriptor stream stalled; a pool of exactly ``SLICES`` pointers with a slow host, and a walk, a relink and a flush walk held by a full queue, with the descriptors opened meanwhile checked to close at *t + T* (``+test=timer_backlog`` runs these cases alone)
    * - ``resets``
      - each reset domain alone, from random register and memory values
    * - ``random`` (two seeds), ``wrap``

@@ -98,6 +98,27 @@ module lro_tb;
   longint      last_refill_serial[SLICES];
   logic        refill_hold = 1'b0;
 
+  // delay returned pointers by a host round trip
+  int          round_trip_low = 0;
+  int          round_trip_high = 0;
+  logic [63:0] returning[$];
+  longint      returning_due[$];
+
+  // watch the close time of chosen descriptors, keyed by handle
+  typedef struct {
+    int     slice;
+    int     flow;
+    int     timeout;
+    logic   exact;
+    logic   report;
+    longint open_low;
+    longint open_high;
+  } watch_t;
+
+  watch_t watched[int];
+  int     watched_closes = 0;
+  longint watched_lag_worst = 0;
+
   // trace the beats given while slice 0 alone can take one
   longint      trace_first = -1;
   longint      trace_end = -1;
@@ -254,6 +275,12 @@ module lro_tb;
       item = ingress_queue.pop_front();
       header = model.accept(item.beat.data, item.beat.keep, item.handle, cycle, progress, time_low(), time_high(),
                             item.probe);
+      // take the open time of a watched header at its acceptance
+      if (watched.exists(int'(item.handle))) begin
+        watched[int'(item.handle)].timeout = model.timeout;
+        watched[int'(item.handle)].open_low = time_low();
+        watched[int'(item.handle)].open_high = time_high();
+      end
       accepted_total++;
       if (gap_watch && cycle - last_accept_cycle > accept_gap_worst) accept_gap_worst = cycle - last_accept_cycle;
       last_accept_cycle = cycle;
@@ -289,6 +316,14 @@ module lro_tb;
       refill_serial++;
       void'(pool.pop_front());
     end
+    // give back pointers whose host round trip has ended
+    for (int i = returning.size() - 1; i >= 0; i--) begin
+      if (returning_due[i] <= cycle) begin
+        pool.push_back(returning[i]);
+        returning.delete(i);
+        returning_due.delete(i);
+      end
+    end
     if (!(refill_valid && !refill_ready)) begin
       refill_valid <= 1'b0;
       if (pool.size() > 0 && !refill_hold) begin
@@ -315,6 +350,10 @@ module lro_tb;
         check_pointer(record);
       end
       model.check_record(record, cycle, progress, time_high());
+      if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] != REASON_HANDLES &&
+          watched.exists(int'(record[RECORD_HANDLE_LSB+:24]))) begin
+        check_watched(record);
+      end
       if (model.time_read && ref_ps > 1000 && cycle - last_tick_cycle > 100 && divider + 100 < 625) begin
         settle_time(model.time_read_value);
       end
@@ -433,7 +472,44 @@ module lro_tb;
     end
     last_refill_serial[slice] = given_pointers[pointer];
     given_pointers.delete(pointer);
-    pool.push_back(pointer);
+    if (round_trip_high == 0) begin
+      pool.push_back(pointer);
+    end else begin
+      returning.push_back(pointer);
+      returning_due.push_back(cycle + $urandom_range(round_trip_high - 1, round_trip_low - 1));
+    end
+  endfunction
+
+  // Check that a watched descriptor closed by timer in the walk of the tick to its deadline. A close
+  // transferred in microsecond X comes from the walk of X or an earlier one, so the time at the transfer
+  // bounds the walk from above. An open near a tick may take the earlier time, as the push time allows.
+  function automatic void check_watched(logic [127:0] record);
+    int     handle = int'(record[RECORD_HANDLE_LSB+:24]);
+    watch_t entry = watched[handle];
+    int     reason = int'(record[RECORD_REASON_LSB+:3]);
+    longint closed = time_high();
+    string  where;
+    where = $sformatf("slice %0d flow %0d, opened at time %0d with timeout %0d", entry.slice, entry.flow,
+                      entry.open_low, entry.timeout);
+    watched.delete(handle);
+    watched_closes++;
+    if (int'(record[RECORD_SLICE_LSB+:3]) != entry.slice || int'(record[RECORD_FLOW_LSB+:9]) != entry.flow) begin
+      fail($sformatf("%s: its descriptor left as slice %0d flow %0d", where, record[RECORD_SLICE_LSB+:3],
+                     record[RECORD_FLOW_LSB+:9]));
+    end else if (reason != REASON_TIMER) begin
+      fail($sformatf("%s: closed with reason %0d, expected a timer close", where, reason));
+    end else if (closed < entry.open_low + entry.timeout) begin
+      fail($sformatf("%s: timer close at time %0d, before the walk of %0d", where, closed,
+                     entry.open_low + entry.timeout));
+    end else if (entry.exact && closed > entry.open_high + entry.timeout) begin
+      fail($sformatf("%s: timer close at time %0d, after the walk of %0d", where, closed,
+                     entry.open_high + entry.timeout));
+    end else if (entry.report) begin
+      note($sformatf("%s: timer close at time %0d", where, closed));
+    end
+    if (closed - entry.open_high - entry.timeout > watched_lag_worst) begin
+      watched_lag_worst = closed - entry.open_high - entry.timeout;
+    end
   endfunction
 
   function automatic void finish_now();
@@ -516,11 +592,15 @@ module lro_tb;
     end
   endtask
 
-  function automatic void fill_pool(int count, int salt);
-    pool.delete();
-    for (int i = 0; i < count; i++) begin
+  function automatic void add_pointers(int first, int count, int salt);
+    for (int i = first; i < first + count; i++) begin
       pool.push_back({16'hB0F0, 16'(salt), 32'(i * 64)});
     end
+  endfunction
+
+  function automatic void fill_pool(int count, int salt);
+    pool.delete();
+    add_pointers(0, count, salt);
   endfunction
 
   function automatic void note(string message);
@@ -571,6 +651,9 @@ module lro_tb;
     model.reset();
     foreach (given_pointers[pointer]) pool.push_back(pointer);
     given_pointers.delete();
+    foreach (returning[i]) pool.push_back(returning[i]);
+    returning.delete();
+    returning_due.delete();
     foreach (last_refill_serial[i]) last_refill_serial[i] = -1;
   endtask
 
@@ -1215,8 +1298,10 @@ module lro_tb;
     longint start_time;
     longint timers_before;
     longint low_cycle;
-    max_cycles = 150000;
-    startup(64);
+    max_cycles = 260000;
+    startup(SLICES);
+    check_smallest_pool(SLICES - 1);
+    add_pointers(SLICES, 64 - SLICES, seed);
     config_write(REG_SIZE_LIMIT, 3000);
     config_write(REG_TIMEOUT, 5);
     drain_queue();
@@ -1272,7 +1357,12 @@ module lro_tb;
       model.report_open(8);
     end
 
+    check_held_walk(6);
+    check_held_relink(6);
+
     note("descriptor_ready low through an expiry");
+    config_write(REG_TIMEOUT, 5);
+    drain_queue();
     start_time = time_low();
     for (int i = 0; i < 256; i++) begin
       send(flow_beat(i % SLICES, 2 * i, 100 + i));
@@ -1304,6 +1394,223 @@ module lro_tb;
       for (int s = 0; s < SLICES; s++) expect_closed(s, 2 * step - 1, "opened before the stall");
     end
     flush_and_wait("stalled expiry");
+    check_held_flush(6);
+    finish_run(60000);
+  endtask
+
+  // Send a data header that opens a descriptor on an unlinked flow, and watch when it closes
+  function automatic void send_watched(int slice, int flow, logic exact, logic report, int which = 0);
+    watched[next_handle] = '{slice: slice, flow: flow, timeout: 0, exact: exact, report: report, open_low: 0,
+                             open_high: 0};
+    send(flow_beat(slice, flow, 100, which));
+  endfunction
+
+  function automatic void expect_watched_closed(string what);
+    foreach (watched[handle]) begin
+      fail($sformatf("%s: slice %0d flow %0d, opened at time %0d, still open at time %0d", what,
+                     watched[handle].slice, watched[handle].flow, watched[handle].open_low, time_low()));
+    end
+    watched.delete();
+  endfunction
+
+  task automatic wait_tick(int offset);
+    longint mark = last_tick_cycle;
+    while (last_tick_cycle == mark) @(posedge clk_core);
+    cycles(offset);
+  endtask
+
+  task automatic wait_into(longint target, int offset);
+    wait_time(target);
+    cycles(offset);
+  endtask
+
+  // Leave a slice without pointers and hold the egress, with a set number of bypass records in the
+  // slice's queue. Bypass records leave until the slice has used up its pointers, and the rest wait.
+  task automatic hold_queue(int slice, int records);
+    int waiting;
+    refill_hold = 1'b1;
+    while (model.bypasses.size() == 0) begin
+      for (int i = 0; i < 8; i++) send(packet::tcp(table4.key(slice, 480 + i)));
+      drain_queue();
+      cycles(200);
+    end
+    waiting = model.bypasses.size();
+    if (waiting > records) fail($sformatf("slice %0d holds %0d bypass records, not %0d", slice, waiting, records));
+    ready_force_low = 1'b1;
+    for (int i = waiting; i < records; i++) send(packet::tcp(table4.key(slice, 480 + i % 8)));
+    drain_queue();
+    note($sformatf("slice %0d without pointers and descriptor_ready low, %0d bypass records in its queue", slice,
+                   records));
+  endtask
+
+  function automatic void release_queue();
+    refill_hold = 1'b0;
+    ready_force_low = 1'b0;
+    note("descriptor_ready and refill released");
+  endfunction
+
+  // Run one slice on the smallest pool that cannot hang, with a slow host and the egress free. One
+  // pointer circulates for the slice, so bypass headers sent as fast as their records leave keep its
+  // queue one or two entries short of full. Its walks wait for room through the stream, while inserts,
+  // which need one entry, go on. Each round opens two flows whose walk falls in the stream, then opens
+  // a flow every 400 cycles of it.
+  task automatic check_smallest_pool(int slice);
+    longint start_time;
+    int     flow = 0;
+    note($sformatf("pool of %0d pointers, host round trip 1 to 200 cycles, every header to slice %0d", SLICES,
+                   slice));
+    round_trip_low = 1;
+    round_trip_high = 200;
+    watched_closes = 0;
+    watched_lag_worst = 0;
+    for (int timeout = 2; timeout <= 5; timeout++) begin
+      note($sformatf("smallest pool: flows opened with timeout %0d through 7 us of bypass headers", timeout));
+      config_write(REG_TIMEOUT, timeout);
+      drain_queue();
+      wait_tick(100);
+      start_time = time_low();
+      for (int i = 0; i < 2; i++) begin
+        send_watched(slice, flow, 1'b0, 1'b0);
+        flow++;
+      end
+
+      // keep 15 bypass records outstanding from the microsecond before their walk
+      wait_into(start_time + timeout - 1, 300);
+      for (int i = 0; i < 7000; i++) begin
+        if (i % 400 == 200) begin
+          send_watched(slice, flow, 1'b0, 1'b0);
+          flow++;
+        end
+        if (model.bypasses.size() + ingress_queue.size() < 15) send(packet::tcp(table4.key(slice, 400 + i % 8)));
+        @(posedge clk_core);
+      end
+      drain_queue();
+      wait_drained(60000);
+    end
+    expect_watched_closed("smallest pool");
+    note($sformatf("smallest pool: %0d timer closes checked, the latest %0d us after its deadline",
+                   watched_closes, watched_lag_worst));
+    if (watched_lag_worst < 1) fail("smallest pool: no close came late, so the walks never waited for pointers");
+    round_trip_high = 0;
+    cycles(250);
+  endtask
+
+  // Hold the walk of a bucket at its first visit for four microseconds, and open descriptors meanwhile
+  task automatic check_held_walk(int slice);
+    longint start_time;
+    note($sformatf("slice %0d: a walk held at its first visit by a full queue", slice));
+    config_write(REG_TIMEOUT, 6);
+    drain_queue();
+    wait_tick(100);
+    start_time = time_low();
+    for (int f = 0; f < 8; f++) send(flow_beat(slice, 100 + f, 100));
+    drain_queue();
+
+    // fill the queue to two entries short of full before the walk of start + 6
+    wait_into(start_time + 4, 150);
+    hold_queue(slice, 14);
+
+    // open two flows in mid-microsecond at start + 7 to start + 9
+    for (int step = 7; step < 10; step++) begin
+      wait_into(start_time + step, 300);
+      send_watched(slice, 110 + 2 * (step - 7), 1'b1, 1'b1);
+      send_watched(slice, 111 + 2 * (step - 7), 1'b1, 1'b1);
+      drain_queue();
+    end
+    wait_into(start_time + 10, 300);
+    release_queue();
+    wait_into(start_time + 16, 300);
+    expect_watched_closed("held walk");
+    wait_drained(20000);
+  endtask
+
+  // Hold a walk at its relinks for four microseconds. Each round sends the last bypass record two
+  // cycles later into the walk, so the queue runs out of room at another step of the relinks.
+  task automatic check_held_relink(int slice);
+    longint start_time;
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("slice %0d: a walk of 40 relinks held by a full queue, round %0d", slice, round));
+      config_write(REG_TIMEOUT, 3);
+      drain_queue();
+      wait_tick(100);
+      start_time = time_low();
+      for (int f = 0; f < 40; f++) send(flow_beat(slice, 200 + f, 100));
+      drain_queue();
+
+      // reopen each by a collision with a longer timeout, so it stays in bucket start + 3, and push one
+      // fresh flow with that timeout, which the push register then keeps
+      wait_into(start_time + 1, 100);
+      config_write(REG_TIMEOUT, 12);
+      for (int f = 0; f < 40; f++) send_watched(slice, 200 + f, 1'b1, 1'b0, 1);
+      send_watched(slice, 240, 1'b1, 1'b1);
+      drain_queue();
+
+      // fill the queue to three entries short of full, and send the last record into the walk
+      wait_into(start_time + 2, 150);
+      hold_queue(slice, 13);
+      if (time_high() != start_time + 2) fail("held relink: the queue was not filled before the walk");
+      wait_tick(40 + 2 * round);
+      send(packet::tcp(table4.key(slice, 490)));
+
+      // open two flows in mid-microsecond at start + 4 to start + 6
+      for (int step = 4; step < 7; step++) begin
+        wait_into(start_time + step, 300);
+        send_watched(slice, 250 + 2 * (step - 4), 1'b1, 1'b1);
+        send_watched(slice, 251 + 2 * (step - 4), 1'b1, 1'b1);
+        drain_queue();
+      end
+      wait_into(start_time + 7, 300);
+      release_queue();
+      wait_into(start_time + 18, 300);
+      expect_watched_closed("held relink");
+      wait_drained(20000);
+    end
+  endtask
+
+  // Hold a flush walk for four microseconds once it has passed the low flows. Its own closes of flows
+  // 300 to 399 fill the queue, so that the fresh flows below were visited before it waits.
+  task automatic check_held_flush(int slice);
+    longint start_time;
+    note($sformatf("slice %0d: a flush walk held by a full queue", slice));
+    config_write(REG_TIMEOUT, 8);
+    drain_queue();
+    wait_tick(100);
+    start_time = time_low();
+    for (int f = 0; f < 100; f++) send(flow_beat(slice, 300 + f, 100));
+    drain_queue();
+
+    // flush with the egress held
+    wait_into(start_time + 1, 100);
+    ready_force_low = 1'b1;
+    config_write(REG_CONTROL, 32'h7);
+    drain_queue();
+
+    // open two flows in mid-microsecond at start + 3 to start + 5
+    for (int step = 3; step < 6; step++) begin
+      wait_into(start_time + step, 300);
+      send_watched(slice, 10 + 2 * (step - 3), 1'b1, 1'b1);
+      send_watched(slice, 11 + 2 * (step - 3), 1'b1, 1'b1);
+      drain_queue();
+    end
+    wait_into(start_time + 6, 300);
+    ready_force_low = 1'b0;
+    note("descriptor_ready released");
+    wait_into(start_time + 14, 300);
+    expect_watched_closed("held flush");
+    wait_drained(20000);
+  endtask
+
+  // Run the timer cases of the backpressure run alone
+  task automatic run_timer_backlog();
+    string only;
+    max_cycles = 200000;
+    if (!$value$plusargs("timer_case=%s", only)) only = "all";
+    startup(SLICES);
+    if (only == "all" || only == "pool") check_smallest_pool(SLICES - 1);
+    add_pointers(SLICES, 64 - SLICES, seed);
+    if (only == "all" || only == "walk") check_held_walk(6);
+    if (only == "all" || only == "relink") check_held_relink(6);
+    if (only == "all" || only == "flush") check_held_flush(6);
     finish_run(60000);
   endtask
 
@@ -1991,6 +2298,7 @@ module lro_tb;
       "close_rules": run_close_rules();
       "config": run_config();
       "backpressure": run_backpressure();
+      "timer_backlog": run_timer_backlog();
       "resets": run_resets();
       "random": run_random(1'b0);
       "wrap": run_random(1'b1);
