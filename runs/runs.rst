@@ -432,6 +432,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - -
      - -
      - 272 cells added, 96 removed, 552 nets routed again
+   * - timer backlog
+     - 7949015, cases of 13c01dd
+     - lro_top
+     - bench on the earlier and the mended timer, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - backpressure 12 errors before, 0 after; held descriptors close at t + T
 
 Records:
 
@@ -484,6 +494,8 @@ Records:
 - ``release_1_1.rst``: release 1.1, ``make signoff RELEASE=1`` from a clean
   clone at commit 33f8809, with the ECO's flat hold mend, the targets of the
   hold-cell recovery, the comparison with release 1.0.1 and the second build.
-- ``eco1.rst``: the first runs of ECO 1 of release 1.2: the frozen rebuild of
+- ``timer_backlog.rst``: the bench's timer-backlog cases on the slice timer
+  before and after the mend that lets a held walk give way to a tick.
+- ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.

@@ -140,6 +140,13 @@ report, a review or a failing test, given in its commit message:
   with the timeout written before each) failed on the frozen RTL: insert swaps
   followed each other, the push time stayed behind the time base, and
   descriptors got deadlines more than 1 us early.
+- A timer walk, relink or flush walk that waits for queue room or a bank
+  gives way to a tick or a time write, so the push time and the push-head
+  reload follow the tick; a relink that gives way reads its target heads
+  again. The bench's timer-backlog cases (`+test=backpressure`, or
+  `+test=timer_backlog` alone) failed on the earlier RTL: while a full queue
+  held a walk, descriptors that opened took their deadlines from the tick at
+  which the walk stopped and closed up to 4 us early (run "timer backlog").
 
 ## Using the repository
 
@@ -183,6 +190,12 @@ fixed (default 8), since the thread count is a stage input.
   22 for a bypass header, where the RTL and the interface answer it with
   error 1. No run of the bench sends one. ECO 1's bench patch corrects the
   model and sends one in the config run.
+- An insert whose timeout needs another push bucket waits for the reload,
+  which the engine makes only from its idle state. While a walk, relink or
+  flush walk waits for queue room, such an insert waits with it, which can be
+  far longer than the four slots that the specification gives (*Lovebird-LRO
+  specification*, Wheel and push). The reload after a tick does not wait. No
+  bench case changes the timeout while a walk is held.
 - The slice's descriptor ready depends on the partner slice's valid through two
   gates in the first merge stage, and so crosses the slice boundary twice.
   Flat timing of the top in the frozen outline (run "top frozen route") puts
