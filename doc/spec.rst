@@ -1022,8 +1022,9 @@ records that it can make.
 Each segment that is added to an open descriptor (segment 2 onward) puts its
 flow index and handle into the slice's handle pack, in arrival order. The pack
 holds up to three entries. It leaves as one handle record when it holds three,
-and before any descriptor of a flow that has an entry in it, whatever closes
-that descriptor (a bypass descriptor does not send it). It is never sent on its
+and directly before any descriptor of a flow that has an entry in it, as the
+slice's record ahead of it, whatever closes that descriptor (a bypass
+descriptor does not send it). It is never sent on its
 own otherwise, so a partial pack can wait indefinitely. This is safe because
 every close that sends it comes from an insert, a tick or a flush marker, and
 each of these opens the slice's clock gate.
@@ -1461,7 +1462,8 @@ steering, merge and time base around it.
      - the cases raised in the design review
 
 Mutation and coverage are judged by the sign-off runs on the RTL of each
-level. The following mutants survive every run, because no check that this
+level. The draw follows the netlist, so a change to the RTL can draw other
+mutants. The following mutants of the present draws survive every run, because no check that this
 specification supports can tell them apart from the design.
 
 .. list-table::
@@ -1492,12 +1494,6 @@ specification supports can tell them apart from the design.
      - a list-end term of the walk for an unlinked flow (#5)
      - The wheel's invariant rules the case out. The timer's assertion that a
        walked flow is linked holds in every run.
-   * - slice
-     - the swap condition stuck at 0 for the push-time update (#109)
-     - The push time changes for one cycle when an insert's reload meets a
-       tick or a time write, to a deadline that this specification allows
-       (1 us early after a tick) or in a case that it leaves open (a time
-       write with flows linked).
 
 A coarse clock gate's enable term stuck at 1 costs only power, so no run at
 the ports catches it. The power ratios would.

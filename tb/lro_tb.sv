@@ -133,6 +133,12 @@ module lro_tb;
   logic         order_enable = 1'b0;
   int           order_slices[$];
 
+  // follow each slice's partial handle records
+  logic         partial_waiting[SLICES] = '{default: 1'b0};
+  logic [127:0] partial_record[SLICES];
+  longint       handle_records = 0;
+  longint       partial_records = 0;
+
   // track resets
   localparam int READY_EDGE = 260;
   int     ready_edge = READY_EDGE;
@@ -349,6 +355,7 @@ module lro_tb;
       if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] inside {[1:6]}) begin
         check_pointer(record);
       end
+      if (!record[RECORD_TYPE]) check_pack_order(record);
       model.check_record(record, cycle, progress, time_high());
       if (!record[RECORD_TYPE] && record[RECORD_REASON_LSB+:3] != REASON_HANDLES &&
           watched.exists(int'(record[RECORD_HANDLE_LSB+:24]))) begin
@@ -512,9 +519,61 @@ module lro_tb;
     end
   endfunction
 
+  // List the flows of a handle record's entries
+  function automatic string pack_flows(logic [127:0] record);
+    string text;
+    if (record[HANDLES_COUNT_LSB+:2] == 2'd0) return "none";
+    text = $sformatf("%0d", record[HANDLES_ENTRY0_LSB+24+:9]);
+    for (int e = 1; e < int'(record[HANDLES_COUNT_LSB+:2]); e++) begin
+      text = $sformatf("%s %0d", text, record[HANDLES_ENTRY0_LSB-e*HANDLES_ENTRY_BITS+24+:9]);
+    end
+    return text;
+  endfunction
+
+  // Check that a handle record of fewer than three entries comes directly before a descriptor of one of its
+  // flows in the slice's own order. Only such a close sends a partial pack, and a bypass never does.
+  function automatic void check_pack_order(logic [127:0] record);
+    int    slice = int'(record[RECORD_SLICE_LSB+:3]);
+    int    reason = int'(record[RECORD_REASON_LSB+:3]);
+    int    flow = int'(record[RECORD_FLOW_LSB+:9]);
+    logic  match = 1'b0;
+    string follower;
+    if (partial_waiting[slice]) begin
+      partial_waiting[slice] = 1'b0;
+      if (reason inside {[REASON_SIZE:REASON_FLUSH]}) begin
+        for (int e = 0; e < int'(partial_record[slice][HANDLES_COUNT_LSB+:2]); e++) begin
+          if (int'(partial_record[slice][HANDLES_ENTRY0_LSB-e*HANDLES_ENTRY_BITS+24+:9]) == flow) match = 1'b1;
+        end
+      end
+      if (!match) begin
+        if (reason == REASON_HANDLES) begin
+          follower = $sformatf("a handle record of %0d entries (flows %s)", record[HANDLES_COUNT_LSB+:2],
+                               pack_flows(record));
+        end else if (reason == REASON_BYPASS) begin
+          follower = $sformatf("a bypass descriptor of flow %0d", flow);
+        end else begin
+          follower = $sformatf("a descriptor of flow %0d with reason %0d", flow, reason);
+        end
+        fail($sformatf("slice %0d: handle record of %0d entries (flows %s) followed by %s, %s", slice,
+                       partial_record[slice][HANDLES_COUNT_LSB+:2], pack_flows(partial_record[slice]), follower,
+                       "expected a descriptor of one of its flows"));
+      end
+    end
+    if (reason == REASON_HANDLES) begin
+      handle_records++;
+      if (record[HANDLES_COUNT_LSB+:2] < 2'd3) begin
+        partial_records++;
+        partial_waiting[slice] = 1'b1;
+        partial_record[slice] = record;
+      end
+    end
+  endfunction
+
   function automatic void finish_now();
     $display("[%0t] %s: %0d headers, %0d records, %0d descriptors checked, %0d errors", $time, test_name,
              accepted_total, records_total, model.descriptors_checked, model.errors);
+    $display("[%0t] %s: %0d handle records, %0d of them partial", $time, test_name, handle_records,
+             partial_records);
     $display("[%0t] %s: closes by size %0d, gap %0d, collision %0d, timer %0d, flush %0d, bypass %0d", $time,
              test_name, model.closes_sent[1], model.closes_sent[2], model.closes_sent[3], model.closes_sent[4],
              model.closes_sent[5], model.bypasses_sent);
@@ -655,6 +714,9 @@ module lro_tb;
     returning.delete();
     returning_due.delete();
     foreach (last_refill_serial[i]) last_refill_serial[i] = -1;
+
+    // A core reset can lose the descriptor behind a partial handle record that has already left.
+    foreach (partial_waiting[i]) partial_waiting[i] = 1'b0;
   endtask
 
   // Drain everything open, then give the verdict
@@ -669,6 +731,12 @@ module lro_tb;
     end
     model.audit(progress, time_low(), 1'b1);
     if (given_pointers.size() + pool.size() == 0) fail("every pointer lost");
+    foreach (partial_waiting[i]) begin
+      if (partial_waiting[i]) begin
+        fail($sformatf("slice %0d: handle record of %0d entries (flows %s) still without its descriptor at the end",
+                       i, partial_record[i][HANDLES_COUNT_LSB+:2], pack_flows(partial_record[i])));
+      end
+    end
     finish_now();
   endtask
 

@@ -167,8 +167,8 @@ fixed (default 8), since the thread count is a stage input.
 
 ## Known weaknesses
 
-- Six mutants survive every bench run (#9, #30, #96 and #104 at the top, #5
-  and #109 in the slice) because no check that the specification supports can
+- Five mutants survive every bench run (#9, #30, #96 and #104 at the top, #5
+  in the slice) because no check that the specification supports can
   tell them apart; its Verification section gives the reason for each.
 - A coarse clock gate's enable term stuck at 1 costs only power, so no bench
   run at the ports catches it; the power ratios would.
