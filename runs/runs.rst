@@ -442,6 +442,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - -
      - -
      - backpressure 12 errors before, 0 after; held descriptors close at t + T
+   * - release 1.2 candidate
+     - 13c01dd, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run; stopped in the top's detailed route
+     - +24.0
+     - 0
+     - +3.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,920.6; SIGNOFF PASS; 883 hold cells
 
 Records:
 
@@ -496,6 +506,9 @@ Records:
   hold-cell recovery, the comparison with release 1.0.1 and the second build.
 - ``timer_backlog.rst``: the bench's timer-backlog cases on the slice timer
   before and after the mend that lets a held walk give way to a tick.
+- ``release_1_2_candidate.rst``: ``make signoff RELEASE=1`` at 13c01dd, the
+  slice with the timer mend built and signed off with the release bars, the
+  top not finished.
 - ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.
