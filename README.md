@@ -20,8 +20,12 @@ databases. `signoff/pending` is empty.
 
 Release 1.2 is in progress. It mends the slice timer so that a walk held by a
 full descriptor queue no longer holds the push time (RTL changes after the
-freeze), and so hardens the slice and the top again. Until its release run
-signs both levels off, the figures below are release 1.1's.
+freeze), and so hardens the slice and the top again. In run "release 1.2
+candidate" at 13c01dd (`runs/release_1_2_candidate.rst`) the mended slice
+gave **SIGNOFF PASS** with `--release` (setup +24.0 ps, hold +3.5 ps, 883
+hold cells); the top was not finished in that run, so release 1.2 is not
+signed off. Until its release run signs both levels off, the figures below
+are release 1.1's.
 
 ECO 1, which hashes non-IP headers over their MAC addresses as an ECO on
 release 1.1's top (`doc/eco.rst`), is deferred. Its patches and scripts
