@@ -86,6 +86,16 @@ entries (flows 161), expected a descriptor of one of its flows``; only
 with the check (``--only mutants``, same draw) caught 29 of 30 and 20 of 20,
 #106 by ``close_rules``, and left only #5.
 
+Top
+===
+
+The top's build started at 22:17 on the routed slice views. Global route had
+no overflow, and the flow's timing there read a worst setup slack of +4.8 ps
+and a worst hold slack of +9.1 ps. The first pass of the detailed route took 54 minutes and left 15,303
+violations (14,961 in run "release 1.1"). The second pass, with the test
+command running beside it, was at 20% with 13,577 violations after 15
+minutes when the run was stopped.
+
 Not run
 =======
 
