@@ -80,6 +80,26 @@ closed early on the earlier timer; those with 2 and 3 passed.
 
 The survivors in ``lro_slice_timer.sv`` (#30, #96, #104) are the ones that the
 specification's Verification section already lists. None of the 50 drawn
-mutants touched the new logic. The check that fails when no close in the
-smallest-pool case comes late has not been seen to fail, and no case changes
-the timeout while a walk is held.
+mutants touched the new logic. No case changes the timeout while a walk is
+held.
+
+
+Checks seen to fail
+===================
+
+Two checks of the bench were run on spoiled copies of ``tb/lro_tb.sv`` at
+69d4607 (``signoff run signoff/lro_top.toml --only lock,design,bench -j 3``
+in scratch clones; the spoiled copies are not kept):
+
+- With the bypass stream of the smallest-pool case left out, so that its
+  queue never backs up, the backpressure run fails with "smallest pool: 76
+  timer closes checked, the latest 0 us after its deadline" and "ERROR
+  smallest pool: no close came late, so the walks never waited for
+  pointers"; the other bench items pass.
+- With the descriptors of the final drain withheld from the pack-order
+  check, so that the last partial handle record of a slice is never
+  followed, the single-slice run and both random runs fail at the end of
+  the run, for example "ERROR slice 0: handle record of 2 entries (flows 96
+  483) still without its descriptor at the end" (random, seed 2, five
+  slices). The workload run fails in its drain on a partial handle
+  record followed by another handle record, and at its end as well.
