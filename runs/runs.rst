@@ -452,6 +452,26 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 2,920.6; SIGNOFF PASS; 883 hold cells
+   * - release 1.2
+     - 69d4607, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +24.0
+     - 0
+     - +3.5 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,920.6; SIGNOFF PASS; figures equal to "release 1.2 candidate"
+   * - release 1.2
+     - 69d4607, clean clone
+     - lro_top
+     - GDS and hand-off; sign-off run not ended at the stop
+     - +25.6
+     - 0
+     - +3.0 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - own extraction; 1,803 hold cells at the tree, 535 at global route, 1 in the ECO
 
 Records:
 
@@ -509,6 +529,10 @@ Records:
 - ``release_1_2_candidate.rst``: ``make signoff RELEASE=1`` at 13c01dd, the
   slice with the timer mend built and signed off with the release bars, the
   top not finished.
+- ``release_1_2.rst``: ``make signoff RELEASE=1`` at 69d4607, the slice
+  signed off again, the top built and handed off, scan shift, the
+  four-state run and part of flat timing; the top's sign-off run not ended
+  at the stop.
 - ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.
