@@ -12,14 +12,12 @@ area. The ports, beat and record formats and registers are given in
 in *Lovebird-LRO specification*. This page gives what you need to place and
 connect the block.
 
-The outlines below are frozen. Release 1.2 changes one function of the top
-as an ECO on its routed database and is not yet signed off. This page
-describes release 1.1, commit 33f8809: ``make signoff RELEASE=1`` at that commit rebuilt both levels from a
+The outlines below are frozen. This page describes release 1.1, commit
+33f8809: ``make signoff RELEASE=1`` at that commit rebuilt both levels from a
 clean clone, signed both off with the release bars and wrote the hand-off
-views (run "release 1.1" in ``runs/``), and its figures are those quoted
-here. Positions that the pin and grid scripts derive from the outline are
-given here for the frozen one, and the exact shapes are those of the hand-off
-LEF.
+views (run "release 1.1" in ``runs/``), and its figures are those quoted here.
+Positions that the pin and grid scripts derive from the outline are given here
+for the frozen one, and the exact shapes are those of the hand-off LEF.
 
 
 Outline and placement
@@ -319,15 +317,11 @@ patterns are part of the hand-off.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the slice and of the top after ECO 1
-(``build/lro_top_eco1``, *Lovebird-LRO ECO 1*) into ``build/handoff/`` with
-``manifest.txt``, which lists each file with its size and SHA-256, the
-folder and commit it was built from and any tracked file that differed from
-that commit. The top's files keep the names ``lro_top.*``. The ECO keeps the
-frozen top's ports, pins, pin order, outline, clock tree and placement, which
-its sign-off configuration checks against the frozen database, so nothing
-changes at the ports. The views are built by make from the committed sources
-and are never committed.
+``make handoff`` writes the views of the slice and of the top into
+``build/handoff/`` with ``manifest.txt``, which lists each file with its size
+and SHA-256, the folder and commit it was built from and any tracked file that
+differed from that commit. The views are built by make from the committed
+sources and are never committed.
 
 .. list-table::
    :header-rows: 1

@@ -1348,7 +1348,7 @@ The top accepts one header per cycle. Each slice takes one insert per slot of
 two cycles, so eight slices take up to four inserts a cycle and six slices
 three, which covers uneven hashing. A run of headers to one slice fills that
 slice's steering buffer and skid stages by half a header a cycle, and
-``ingress_tready`` falls once they are full, after 11 to 13 headers.
+``ingress_tready`` falls once they are full, after 11 to 14 headers.
 
 Non-IP headers all go to slice 0 (Parse and hash), like the headers of one
 five-tuple, so they are taken at one every two cycles, or 8 in 18 cycles while
