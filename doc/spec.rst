@@ -944,8 +944,8 @@ of the flow shows a different state, the engine acts on the word it has just
 read. When the target bucket is the one in the push-head register, the relink
 goes through the register and not through the SRAM copy. The register does not
 load or write back a bucket whose heads the engine has read and not yet written.
-A relink that gives way to a tick (see Backlog) drops the heads that it has read
-and reads them again after the reload.
+A relink that gives way (see Backlog) drops the heads that it has read and reads
+them again after the reload.
 An insert and the engine that change the register in the same cycle always
 change different heads, because they use different banks in that slot.
 
@@ -1002,7 +1002,9 @@ without pointers, fills the slice's queue and so delays the walks. The walks
 that are due are all made once the queue drains. A walk, relink or flush walk
 that waits for queue room or for a bank gives way to each tick and each time
 write, so the push time and the push-head reload still follow the tick within
-the few cycles given in Wheel and push. A descriptor that opens during a backlog
+the few cycles given in Wheel and push. While it waits for room, it also gives
+way to an insert that needs another push bucket, so that insert waits at most
+the four slots given there. A descriptor that opens during a backlog
 therefore closes at its own deadline, or later if the backlog still holds the
 walk of that tick. If the backlog reaches 16,384
 us, deadlines can be judged ahead, and timer closes are no longer specified. A

@@ -1366,7 +1366,7 @@ module lro_tb;
     longint start_time;
     longint timers_before;
     longint low_cycle;
-    max_cycles = 260000;
+    max_cycles = 330000;
     startup(SLICES);
     check_smallest_pool(SLICES - 1);
     add_pointers(SLICES, 64 - SLICES, seed);
@@ -1426,7 +1426,12 @@ module lro_tb;
     end
 
     check_held_walk(6);
+    check_held_swap("walk", 5, 7);
     check_held_relink(6);
+
+    // Run the relink case ahead of every flush. The model judges a flush marker by each flow's present
+    // state, so a flow reopened after the marker by a collision reads as left open by that flush.
+    check_held_swap("relink", 5, 307);
 
     note("descriptor_ready low through an expiry");
     config_write(REG_TIMEOUT, 5);
@@ -1463,6 +1468,7 @@ module lro_tb;
     end
     flush_and_wait("stalled expiry");
     check_held_flush(6);
+    check_held_swap("flush", 5, 307);
     finish_run(60000);
   endtask
 
@@ -1668,17 +1674,136 @@ module lro_tb;
     wait_drained(20000);
   endtask
 
+  // Run the reference clock 100 times faster until three microseconds before a target time, so that a
+  // level-1 deadline comes within a few thousand cycles. Ticks then come every 10 cycles, as in the wrap
+  // run, and the last ones before the target at the usual rate again.
+  task automatic skip_to(longint target);
+    int kept = ref_ps;
+    note($sformatf("time base 100 times faster up to time %0d", target - 3));
+    ref_ps = kept / 100;
+    while (time_high() < target - 3) @(posedge clk_core);
+    ref_ps = kept;
+  endtask
+
+  // Hold a walk, a relink or a flush walk by a full queue, write the timeout in mid-microsecond and
+  // open 16 descriptors on fresh flows of the slice, whose inserts need the bucket of the new timeout
+  task automatic check_held_swap(string kind, int slice, int timeout);
+    string  what = $sformatf("held %s, timeout %0d", kind, timeout);
+    longint start_time;
+    longint write_time;
+    longint offered;
+    longint mark;
+    longint taken;
+    note($sformatf("slice %0d: timeout %0d written while a %s waits for queue room", slice, timeout,
+                   kind == "flush" ? "flush walk" : kind));
+    if (kind == "relink") begin
+      config_write(REG_TIMEOUT, 5);
+      drain_queue();
+      wait_tick(100);
+      start_time = time_low();
+      for (int f = 0; f < 40; f++) send(flow_beat(slice, 200 + f, 100));
+      drain_queue();
+
+      // reopen each by a collision with a longer timeout, so the walk of start + 5 relinks it
+      wait_into(start_time + 1, 500);
+      config_write(REG_TIMEOUT, 20);
+      for (int f = 0; f < 40; f++) send_watched(slice, 200 + f, 1'b1, 1'b0, 1);
+      drain_queue();
+
+      // fill the queue to three entries short of full, and send the last record into the relinks
+      wait_into(start_time + 4, 150);
+      hold_queue(slice, 13);
+      if (time_high() != start_time + 4) fail($sformatf("%s: the queue was not filled before the walk", what));
+      wait_tick(40);
+      send(packet::tcp(table4.key(slice, 490)));
+      write_time = start_time + 7;
+    end else if (kind == "flush") begin
+      config_write(REG_TIMEOUT, 8);
+      drain_queue();
+      wait_tick(100);
+      start_time = time_low();
+      for (int f = 0; f < 100; f++) send(flow_beat(slice, 300 + f, 100));
+      drain_queue();
+
+      // flush with the egress held, so the walk waits past flow 300
+      wait_into(start_time + 1, 100);
+      ready_force_low = 1'b1;
+      config_write(REG_CONTROL, 32'h7);
+      drain_queue();
+      write_time = start_time + 3;
+    end else begin
+      config_write(REG_TIMEOUT, 6);
+      drain_queue();
+      wait_tick(100);
+      start_time = time_low();
+      for (int f = 0; f < 8; f++) send(flow_beat(slice, 100 + f, 100));
+      drain_queue();
+
+      // fill the queue to two entries short of full before the walk of start + 6
+      cycles(500);
+      hold_queue(slice, 14);
+      write_time = start_time + 8;
+    end
+
+    // write the timeout about 400 cycles before a tick, then offer 16 headers at once
+    wait_into(write_time, 600);
+    config_write(REG_TIMEOUT, timeout);
+    drain_queue();
+    mark = accepted_total;
+    for (int f = 0; f < 16; f++) send_watched(slice, 20 + f, 1'b1, f == 0);
+    offered = cycle;
+    while (accepted_total - mark < 16 && cycle - offered < 1500) @(posedge clk_core);
+    taken = last_accept_cycle - offered;
+
+    // The reload takes at most four slots and the inserts one slot each, 2 * (4 + 16) = 40 cycles.
+    if (accepted_total - mark < 16) begin
+      fail($sformatf("%s: %0d of 16 headers taken in %0d cycles", what, accepted_total - mark, cycle - offered));
+    end else if (taken > 40) begin
+      fail($sformatf("%s: 16 headers taken %0d cycles after the first was offered, more than 40", what, taken));
+    end else begin
+      note($sformatf("%s: 16 headers taken in %0d cycles", what, taken));
+    end
+    if (kind == "flush") begin
+      ready_force_low = 1'b0;
+      note("descriptor_ready released");
+    end else begin
+      release_queue();
+    end
+
+    // close the relinked flows, then wait for the deadline of the 16
+    if (kind == "relink") wait_into(start_time + 22, 300);
+    if (timeout >= 256) begin
+      wait_into(write_time + 2, 300);
+      skip_to(write_time + timeout);
+    end
+    wait_into(write_time + timeout + 1, 300);
+    expect_watched_closed(what);
+    wait_drained(20000);
+  endtask
+
   // Run the timer cases of the backpressure run alone
   task automatic run_timer_backlog();
     string only;
-    max_cycles = 200000;
+    max_cycles = 340000;
     if (!$value$plusargs("timer_case=%s", only)) only = "all";
     startup(SLICES);
     if (only == "all" || only == "pool") check_smallest_pool(SLICES - 1);
     add_pointers(SLICES, 64 - SLICES, seed);
     if (only == "all" || only == "walk") check_held_walk(6);
+    if (only == "all" || only == "swap" || only == "swap_walk") begin
+      check_held_swap("walk", 5, 7);
+      check_held_swap("walk", 5, 307);
+    end
     if (only == "all" || only == "relink") check_held_relink(6);
+    if (only == "all" || only == "swap" || only == "swap_relink") begin
+      check_held_swap("relink", 5, 7);
+      check_held_swap("relink", 5, 307);
+    end
     if (only == "all" || only == "flush") check_held_flush(6);
+    if (only == "all" || only == "swap" || only == "swap_flush") begin
+      check_held_swap("flush", 5, 7);
+      check_held_swap("flush", 5, 307);
+    end
     finish_run(60000);
   endtask
 

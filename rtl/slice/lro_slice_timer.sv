@@ -283,11 +283,12 @@ module lro_slice_timer
 
   // A walk, flush or relink that waits for queue room or a bank gives way to a
   // tick or a time write, so inserts never take a deadline from a stale push
-  // time. Insert swaps do not count, because a relink that gave way to each
-  // could come back in the same slot phase every time and never get its bank.
+  // time. It gives way to an insert swap only while it waits for room, because
+  // a relink that gave way to each swap while it waits for a bank could come
+  // back in the same slot phase every time and never get its bank.
   logic give_way;
 
-  assign give_way = (time_moved || jump_pending) && !operation_valid && !engine_launch;
+  assign give_way = (time_moved || jump_pending || (swap_request && !room)) && !operation_valid && !engine_launch;
 
   // The flush ends with the visit that leaves both bank counts at zero.
   assign flush_bank = operation_flow[0];

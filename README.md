@@ -154,6 +154,12 @@ report, a review or a failing test, given in its commit message:
   `+test=timer_backlog` alone) failed on the earlier RTL: while a full queue
   held a walk, descriptors that opened took their deadlines from the tick at
   which the walk stopped and closed up to 4 us early (run "timer backlog").
+- While it waits for queue room, such a walk, relink or flush walk also gives
+  way to an insert that needs another push bucket. The bench's held-swap
+  cases (`+test=backpressure`, or `+test=timer_backlog +timer_case=swap`)
+  failed on the earlier RTL: after a timeout write behind a held walk, 16
+  headers to the slice were taken 391 to 398 cycles after the first was
+  offered, at the next tick, against 40 (run "insert swap").
 
 ## Using the repository
 
@@ -193,16 +199,14 @@ fixed (default 8), since the thread count is a stage input.
   (`make eco1-before` at e4ec27b, `runs/eco1.rst`). ECO 1, deferred, spreads
   such traffic by MAC pair: 1000 per kcycle over 80 pairs on its patched RTL
   (run "eco1 bench").
+- The bench's model judges a flush's closes by each flow's present state, so
+  a flow that a collision reopens after the flush reads as left open by it.
+  The held-swap relink case therefore runs ahead of every flush in the
+  backpressure run.
 - The bench's model takes an untagged configuration packet cut before byte
   22 for a bypass header, where the RTL and the interface answer it with
   error 1. No run of the bench sends one. ECO 1's bench patch corrects the
   model and sends one in the config run.
-- An insert whose timeout needs another push bucket waits for the reload,
-  which the engine makes only from its idle state. While a walk, relink or
-  flush walk waits for queue room, such an insert waits with it, which can be
-  far longer than the four slots that the specification gives (*Lovebird-LRO
-  specification*, Wheel and push). The reload after a tick does not wait. No
-  bench case changes the timeout while a walk is held.
 - The slice's descriptor ready depends on the partner slice's valid through two
   gates in the first merge stage, and so crosses the slice boundary twice.
   Flat timing of the top in the frozen outline (run "top frozen route") puts
