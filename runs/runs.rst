@@ -472,6 +472,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - own extraction; 1,803 hold cells at the tree, 535 at global route, 1 in the ECO
+   * - insert swap
+     - 9416c28
+     - lro_top
+     - bench on the earlier and the mended timer, ``make test``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 headers behind a held walk taken in 391 to 398 cycles before, 22 to 23 after
 
 Records:
 
@@ -533,6 +543,8 @@ Records:
   signed off again, the top built and handed off, scan shift, the
   four-state run and part of flat timing; the top's sign-off run not ended
   at the stop.
+- ``insert_swap.rst``: the bench's held-swap cases before and after the mend
+  that lets a walk waiting for queue room give way to an insert swap.
 - ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.

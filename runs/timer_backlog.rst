@@ -29,8 +29,8 @@ moved or a time write waits, no operation is in flight and none launches in
 that cycle. The walk and the flush keep their place in their registers. A
 relink drops the target heads that it has read and reads them again after
 the reload, since the reload may load or write back that bucket. Insert swaps
-do not make the engine give way, so an insert that needs another bucket still
-waits for the engine (README, Known weaknesses).
+did not make the engine give way in this mend, so an insert that needed
+another bucket still waited for the engine (mended in run "insert swap").
 
 Runs
 ====
@@ -80,8 +80,8 @@ closed early on the earlier timer; those with 2 and 3 passed.
 
 The survivors in ``lro_slice_timer.sv`` (#30, #96, #104) are the ones that the
 specification's Verification section already lists. None of the 50 drawn
-mutants touched the new logic. No case changes the timeout while a walk is
-held.
+mutants touched the new logic. No case of this run changes the timeout while
+a walk is held; run "insert swap" adds such cases.
 
 
 Checks seen to fail

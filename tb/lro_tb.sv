@@ -1569,16 +1569,29 @@ module lro_tb;
     cycles(250);
   endtask
 
+  // Open descriptors on unlinked flows of a slice just after a tick, with one timeout
+  task automatic open_at_tick(int slice, int timeout, int first, int count, output longint start_time);
+    config_write(REG_TIMEOUT, timeout);
+    drain_queue();
+    wait_tick(100);
+    start_time = time_low();
+    for (int f = 0; f < count; f++) send(flow_beat(slice, first + f, 100));
+    drain_queue();
+  endtask
+
+  // Flush every slice early in a microsecond with descriptor_ready held low
+  task automatic flush_held(longint time_base);
+    wait_into(time_base, 100);
+    ready_force_low = 1'b1;
+    config_write(REG_CONTROL, 32'h7);
+    drain_queue();
+  endtask
+
   // Hold the walk of a bucket at its first visit for four microseconds, and open descriptors meanwhile
   task automatic check_held_walk(int slice);
     longint start_time;
     note($sformatf("slice %0d: a walk held at its first visit by a full queue", slice));
-    config_write(REG_TIMEOUT, 6);
-    drain_queue();
-    wait_tick(100);
-    start_time = time_low();
-    for (int f = 0; f < 8; f++) send(flow_beat(slice, 100 + f, 100));
-    drain_queue();
+    open_at_tick(slice, 6, 100, 8, start_time);
 
     // fill the queue to two entries short of full before the walk of start + 6
     wait_into(start_time + 4, 150);
@@ -1604,12 +1617,7 @@ module lro_tb;
     longint start_time;
     for (int round = 0; round < 4; round++) begin
       note($sformatf("slice %0d: a walk of 40 relinks held by a full queue, round %0d", slice, round));
-      config_write(REG_TIMEOUT, 3);
-      drain_queue();
-      wait_tick(100);
-      start_time = time_low();
-      for (int f = 0; f < 40; f++) send(flow_beat(slice, 200 + f, 100));
-      drain_queue();
+      open_at_tick(slice, 3, 200, 40, start_time);
 
       // reopen each by a collision with a longer timeout, so it stays in bucket start + 3, and push one
       // fresh flow with that timeout, which the push register then keeps
@@ -1646,18 +1654,10 @@ module lro_tb;
   task automatic check_held_flush(int slice);
     longint start_time;
     note($sformatf("slice %0d: a flush walk held by a full queue", slice));
-    config_write(REG_TIMEOUT, 8);
-    drain_queue();
-    wait_tick(100);
-    start_time = time_low();
-    for (int f = 0; f < 100; f++) send(flow_beat(slice, 300 + f, 100));
-    drain_queue();
+    open_at_tick(slice, 8, 300, 100, start_time);
 
     // flush with the egress held
-    wait_into(start_time + 1, 100);
-    ready_force_low = 1'b1;
-    config_write(REG_CONTROL, 32'h7);
-    drain_queue();
+    flush_held(start_time + 1);
 
     // open two flows in mid-microsecond at start + 3 to start + 5
     for (int step = 3; step < 6; step++) begin
@@ -1697,12 +1697,7 @@ module lro_tb;
     note($sformatf("slice %0d: timeout %0d written while a %s waits for queue room", slice, timeout,
                    kind == "flush" ? "flush walk" : kind));
     if (kind == "relink") begin
-      config_write(REG_TIMEOUT, 5);
-      drain_queue();
-      wait_tick(100);
-      start_time = time_low();
-      for (int f = 0; f < 40; f++) send(flow_beat(slice, 200 + f, 100));
-      drain_queue();
+      open_at_tick(slice, 5, 200, 40, start_time);
 
       // reopen each by a collision with a longer timeout, so the walk of start + 5 relinks it
       wait_into(start_time + 1, 500);
@@ -1718,26 +1713,13 @@ module lro_tb;
       send(packet::tcp(table4.key(slice, 490)));
       write_time = start_time + 7;
     end else if (kind == "flush") begin
-      config_write(REG_TIMEOUT, 8);
-      drain_queue();
-      wait_tick(100);
-      start_time = time_low();
-      for (int f = 0; f < 100; f++) send(flow_beat(slice, 300 + f, 100));
-      drain_queue();
+      open_at_tick(slice, 8, 300, 100, start_time);
 
       // flush with the egress held, so the walk waits past flow 300
-      wait_into(start_time + 1, 100);
-      ready_force_low = 1'b1;
-      config_write(REG_CONTROL, 32'h7);
-      drain_queue();
+      flush_held(start_time + 1);
       write_time = start_time + 3;
     end else begin
-      config_write(REG_TIMEOUT, 6);
-      drain_queue();
-      wait_tick(100);
-      start_time = time_low();
-      for (int f = 0; f < 8; f++) send(flow_beat(slice, 100 + f, 100));
-      drain_queue();
+      open_at_tick(slice, 6, 100, 8, start_time);
 
       // fill the queue to two entries short of full before the walk of start + 6
       cycles(500);
