@@ -71,10 +71,10 @@ late.
      - 1000, 500, 13
      - 1000, 500, 13
    * - mutants of the top, main and control
-     - 28 of 30, 18 of 20 (run "release 1.2")
+     - 28 of 30, 18 of 20 (run "release 1.2 candidate 2")
      - 28 of 30, 18 of 20
    * - mutants of the slice, main and control
-     - 29 of 30, 20 of 20 (run "release 1.2")
+     - 29 of 30, 20 of 20 (run "release 1.2 candidate 2")
      - 29 of 30, 20 of 20
 
 ``make test`` passed 19 of 19 steps in 27 minutes beside a slice build. The

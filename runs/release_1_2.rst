@@ -2,116 +2,77 @@
 Release 1.2
 ===========
 
-``make signoff RELEASE=1 NUM_THREADS=8`` ran at commit 69d4607 in a clean
-clone whose ``build/`` was a link to an empty folder, from 00:25 on
-2026-12-25, on the 15-core build machine (run "release 1.2"). Commit 69d4607
-holds the timer mend (7949015), its bench cases (13c01dd) and the pack-order
-check (2190420); the commits after 13c01dd change only the bench, the
-documents and the run records. No other build ran beside it; two short
-bench runs on spoiled copies (``runs/timer_backlog.rst``) ran in its first
-five minutes. At 06:12, when this record was written, the top's sign-off
-run was still going; the session's stop ends the run there.
+Run "release 1.2" builds both levels with both timer mends, 7949015 (a
+held walk gives way to a tick) and 9416c28 (a walk that waits for queue
+room gives way to an insert swap), on the 15-core build machine at eight
+threads. The builds started at 06:41 on 2026-12-25 in a clean clone whose
+``build/`` was a link to an empty folder, at 4412ae7 with the timer of
+9416c28 in the working tree (``make gds`` and ``make views`` of the slice,
+then of the top). At 07:43, during the slice's detailed route, the clone
+moved to 04a78d4 without rewriting that file; 04a78d4 holds exactly that
+timer, and the commits after 4412ae7 change only the bench, the documents
+and the run records, none of them a stage input. The stages are judged by
+their content, so ``make signoff RELEASE=1`` at a later commit takes these
+builds as done.
+
+The resumed run "release 1.2 candidate 2" shared the machine until 09:30,
+at a lower priority, and one ``.ci/run`` of 04a78d4 ran beside the top's
+build (19 of 19 steps passed in 14 minutes).
 
 Slice
 =====
 
-The slice's build took 78 minutes, 60 of them in the detailed router (first
-pass 6,374 violations, fifth 0), and its own extraction read setup +24.0 ps
-and hold +3.5 ps at the worst corners. Its views took one minute. Its
-``signoff run signoff/lro_slice.toml --release`` ran from 01:44 to 02:10
-beside the top's build and gave **SIGNOFF PASS**::
+The slice's build took 84 minutes (06:41 to 08:05). Its global route had
+no overflow, with setup +19.0 ps and hold +6.2 ps; the tree step added 776
+hold cells and the global route's repair 14, and the ECO none. The own
+extraction of the final database read setup +27.8 ps and hold +3.0 ps.
+
+``signoff run signoff/lro_slice.toml --out build/signoff/lro_slice -j 6
+--release`` ran from 08:07 to 08:39 beside the top's build and gave
+**SIGNOFF PASS**::
 
     PASS  record       29 of 29 items passed, 0 s
     SIGNOFF PASS lro_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check compared the run with the rows of the frozen rebuild of
-release 1.1 in ``runs/signoff.csv``, and every figure lay within its bar.
-Every figure of the sign-off run equals run "release 1.2 candidate"'s
-(13c01dd; the RTL is the same, and 69d4607 changes only the bench and the
-documents after it): setup +24.0, +133.3 and +166.0 ps at SS, TT and FF,
-hold +3.5, +10.6 and +18.9 ps at FF, TT and SS in both modes, shift setup
-+6.78 ns, 2,920.6 um² of standard cells, 146,044 um of wire, clock
-insertion 261.3 ps at SS with 51.5 ps of skew and 54.7 ps of slew, 22.20 mW
-at TT in the workload window, 0.445% of static drop (3.12 mV), and line and
-branch coverage of 100%.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-With the pack-order check of 2190420 in the bench, the slice's mutants gave
-96.7% on the main draw (29 of 30; 26 caught, 3 hung, 1 equivalent left out)
-and 100% on the control draw (20 of 20; 19 caught, 1 hung). The one survivor
-is #5 (``u_timer.u_visit.word[121]`` stuck at 1 in ``!word.linked``), which
-the specification's Verification section lists.
+   * - Slice figure
+     - release 1.2 candidate 2
+     - release 1.2
+   * - setup slack SS, TT, FF (ps)
+     - +24.0, +133.3, +166.0
+     - +27.8, +138.3, +169.5
+   * - hold slack FF, TT, SS (ps)
+     - +3.5, +10.6, +18.9
+     - +3.0, +9.5, +17.9
+   * - standard-cell area (um2), wire (um)
+     - 2,920.6, 146,044
+     - 2,896.2, 144,278
+   * - clock skew, slew (ps)
+     - 51.5, 54.7
+     - 43.1, 44.0
+   * - power at TT (mW), static drop
+     - 22.20, 0.445%
+     - 22.19, 0.445%
+   * - mutants, main and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
 
 Top
 ===
 
-The top's build ran from 01:44 to 05:40 on the routed slice views, beside
-the slice's sign-off run for its first 26 minutes and alone after that. The tree step added 1,803
-hold cells (2,059 in run "release 1.1") and the global route's repair 535
-(212). Global route had no overflow, and the flow's timing there read a
-worst setup slack of +4.8 ps and a worst hold slack of +9.1 ps, as in run
-"release 1.2 candidate". The detailed route took 2 h 41 min in the router
-(1 h 30 min in run "release 1.1"); its passes left 15,303, 1,778, 882, 13
-and 0 violations, the first three taking 47, 64 and 36 minutes.
-
-The ECO stage swapped two cells on hold paths to a slower threshold voltage
-(``u_config/wire11010`` to ``BUFx6f_ASAP7_75t_R`` and ``u_config/hold11017``
-to ``HB4xp67_ASAP7_75t_R``) and one driver over the slew limit to SLVT
-(``place7871``, ``BUFx10_ASAP7_75t_SL``; ten pins had read 320.16 to 320.93
-ps against 320 ps), and swapped no clock gate or lockup latch for setup.
-Flat timing at FF in both modes then listed one top endpoint below the ECO's
-2 ps margin, ``u_front/opcode[4]_reg/D`` at +0.4 ps, where no hold cell was
-left to swap, so the stage added one delay cell on it (the top's own slack
-there from +0.4 to +9.4 ps) and sent the block through the detailed router
-again: 18.5 minutes, 0 violations. The build's own extraction then read
-setup +25.6 ps at SS (``u_front/advance_reg/D``; +9.9 ps in release 1.1)
-and hold +3.0 ps at FF. The views took four minutes and the hand-off
-passed (22 files, no tracked file changed since the commit).
-
-Own checks at the stop
-======================
-
-The steps after the hand-off ran beside the top's sign-off run, one at a
-time, in the order of ``scripts/signoff_all.sh``. At the stop these had
-ended:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 8 74
-
-   * - Step
-     - Verdict
-     - Figures
-   * - scan_lro_slice, scan_lro_top
-     - PASS
-     - 2 and 4 chains, 0 wrong bits; the top's ``clk_core`` chains hold
-       12,849, 12,849 and 12,848 elements with 528 lockup latches (90, 207
-       and 231), its ``clk_ref`` chain 11
-   * - four_state
-     - PASS
-     - 0 design assertion failures, 0 SRAM corruptions
-   * - flat_timing
-     - not ended
-     - func SS: setup WNS +25.6, hold WNS +19.7 ps; func FF: setup WNS +190.5,
-       hold WNS +3.0 ps (+2.1 in release 1.1); shift SS: setup WNS +661.7,
-       hold WNS +19.7 ps; shift FF had not ended. ``clk_core`` skew 301.9 ps
-       at SS over 39,116 registers, 33.0 ps between the slice pins
-
-The top's sign-off run (``signoff run signoff/lro_top.toml --release -j
-10``) started at 05:45 and had passed lock, size, design, structure,
-bench, coverage, crossings, equiv, grid, placement, macros, gatesim and
-mutants when the run was stopped.
-
+The top's build started at 08:05 on the slice's routed views. Its tree
+step added 1,924 hold cells and the global route's repair 138; global
+route had no overflow, with hold +10.0 ps and setup met (the lockup latches'
+D pins read 0.0 ps, their borrowed time; the worst flop endpoint +19.4 ps).
+The detailed route started at 08:43.
 
 Not run
 =======
 
-The end of the top's sign-off run and its verdict, flat timing in shift mode at FF, and the steps after
-it (layout checks, reset bypass, power ratios, power windows, cell
-counts, hold cells of both levels, hold moves of both levels, IR map), did
-not run to their end, so the summary was not written and release 1.2 is not
-signed off. The top's rows in ``runs/signoff.csv`` are still run "hold
-record"'s. The top's ECO session reported a worst setup slack of -1,191.0 ps
-on one endpoint after its swaps ("after the ECO" in the stage's timing
-report), on the extracted wires that that session reads, while the same
-report's paths all met and the final database's own extraction read +25.6 ps;
-the endpoint was not looked for.
+This record was written at the session's stop, during the top's detailed
+route, which the stop ends. The top's ECO, views and hand-off, both
+sign-off runs of ``make signoff RELEASE=1`` and every own check are still
+to run, so release 1.2 is not signed off.

@@ -452,7 +452,7 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 2,920.6; SIGNOFF PASS; 883 hold cells
-   * - release 1.2
+   * - release 1.2 candidate 2
      - 69d4607, clean clone
      - lro_slice
      - GDS and ``--release`` sign-off run
@@ -462,16 +462,16 @@ A dash means that the run did not reach the stage that gives the figure.
      - 0 (GRT)
      - 0 router violations
      - 2,920.6; SIGNOFF PASS; figures equal to "release 1.2 candidate"
-   * - release 1.2
+   * - release 1.2 candidate 2
      - 69d4607, clean clone
      - lro_top
-     - GDS and hand-off; sign-off run not ended at the stop
+     - GDS, hand-off and ``--release`` sign-off run, resumed on the kept databases
      - +25.6
      - 0
      - +3.0 (FF)
      - 0 (GRT)
      - 0 router violations
-     - own extraction; 1,803 hold cells at the tree, 535 at global route, 1 in the ECO
+     - 8,143.5; SIGNOFF PASS; 1,803 hold cells at the tree, 535 at global route, 1 in the ECO
    * - insert swap
      - 9416c28
      - lro_top
@@ -482,6 +482,26 @@ A dash means that the run did not reach the stage that gives the figure.
      - -
      - -
      - 16 headers behind a held walk taken in 391 to 398 cycles before, 22 to 23 after
+   * - release 1.2
+     - 04a78d4, clean clone
+     - lro_slice
+     - GDS and ``--release`` sign-off run
+     - +27.8
+     - 0
+     - +3.0 (FF)
+     - 0 (GRT)
+     - 0 router violations
+     - 2,896.2; SIGNOFF PASS; 790 hold cells
+   * - release 1.2
+     - 04a78d4, clean clone
+     - lro_top
+     - global route; detailed route not ended at the stop
+     - 0.0 (GRT)
+     - 0
+     - +10.0 (GRT)
+     - 0 (GRT)
+     - -
+     - 1,924 hold cells at the tree, 138 at global route; 0.0 on lockup-latch D pins, flops +19.4
 
 Records:
 
@@ -539,12 +559,15 @@ Records:
 - ``release_1_2_candidate.rst``: ``make signoff RELEASE=1`` at 13c01dd, the
   slice with the timer mend built and signed off with the release bars, the
   top not finished.
-- ``release_1_2.rst``: ``make signoff RELEASE=1`` at 69d4607, the slice
-  signed off again, the top built and handed off, scan shift, the
-  four-state run and part of flat timing; the top's sign-off run not ended
-  at the stop.
+- ``release_1_2_candidate_2.rst``: ``make signoff RELEASE=1`` at 69d4607,
+  before the insert-swap mend: both levels signed off with the release bars
+  and every own check passed, the top's sign-off run resumed on the kept
+  databases.
 - ``insert_swap.rst``: the bench's held-swap cases before and after the mend
   that lets a walk waiting for queue room give way to an insert swap.
+- ``release_1_2.rst``: release 1.2 with both timer mends, built from a clean
+  clone at 04a78d4: the slice signed off with the release bars, the top in
+  its detailed route at the stop.
 - ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.

@@ -18,17 +18,16 @@ levels, the layout checks, scan shift, the four-state run, the power ratios,
 the power windows, the cell counts and the IR map pass on the same
 databases. `signoff/pending` is empty.
 
-Release 1.2 is in progress. It mends the slice timer so that a walk held by a
-full descriptor queue no longer holds the push time (RTL changes after the
-freeze), and so hardens the slice and the top again. In run "release 1.2"
-(`make signoff RELEASE=1` at 69d4607 from a clean clone,
-`runs/release_1_2.rst`) the mended slice gave **SIGNOFF PASS** with
-`--release` (setup +24.0 ps, hold +3.5 ps, the figures of run "release 1.2
-candidate"), and the top was built to GDS on its routed views (own
-extraction: setup +25.6 ps at SS, hold +3.0 ps at FF) and handed off. The
-top's sign-off run had not ended when the run was stopped, so release 1.2 is
-not signed off. Until its release run signs both levels off, the figures
-below are release 1.1's.
+Release 1.2 is in progress. It mends the slice timer so that a walk, relink
+or flush walk held by a full descriptor queue no longer holds the push time,
+and gives way to an insert that needs another push bucket (RTL changes after
+the freeze), and so hardens the slice and the top again. Run "release 1.2
+candidate 2" (`make signoff RELEASE=1` at 69d4607 from a clean clone, before
+the second mend, `runs/release_1_2_candidate_2.rst`) signed off both levels
+with `--release` and passed every own check: top setup +25.6 ps, hold +3.0
+ps. Run "release 1.2" builds both levels with both mends from a clean clone
+(`runs/release_1_2.rst`) and has not yet signed off the top, so release 1.2
+is not signed off and the figures below are release 1.1's.
 
 ECO 1, which hashes non-IP headers over their MAC addresses as an ECO on
 release 1.1's top (`doc/eco.rst`), is deferred. Its patches and scripts
@@ -246,14 +245,14 @@ fixed (default 8), since the thread count is a stage input.
   input-port, 251 scan and 237 SRAM cells come from the skew of its own
   tree: its ungated registers and the SRAM clocks taken from them arrive 35
   to 40 ps after its gated branches at FF.
-- The top's detailed route takes 1 h 15 to 1 h 30 min at eight threads on
-  the build machine, with a second build beside it (runs "release 1.1
-  candidate" and "release 1.1"), most of it in its first two passes (14,961
-  and 1,735 violations, mostly on M2). With the mended slice it took 2 h 41
-  min (run "release 1.2": 15,303 and 1,778 violations in 47 and 64 minutes),
-  one delay cell added by the ECO cost another 18.5 minutes of routing, and
-  the builds of both levels took 5 h 15 min before the top's sign-off run
-  could start.
+- The top's detailed route takes 1 h 15 to 1 h 30 min at eight threads on the
+  build machine, with a second build beside it (runs "release 1.1 candidate"
+  and "release 1.1"), most of it in its first two passes (14,961 and 1,735
+  violations, mostly on M2). With the mended slice it took 2 h 41 min (run
+  "release 1.2 candidate 2": 15,303 and 1,778 violations in 47 and 64
+  minutes), one delay cell added by the ECO cost another 18.5 minutes of
+  routing, and the builds of both levels took 5 h 15 min before the top's
+  sign-off run could start.
 - Running a target at another `NUM_THREADS` than the build's rebuilds that
   build from global placement, since the thread count is a stage input.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
