@@ -174,9 +174,16 @@ Notes
 The slice's hold cells stand at 883 of the 900 that its check allows, 148
 more than in release 1.1, most of them on SRAM inputs (360, 237 in release
 1.1). The top's ``runs/signoff.csv`` rows were not rewritten from this run.
-The top's ECO session reported a worst setup slack of -1,191.0 ps on one
-endpoint after its swaps ("after the ECO" in the stage's timing report), on
-the extracted wires that that session reads, while the same report's paths
-all met and the final database's own extraction read +25.6 ps; the endpoint
-was not looked for. The release itself is run "release 1.2" at the commits
+The top's ECO session reported a worst setup slack and TNS of -1,191.0 ps
+after its swaps ("after the ECO" in the stage's timing report), while the
+same report's paths all met. A later session on a copy of the routed
+database repeated the stage's steps and found the figure stale: the timer's
+running worst-slack record kept the endpoint ``u_config/closes[4][25]_reg/SI``
+(from ``scan_in[1]`` through the two swapped hold-path cells) with a required
+time of zero after the hold-path swaps, so ``report_worst_slack`` and
+``report_tns`` read 0 minus its arrival of 1,191.0 ps, where ``report_checks
+-to`` that pin read +265.3 ps. After ``sta::find_requireds`` the same session
+read +25.6 ps and a TNS of 0. The stage's decisions read paths afresh
+(``repair_timing`` before any swap, ``find_timing_paths``, pin slacks and
+``report_check_types``), so only its closing report is affected. The release itself is run "release 1.2" at the commits
 that hold the insert-swap mend (``runs/release_1_2.rst``).

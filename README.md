@@ -253,6 +253,14 @@ fixed (default 8), since the thread count is a stage input.
   minutes), one delay cell added by the ECO cost another 18.5 minutes of
   routing, and the builds of both levels took 5 h 15 min before the top's
   sign-off run could start.
+- The timing ECO's closing report ("after the ECO" in
+  `reports/eco_timing.txt`) can read a stale worst slack after the stage's
+  hold-path swaps: -1,191.0 ps in run "release 1.2 candidate 2" on a path
+  whose own report reads +265.3 ps (`runs/release_1_2_candidate_2.rst`). The
+  stage's decisions read paths afresh and are unaffected. Calling
+  `sta::find_requireds` before the report mends it on a copy of that
+  database; `flow/eco.tcl` is a stage input of the release 1.2 builds, so the
+  line is not yet in it.
 - Running a target at another `NUM_THREADS` than the build's rebuilds that
   build from global placement, since the thread count is a stage input.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
