@@ -67,12 +67,22 @@ The top's build started at 08:05 on the slice's routed views. Its tree
 step added 1,924 hold cells and the global route's repair 138; global
 route had no overflow, with hold +10.0 ps and setup met (the lockup latches'
 D pins read 0.0 ps, their borrowed time; the worst flop endpoint +19.4 ps).
-The detailed route started at 08:43.
+The detailed route ran from 08:43 to 11:55, 3 h 10 min in the router, the
+machine shared until 09:30 with the resumed candidate run. Its passes left
+14,648, 1,751, 945, 20, 2, 2 and 0 violations; the first three took 49, 69
+and 40 minutes (47, 64 and 36 in run "release 1.2 candidate 2").
+
+The ECO stage read the routed wires at worst setup 0.0 ps (the lockup
+latches' D pins, by borrowed time) and hold +5.2 ps, and swapped no cell:
+no clock gate or lockup latch for setup, no hold-path cell and no slew
+driver. Its flat timing at FF in both modes was running when this record
+was written.
 
 Not run
 =======
 
-This record was written at the session's stop, during the top's detailed
-route, which the stop ends. The top's ECO, views and hand-off, both
-sign-off runs of ``make signoff RELEASE=1`` and every own check are still
-to run, so release 1.2 is not signed off.
+This record was written at the session's stop, which ends the top's build
+in its ECO stage after the routed database was saved. The rest of the
+top's ECO, its views and hand-off, both sign-off runs of ``make signoff
+RELEASE=1`` and every own check are still to run, so release 1.2 is not
+signed off.

@@ -495,13 +495,13 @@ A dash means that the run did not reach the stage that gives the figure.
    * - release 1.2
      - 04a78d4, clean clone
      - lro_top
-     - global route; detailed route not ended at the stop
-     - 0.0 (GRT)
+     - detailed route; ECO not ended at the stop
+     - 0.0
      - 0
-     - +10.0 (GRT)
+     - +5.2
      - 0 (GRT)
-     - -
-     - 1,924 hold cells at the tree, 138 at global route; 0.0 on lockup-latch D pins, flops +19.4
+     - 0 router violations
+     - ECO stage's extraction; 1,924 hold cells at the tree, 138 at global route; 0.0 on lockup-latch D pins
 
 Records:
 
@@ -566,8 +566,8 @@ Records:
 - ``insert_swap.rst``: the bench's held-swap cases before and after the mend
   that lets a walk waiting for queue room give way to an insert swap.
 - ``release_1_2.rst``: release 1.2 with both timer mends, built from a clean
-  clone at 04a78d4: the slice signed off with the release bars, the top in
-  its detailed route at the stop.
+  clone at 04a78d4: the slice signed off with the release bars, the top
+  routed and in its ECO stage at the stop.
 - ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.

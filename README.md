@@ -26,8 +26,10 @@ candidate 2" (`make signoff RELEASE=1` at 69d4607 from a clean clone, before
 the second mend, `runs/release_1_2_candidate_2.rst`) signed off both levels
 with `--release` and passed every own check: top setup +25.6 ps, hold +3.0
 ps. Run "release 1.2" builds both levels with both mends from a clean clone
-(`runs/release_1_2.rst`) and has not yet signed off the top, so release 1.2
-is not signed off and the figures below are release 1.1's.
+(`runs/release_1_2.rst`): its slice gave **SIGNOFF PASS** with `--release`
+(setup +27.8 ps, hold +3.0 ps), and its top is routed without violations
+but not yet through its ECO and sign-off, so release 1.2 is not signed off
+and the figures below are release 1.1's.
 
 ECO 1, which hashes non-IP headers over their MAC addresses as an ECO on
 release 1.1's top (`doc/eco.rst`), is deferred. Its patches and scripts
@@ -248,11 +250,13 @@ fixed (default 8), since the thread count is a stage input.
 - The top's detailed route takes 1 h 15 to 1 h 30 min at eight threads on the
   build machine, with a second build beside it (runs "release 1.1 candidate"
   and "release 1.1"), most of it in its first two passes (14,961 and 1,735
-  violations, mostly on M2). With the mended slice it took 2 h 41 min (run
-  "release 1.2 candidate 2": 15,303 and 1,778 violations in 47 and 64
-  minutes), one delay cell added by the ECO cost another 18.5 minutes of
-  routing, and the builds of both levels took 5 h 15 min before the top's
-  sign-off run could start.
+  violations, mostly on M2). With the mended slice it took 2 h 41 min in run
+  "release 1.2 candidate 2" (15,303 and 1,778 violations in 47 and 64
+  minutes), where one delay cell added by the ECO cost another 18.5 minutes of
+  routing and the builds of both levels took 5 h 15 min before the top's
+  sign-off run could start, and 3 h 10 min in run "release 1.2" (14,648 and
+  1,751 violations in 49 and 69 minutes, the machine shared for its first 50
+  minutes).
 - The timing ECO's closing report ("after the ECO" in
   `reports/eco_timing.txt`) can read a stale worst slack after the stage's
   hold-path swaps: -1,191.0 ps in run "release 1.2 candidate 2" on a path
