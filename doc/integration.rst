@@ -12,10 +12,11 @@ area. The ports, beat and record formats and registers are given in
 in *Lovebird-LRO specification*. This page gives what you need to place and
 connect the block.
 
-The outlines below are frozen. This page describes release 1.1, commit
-33f8809: ``make signoff RELEASE=1`` at that commit rebuilt both levels from a
-clean clone, signed both off with the release bars and wrote the hand-off
-views (run "release 1.1" in ``runs/``), and its figures are those quoted here.
+The outlines below are frozen. This page describes release 1.2, commit
+04a78d4: both levels were built from a clean clone with that commit's stage
+inputs, and ``make signoff RELEASE=1`` at that commit signed both off with the
+release bars and wrote the hand-off views (run "release 1.2" in ``runs/``).
+Its figures are those quoted here.
 Positions that the pin and grid scripts derive from the outline are given here
 for the frozen one, and the exact shapes are those of the hand-off LEF.
 
@@ -129,8 +130,8 @@ Clocks and resets
      - 1.0 GHz in operation, 100 MHz in shift
      - every data path of both levels. It enters at the south pins and rises
        in the central channel to the spine. Its mean insertion delay to the
-       block's registers is 597.4 ps at SS and 368.0 ps at FF on the routed
-       top (flat timing of run "release 1.1").
+       block's registers is 585.5 ps at SS and 364.9 ps at FF on the routed
+       top (flat timing of run "release 1.2").
    * - ``clk_ref``
      - 156.25 MHz in operation, 100 MHz in shift
      - the time reference, asynchronous to ``clk_core``, which reaches only
@@ -259,10 +260,10 @@ from the bumps to the slice pins and 0.75% inside a slice at 1.25 times peak
 (1.8% and 0.6% at peak). The analysis holds each bump at the ideal supply, so
 the drop of the package and of the chip's supply network up to the bumps is
 not in it and must be budgeted by the chip. The peak power is that of the
-workload's mass-expiry window, 192.87 mW at TT (an estimate, since
+workload's mass-expiry window, 193.21 mW at TT (an estimate, since
 the SRAM power is estimated), about 276 mA, and at 1.25 times
-241 mW. The top routed in the frozen outline takes 1.65% on VDD and 1.69% on VSS at
-1.25 times peak, both levels' drops added (run "release 1.1", estimates), as
+242 mW. The top routed in the frozen outline takes 1.65% on VDD and 1.69% on VSS at
+1.25 times peak, both levels' drops added (run "release 1.2", estimates), as
 *Lovebird-LRO power and IR* shows with its map; the chip's own network may
 use the rest of its budget.
 
@@ -278,7 +279,7 @@ chain mixes the two clocks. The scan step puts a ``DLLx1`` lockup latch at
 each step of a top chain to another branch of ``clk_core`` (between gated
 branches, between the top's registers and a slice, or between slices), beside
 the element before the step and clocked by that element's clock. The chains of
-the release 1.1 top hold 520 of these latches.
+the release 1.2 top hold 526 of these latches.
 
 .. list-table::
    :header-rows: 1
@@ -290,23 +291,25 @@ the release 1.1 top hold 520 of these latches.
      - Contents in the last routed top
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk_core``
-     - 12,846
-     - 2,636 top flip-flops, then six slice chains
+     - 12,849
+     - 2,637 top flip-flops, then six slice chains
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk_core``
-     - 12,846
+     - 12,849
      - 4,339 top flip-flops, then five slice chains
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk_core``
-     - 12,846
-     - 4,339 top flip-flops, then five slice chains
+     - 12,848
+     - 4,338 top flip-flops, then five slice chains
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk_ref``
      - 11
      - the divider and the tick toggle
 
 The scan flip-flops have only an inverting output, so a chain of odd length
-inverts what it shifts: chain 3 inverts, chains 0 to 2 do not. The exact
+inverts what it shifts: chains 0, 1 and 3 invert, chain 2 does not. The
+lengths count flip-flops; the lockup latches do not invert and are not
+counted. The exact
 order of each chain is written to ``reports/scan_chains.txt`` of the top's
 build. ``make scan-shift`` shifts a pattern through every chain of a routed
 netlist. Only shift is constrained and simulated for test. Capture with
@@ -365,11 +368,11 @@ Open items
 ==========
 
 Both levels pass sign-off with the release bars (SIGNOFF PASS with
-``--release``) in run "release 1.1" at commit 33f8809, and
+``--release``) in run "release 1.2" at commit 04a78d4, and
 ``signoff/pending`` is empty. Flat timing of both levels, the power ratios,
 the IR map, the layout checks and scan shift pass on the same databases. The
 hand-off views of the release are those that ``make handoff`` wrote in that
-run (22 files, the manifest naming 33f8809 with no tracked file changed); the
+run (22 files, the manifest naming 04a78d4 with no tracked file changed); the
 repository does not hold them, and ``make signoff`` or ``make handoff`` at
 that commit writes them again.
 

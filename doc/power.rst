@@ -11,8 +11,8 @@ partial load at most 40% of full load. The workload run gives the peak power
 for the IR analysis, and the IR map scales that analysis to 1.25 times peak,
 where the drop must stay within 3% per rail.
 
-Every figure on this page comes from run "release 1.1" in ``runs/``:
-``make signoff RELEASE=1`` at commit 33f8809, which rebuilt the slice
+Every figure on this page comes from run "release 1.2" in ``runs/``:
+``make signoff RELEASE=1`` at commit 04a78d4, which built the slice
 (98.28 x 101.52 um) and the top (534.60 x 267.30 um) in their frozen outlines
 from a clean clone, measured the power ratios with ``make power-ratio`` and
 the power spans with ``make power-windows``, ran both levels' sign-off runs
@@ -73,8 +73,8 @@ slice instance, and sets the window's activity on these pins:
      - Annotated
      - Of
    * - register outputs, paired with the trace by their RTL names
-     - 38,553 registers
-     - 39,073
+     - 38,561 registers
+     - 39,087
    * - SRAM outputs
      - 3,040
      - 3,040
@@ -85,9 +85,9 @@ slice instance, and sets the window's activity on these pins:
      - 675
      - 675
 
-The 520 registers left out are the scan lockup latches, which the flow adds
+The 526 registers left out are the scan lockup latches, which the flow adds
 and the RTL does not name; they hold still outside scan shift. The annotated
-pins are 42,322, 5.8% of the 733,719 pins of the flat netlist. The
+pins are 42,330, 5.8% of the 734,915 pins of the flat netlist. The
 others take the activity that the timer propagates from them through the
 logic. The same figures hold for all three windows, and the parasitics were
 read without a warning. The check ``scripts/power_ratio_check.tcl`` fails a
@@ -116,36 +116,41 @@ Liberty.
      - SRAM ratio (estimate)
      - Limit, verdict
    * - full load
-     - 16.142
-     - 7.856
+     - 16.361
+     - 8.113
      -
      - 52.206
      -
      -
    * - partial load
-     - 5.361
-     - 3.035
-     - 33.2%
+     - 5.651
+     - 3.326
+     - 34.5%
      - 19.056
      - 36.5%
      - 40%, pass
    * - idle
-     - 1.828
-     - 1.411
-     - 11.3%
+     - 2.139
+     - 1.710
+     - 13.1%
      - 6.237
      - 11.9%
      - 15%, pass
 
-With the SRAMs the totals are 68.35, 24.42 and 8.06 mW (estimates), which puts
-partial load at 35.7% and idle at 11.8% of full load. The limits apply to
+With the SRAMs the totals are 68.57, 24.71 and 8.38 mW (estimates), which puts
+partial load at 36.0% and idle at 12.2% of full load. The limits apply to
 standard-cell power alone, and both ratios pass. The SRAMs' leakage of 5.16 mW
 (estimate) is the same in every window. On the last top of the old outline
 (run "top clock balance", before the coarse clock gates) the same check read
 idle 19.6% and partial load 40.5%. Release 1.0.1, with 1,636 hold cells in
-each slice and 12,401 at the top against this run's 735 and 2,271, read
-16.404, 5.541 and 2.000 mW (idle 12.2%, partial load 33.8%): the hold cells
-that this release recovers took 0.26 mW at full load and 0.17 mW at idle.
+each slice and 12,401 at the top, read 16.404, 5.541 and 2.000 mW (idle
+12.2%, partial load 33.8%). Release 1.1 had 735 and 2,271 hold cells and read
+16.142, 5.361 and 1.828 mW (idle 11.3%, partial load 33.2%), so the hold cells
+that it recovered took 0.26 mW at full load and 0.17 mW at idle. This run has
+790 and 2,062 hold cells, but its idle power is 0.31 mW above release 1.1's.
+The rise is in the top's own cells (1.39 to 1.69 mW) and in the clock group
+(1.41 to 1.71 mW). The power reports of the windows give only these groups
+and each slice's total, so they do not show which cells of the top take it.
 
 The same reports give each slice instance's power, and with the SRAMs taken
 out they split the standard-cell power between the levels:
@@ -159,19 +164,19 @@ out they split the standard-cell power between the levels:
      - Eight slices' cells (mW)
      - Top's share
    * - full load
-     - 8.68
-     - 7.47
-     - 54%
+     - 8.93
+     - 7.43
+     - 55%
    * - partial load
-     - 3.05
+     - 3.34
      - 2.31
-     - 57%
+     - 59%
    * - idle
-     - 1.39
-     - 0.44
-     - 76%
+     - 1.69
+     - 0.45
+     - 79%
 
-At idle the slices are gated between ticks and take little, and 77% of the
+At idle the slices are gated between ticks and take little, and 80% of the
 standard-cell power is in the clock group: the free-running part of the top's
 tree above the coarse gates, its delay cells and the ungated registers.
 
@@ -222,7 +227,7 @@ against the full-load window of the power run by the method of the power
 ratios: the same traces of the RTL, the same annotation of the routed
 netlists of both levels and the same ``report_power`` at TT. It fails when
 another span is higher than the window in standard cells, SRAMs or the total.
-In run "release 1.1" it gave:
+In run "release 1.2" it gave:
 
 .. list-table::
    :header-rows: 1
@@ -236,25 +241,25 @@ In run "release 1.1" it gave:
      - Total (mW, estimate)
    * - whole workload run
      - 0 to 24,266
-     - 16.338
-     - 7.888
+     - 16.504
+     - 8.120
      - 59.411
-     - 75.749
+     - 75.915
    * - mass-expiry window
      - 10,304 to 14,400
-     - 35.119
-     - 15.417
+     - 35.126
+     - 15.629
      - 98.462
-     - 133.581
+     - 133.588
    * - full load (``+test=power``)
      - 3,325 to 8,325
-     - 16.142
-     - 7.856
+     - 16.361
+     - 8.113
      - 52.206
-     - 68.349
+     - 68.567
 
-The window's standard-cell power is 2.1 times the mean of the whole run and
-2.2 times full load, and its SRAM power 1.7 and 1.9 times. The mean of the
+The window's standard-cell power is 2.1 times both the mean of the whole run
+and full load, and its SRAM power 1.7 and 1.9 times. The mean of the
 whole run lies close to full load, because it includes the reset, the 4 us in
 which the flows are opened at half a header per cycle and about 10 us of drain
 after the window. The SRAM column is the kit's typical Liberty alone, without
@@ -272,11 +277,11 @@ top counts each slice with the power of the slice's own sign-off run.
      - Power at TT in the window (mW, estimate)
      - Static drop at peak, VDD and VSS (estimate)
    * - slice, each
-     - 22.17, of which SRAMs 19.78
+     - 22.19, of which SRAMs 19.78
      - 0.441% (3.09 mV) and 0.445% (3.12 mV), against 0.6%
    * - top with eight slices
-     - 192.87: own cells 15.54, slices 177.33
-     - 0.88% (6.13 mV) and 0.90% (6.33 mV), against 1.8%
+     - 193.21: own cells 15.69, slices 177.52
+     - 0.88% (6.14 mV) and 0.91% (6.34 mV), against 1.8%
 
 The slice's drop on VSS uses 3.12 mV of the 4.20 mV that its share allows,
 at the level-1 wheel SRAM, whose grid was designed again for release 1.1
@@ -304,7 +309,7 @@ single node of the top's analysis.
 ``make ir-map`` (``scripts/ir_map.py``) reads the voltage files of both
 sign-off runs, scales every drop by 1.25, paints the slice's own map into each
 slice area of the top on top of the drop at that slice's pins, and judges the
-worst total against 3%. On both sign-off runs of run "release 1.1" it
+worst total against 3%. On both sign-off runs of run "release 1.2" it
 gave these drops (estimates):
 
 .. list-table::
@@ -318,31 +323,32 @@ gave these drops (estimates):
      - Limit, verdict
    * - VDD
      - 0.55% (3.86 mV)
-     - 1.09% (7.66 mV), ``g_slice[0]``
-     - 1.65% (11.52 mV)
+     - 1.10% (7.67 mV), ``g_slice[0]``
+     - 1.65% (11.53 mV)
      - 3%, pass
    * - VSS
      - 0.56% (3.90 mV)
-     - 1.13% (7.91 mV), ``g_slice[0]``
-     - 1.69% (11.81 mV)
+     - 1.13% (7.92 mV), ``g_slice[0]``
+     - 1.69% (11.82 mV)
      - 3%, pass
 
 The worst drop lies at the pins of slice 0 on both rails; the other slices
 read 0.67% to 1.07% at their pins. Inside the slice it lies at the level-1
 wheel SRAM (``u_timer/u_wheel_level1``, at 60.3, 48.5 um in the slice), and
 uses 0.56% of the slice's 0.75% budget on VSS (0.75% in release 1.0.1,
-before the wheel's grid below). The top's own cells reach 0.77% on VDD at a
-clock balance buffer in the spine (``clkbal_1518732``) and 0.74% on VSS at a
-clock buffer of the front end at the west edge
-(``clkbuf_2_3_0_u_front/_2275_``). Release 1.0.1 read 1.81% on VDD and
-1.88% on VSS; up to release 1.0, with the mean of the whole workload run,
-the map read 1.26% and 1.31%.
+before the wheel's grid below). The top's own cells reach 0.95% on VDD at a
+clock balance buffer (``clkbal_2878914``) and 0.85% on VSS at the root buffer
+of the gated clock of merge group 0 (``clkbuf_0_g_group[0].merge_clock``),
+both in the spine at about 355, 139.5 um, against 0.77% and 0.74% in release
+1.1. The map of release 1.0.1 read 1.81% on VDD and 1.88% on VSS; up to
+release 1.0, with the mean of the whole workload run, it read 1.26% and 1.31%.
 
 .. figure:: ../runs/lro_top_ir_map.png
 
    Static drop of the top at 1.25 times peak, VDD above and VSS below, each
    slice area painted with the drop at its pins plus the slice's own map. The
-   cross marks the worst total, and the tick on the colour bar the 3% limit.
+   cross marks the worst total. The 3% limit (21 mV) lies above the colour
+   scale and is printed under each bar.
 
 The picture is a generated file, written by ``make ir-map
 IR_PICTURE=runs/lro_top_ir_map.png`` (``scripts/ir_map.py --picture``) and
@@ -395,7 +401,7 @@ run. The 1.08 um pitch keeps the drop under 0.57% with room for the rest of
 the slice's current, and its straps take about a fifth of the M5 tracks over
 the wheel.
 
-With the 1.08 um pitch, the routed slice of run "release 1.1" read 3.09 mV
+With the 1.08 um pitch, the routed slice of run "release 1.2" read 3.09 mV
 on VDD and 3.12 mV on VSS (0.441% and 0.445%) at the wheel in its sign-off
 run, against 4.18 mV on VSS in release 1.0.1 and the floorplan solve's
 3.09 mV.

@@ -1419,7 +1419,7 @@ another branch of ``clk_core``, that is, between gated branches, between the
 top's registers and a slice, and between slices. Each latch is placed beside the
 element before the step and is clocked by that element's clock. It holds the
 shifted bit until that clock falls, so the step keeps about half of the 10 ns
-shift period as hold margin. The release 1.1 top has 520 of these latches. A
+shift period as hold margin. The release 1.2 top has 526 of these latches. A
 slice's own chains have none, and hold repair covers their steps between gated
 branches. A shift simulation flushes a pattern through each chain at both
 levels.

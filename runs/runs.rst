@@ -495,13 +495,13 @@ A dash means that the run did not reach the stage that gives the figure.
    * - release 1.2
      - 04a78d4, clean clone
      - lro_top
-     - detailed route; ECO not ended at the stop
+     - GDS, hand-off and ``--release`` sign-off run, resumed on the kept databases after the route stage; every own check
      - 0.0
      - 0
-     - +5.2
+     - +5.2 (FF)
      - 0 (GRT)
      - 0 router violations
-     - ECO stage's extraction; 1,924 hold cells at the tree, 138 at global route; 0.0 on lockup-latch D pins
+     - 8,100.2; SIGNOFF PASS, SIGNOFF ALL PASS; 0.0 on lockup-latch D pins (borrowed time); 1,924 hold cells at the tree, 138 at global route, 0 in the ECO
 
 Records:
 
@@ -566,8 +566,8 @@ Records:
 - ``insert_swap.rst``: the bench's held-swap cases before and after the mend
   that lets a walk waiting for queue room give way to an insert swap.
 - ``release_1_2.rst``: release 1.2 with both timer mends, built from a clean
-  clone at 04a78d4: the slice signed off with the release bars, the top
-  routed and in its ECO stage at the stop.
+  clone at 04a78d4 and resumed on the kept databases: both levels signed off
+  with the release bars and every own check passed (SIGNOFF ALL PASS).
 - ``eco1.rst``: the first runs of ECO 1 (deferred): the frozen rebuild of
   the slice, the bench of the patched design, the trial of the ECO script on
   the clock-tree database and the route trial on the slice.

@@ -10,26 +10,18 @@ the slices' descriptors onto one 128-bit stream, holds the configuration
 registers and keeps the time base. `lro_slice` is hardened once with its five
 SRAMs, and `lro_top` places it eight times.
 
-Release 1.1 is commit 33f8809. At that commit `make signoff RELEASE=1`
-rebuilt both levels from an empty `build/` in a clean clone and passed every
-step (run "release 1.1", `runs/release_1_1.rst`): `signoff run --release`
+Release 1.2 is commit 04a78d4. It mends the slice timer so that a walk,
+relink or flush walk held by a full descriptor queue no longer holds the push
+time and gives way to an insert that needs another push bucket (RTL changes
+after the freeze), and so hardens the slice and the top again. Both levels
+were built from an empty `build/` in a clean clone whose stage inputs are
+those of 04a78d4, and `make signoff RELEASE=1` at that commit passed every
+step (run "release 1.2", `runs/release_1_2.rst`): `signoff run --release`
 gave **SIGNOFF PASS** on the slice and on the top, and flat timing of both
 levels, the layout checks, scan shift, the four-state run, the power ratios,
-the power windows, the cell counts and the IR map pass on the same
-databases. `signoff/pending` is empty.
-
-Release 1.2 is in progress. It mends the slice timer so that a walk, relink
-or flush walk held by a full descriptor queue no longer holds the push time,
-and gives way to an insert that needs another push bucket (RTL changes after
-the freeze), and so hardens the slice and the top again. Run "release 1.2
-candidate 2" (`make signoff RELEASE=1` at 69d4607 from a clean clone, before
-the second mend, `runs/release_1_2_candidate_2.rst`) signed off both levels
-with `--release` and passed every own check: top setup +25.6 ps, hold +3.0
-ps. Run "release 1.2" builds both levels with both mends from a clean clone
-(`runs/release_1_2.rst`): its slice gave **SIGNOFF PASS** with `--release`
-(setup +27.8 ps, hold +3.0 ps), and its top is routed without violations
-but not yet through its ECO and sign-off, so release 1.2 is not signed off
-and the figures below are release 1.1's.
+the power windows, the cell counts, the hold-cell bounds and the IR map pass
+on the same databases. `signoff/pending` is empty. Release 1.1 is commit
+33f8809 (run "release 1.1", `runs/release_1_1.rst`).
 
 ECO 1, which hashes non-IP headers over their MAC addresses as an ECO on
 release 1.1's top (`doc/eco.rst`), is deferred. Its patches and scripts
@@ -43,45 +35,79 @@ the release 1.1 databases, and their routed stage has not completed
 
 ## Targets and measured results
 
-Every figure comes from run "release 1.1": `make signoff RELEASE=1
-NUM_THREADS=8` at commit 33f8809, from a clean clone
-(`runs/release_1_1.rst`). Earlier runs are in `runs/`, and
-`runs/runs.rst` has a row for each run. Power and IR figures are estimates,
-because the SRAMs have typical-only models and estimated power.
+Every figure comes from run "release 1.2": `make signoff RELEASE=1
+NUM_THREADS=8` at commit 04a78d4, on both levels built from a clean clone
+(`runs/release_1_2.rst`), except the repeatable-build row. Earlier runs are
+in `runs/`, and `runs/runs.rst` has a row for each run. Power and IR
+figures are estimates, because the SRAMs have typical-only models and
+estimated power.
 
-| target | limit | measured in run "release 1.1" at 33f8809 | source in that run |
+| target | limit | measured in run "release 1.2" at 04a78d4 | source in that run |
 |---|---|---|---|
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks passed | `signoff run signoff/lro_slice.toml --release` |
-| slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 52.3% routed | sign-off run, layout check |
-| slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +24.5 ps at SS, hold +3.1 ps at FF; shift setup +6.72 ns | slice sign-off run |
-| slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 255.6 ps at SS, skew 52.0 ps, slew 52.6 ps | slice sign-off run |
-| slice power and IR | IR drop at most 0.6% inside a slice at the peak workload's power | 22.17 mW at TT in the workload window (SRAMs 19.78 mW); drop 0.441% on VDD, 0.445% on VSS (3.12 mV) | slice sign-off run |
+| slice outline | die at most 9,978 um², 53% utilization | 98.28 x 101.52 um (9,977.4 um²); 52.6% routed | sign-off run, layout check |
+| slice `clk_core` (func, shift) | setup and hold >= 0 at SS, TT and FF | setup +27.8 ps at SS, hold +3.0 ps at FF; shift setup +6.71 ns | slice sign-off run |
+| slice clock tree | insertion within 350 ps at SS, clock-pin slew at TT within 60 ps | mean insertion 261.0 ps at SS, skew 43.1 ps, slew 44.0 ps | slice sign-off run |
+| slice power and IR | IR drop at most 0.6% inside a slice at the peak workload's power | 22.19 mW at TT in the workload window (SRAMs 19.78 mW); drop 0.441% on VDD, 0.445% on VSS (3.12 mV) | slice sign-off run |
 | slice DRC, LVS, routing | no marker beyond a stock block's | 0 markers judged, LVS and routing pass | slice sign-off run |
-| slice scan shift | every chain shifts | 2 chains of 1,702 and 1,701 flops, no error | scan shift of the routed slice |
+| slice scan shift | every chain shifts | 2 chains of 1,702 flops each, no error | scan shift of the routed slice |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks passed; drc passes on 292 of 1,458 windows | `signoff run signoff/lro_top.toml --release` |
 | top outline | 534.60 x 267.30 um (142,900 um²), two rows of four, channels at most 12 um | layout check 20 of 20: widest plain channel 11.88 um, slices in their rows and orientations, 812 ports on their edges | layout checks |
-| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 597.4 ps at SS and 368.0 ps at FF, 11.2 ps of skew between the slice pins at SS; **2,271 hold cells** | top sign-off run, flat timing, `make cell-counts` |
-| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup +9.9 ps at SS, hold +4.5 ps at FF (the flow's own final timing reads the same) | top sign-off run |
-| top power and IR | IR drop at most 1.8% at the peak workload's power | 192.87 mW at TT in the workload window, of which the eight slices 177.33 mW; drop 0.88% on VDD, 0.90% on VSS (6.33 mV), at the pins of slice 0 | top sign-off run |
-| peak window | the workload window is the highest span | **pass**: window 133.58 mW (standard cells 35.12, SRAMs 98.46), whole run 75.75 mW, full load 68.35 mW; top and slices at TT | `make power-windows` (`doc/power.rst`) |
-| top slew | at most 320 ps | electrical check passes: no pin over 320 ps | top sign-off run |
-| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +9.9 ps at SS, hold +2.1 ps at FF; shift setup +695.1 ps at SS, hold +3.1 ps at FF | `make flat-timing` |
+| top clock tree | balanced against the slices' insertion, hold buffers few | clocks check passes; mean insertion 585.5 ps at SS and 364.9 ps at FF, 24.5 ps of skew between the slice pins at SS; **2,062 hold cells** | top sign-off run, flat timing, `make cell-counts` |
+| top `clk_core` (func, shift) | setup and hold >= 0 | slack check passes in both modes at SS, TT and FF: setup 0.0 ps at SS on lockup-latch D pins, which borrow from the latch's open phase (worst flop +26.5 ps in flat timing), hold +5.2 ps at FF (the flow's own final timing reads the same) | top sign-off run |
+| top power and IR | IR drop at most 1.8% at the peak workload's power | 193.21 mW at TT in the workload window, of which the eight slices 177.52 mW; drop 0.88% on VDD, 0.91% on VSS (6.34 mV), at the pins of slice 0 | top sign-off run |
+| peak window | the workload window is the highest span | **pass**: window 133.59 mW (standard cells 35.13, SRAMs 98.46), whole run 75.92 mW, full load 68.57 mW; top and slices at TT | `make power-windows` (`doc/power.rst`) |
+| top slew | at most 320 ps | electrical check passes: worst pin 295.3 ps | top sign-off run |
+| flat timing (both levels' netlists and parasitics) | setup and hold >= 0 in both modes at SS and FF | **pass**: func setup +0.2 ps at SS (lockup latches), hold +3.0 ps at FF; shift setup +702.6 ps at SS, hold +3.0 ps at FF | `make flat-timing` |
 | headers accepted | at least 1000 per kcycle | 1000 | `+test=workload` in both sign-off runs |
 | inserts into one slice | at least 500 per kcycle | 500 | `+test=single_slice` in both sign-off runs |
 | closing-header latency | at most 14 cycles | 13 | `+test=latency` in both sign-off runs |
-| placed cells, 8 slices and top | about 214,000 | **201,413** routed standard cells (8 x 19,415 + 46,093): 164,751 logic, 8,151 hold, 9,591 clock tree, 18,920 repair; 193,262 without the hold cells; 40 SRAMs; fill and taps left out | `make cell-counts` |
-| hold cells, routed | at most 2,500 at the top and 900 in each slice | **pass**: top 2,271 (input port 1,611, scan 355, register data 305); slice 735 (input port 215, scan 251, SRAM 237, register data 32) | `make hold-cells`, which fails above either bound, in `make signoff` |
+| placed cells, 8 slices and top | about 214,000 | **202,524** routed standard cells (8 x 19,578 + 45,900): 163,927 logic, 8,382 hold, 9,609 clock tree, 20,606 repair; 194,142 without the hold cells; 40 SRAMs; fill and taps left out | `make cell-counts` |
+| hold cells, routed | at most 2,500 at the top and 900 in each slice | **pass**: top 2,062 (input port 1,474, scan 386, register data 202); slice 790 (input port 215, scan 259, SRAM 282, register data 34) | `make hold-cells`, which fails above either bound, in `make signoff` |
 | keep-out | 40 x 40 um at the northeast corner | placement and M1-M7 routing blockage; no pin, wire or cell in it | layout checks |
-| SLVT share | at most 25% of cells | slice 3.2% routed; top 1.2% routed | layout checks |
+| SLVT share | at most 25% of cells | slice 3.5% routed; top 1.4% routed | layout checks |
 | mutants, main draw | at least 85% | slice 96.7% (29 of 30); top 93.3% (28 of 30) | both sign-off runs |
-| mutants, control draw | at least 70% | slice 95% (19 of 20); top 90% (18 of 20) | both sign-off runs |
+| mutants, control draw | at least 70% | slice 100% (20 of 20); top 90% (18 of 20) | both sign-off runs |
 | RTL line and branch coverage | 90% | slice and top 100% of lines and branches | both sign-off runs |
-| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,846 through the slices with 520 lockup latches, and one `clk_ref` chain of 11; all shift without error | build's chain reports, scan shift of both routed netlists |
-| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 11.3%, partial load 33.2% (16.14, 5.36 and 1.83 mW) | `make power-ratio` (`doc/power.rst`) |
+| full scan, chains apart by clock | every flop but the reset synchronizers | slice 2 chains; top 3 `clk_core` chains of 12,849, 12,849 and 12,848 through the slices with 526 lockup latches, and one `clk_ref` chain of 11; all shift without error | build's chain reports, scan shift of both routed netlists |
+| power ratios | idle at most 15%, partial load at most 40% of full, standard cells at TT | **pass**: idle 13.1%, partial load 34.5% (16.36, 5.65 and 2.14 mW) | `make power-ratio` (`doc/power.rst`) |
 | IR at 1.25 times peak | at most 3% per rail; the slice's own drop at most 0.57% at peak | **pass**: 1.65% on VDD, 1.69% on VSS, both levels' drops added; the slice's own 0.441% and 0.445% | `make ir-map` on both sign-off runs (`runs/lro_top_ir_map.png`) |
-| repeatable build | two builds from one commit equal | **equal**: a second build from 33f8809 and the release build gave the same digests at every stage of both levels | stage digests (`runs/release_1_1.rst`) |
+| repeatable build | two builds from one commit equal | not measured for release 1.2, which had one build; in release 1.1 a second build from 33f8809 and the release build gave the same digests at every stage of both levels | stage digests (`runs/release_1_1.rst`) |
 
 ## Release
+
+**1.2, commit 04a78d4.** The release mends two faults of the slice timer
+under a host backlog and hardens both levels again. Changed since 1.1
+(33f8809):
+
+- A timer walk, relink or flush walk that waits for queue room or a bank
+  gives way to a tick or a time write, so descriptors that open behind it
+  get their deadlines from the present time (7949015); while it waits for
+  queue room it also gives way to an insert that needs another push bucket
+  (9416c28). The RTL changes are listed below.
+- The bench holds a walk, a relink and a flush walk of one slice on a full
+  queue and checks that descriptors opened meanwhile close at their own
+  deadlines, and that 16 headers after a timeout write are taken within 40
+  cycles (13c01dd, 9416c28, 04a78d4; `runs/timer_backlog.rst`,
+  `runs/insert_swap.rst`). It also checks that a partial handle record is
+  followed by a descriptor of one of its flows (2190420).
+- The hold-cell check fails above 2,500 cells at the top or 900 in the
+  slice (cff694c).
+- ECO 1 (non-IP hashing over the MAC addresses) was prepared as an ECO on
+  release 1.1 and is deferred: its patches and scripts stay outside the
+  build and CI (aeaa931, afa7d68).
+
+Against release 1.1: the slice's setup +27.8 ps (from +24.5), hold +3.0 ps
+(+3.1), 790 hold cells (735); the top's hold +5.2 ps (+4.5), 2,062 hold
+cells (2,271), setup 0.0 ps on lockup-latch D pins by borrowed time (the
+worst flop +26.5 ps in flat timing; +9.9 ps on a flop in release 1.1),
+193.21 mW (192.87), 202,524 routed cells (201,413), idle power 13.1% of
+full load (11.3%). The run and its comparison with release 1.1 and with
+run "release 1.2 candidate 2" (69d4607, before the second mend) are in
+`runs/release_1_2.rst`.
+
+Open: the SRAM timing and power figures are estimates on typical-only
+models, and the points under Known weaknesses.
 
 **1.1, commit 33f8809.** The release recovers most of the hold cells at
 their causes: 735 in the slice and 2,271 at the top, from 1,636 and 12,401 in
@@ -108,12 +134,7 @@ to the RTL or the testbench. Changed since 1.0.1 (69bb086):
 
 The release's figures against release 1.0.1 are in `runs/release_1_1.rst`;
 the first release run of this flow (run "release 1.1 candidate", 3e2dfdd)
-failed on flat hold alone, which 0f3e72c mends. Commits after 33f8809 change
-only the documents, the run records and the pictures.
-
-Open: the SRAM timing and power figures are estimates on typical-only
-models, `runs/signoff.csv` still holds the slice's figures of release 1.0.1
-and the top's of run "hold record", and the points under Known weaknesses.
+failed on flat hold alone, which 0f3e72c mends.
 
 **1.0.1, commit 69bb086** (run "release 1.0.1", `runs/release_1_0_1.rst`):
 the sign-off power and IR are those of the workload's mass-expiry window
@@ -221,8 +242,10 @@ fixed (default 8), since the thread count is a stage input.
   register, since the constraints' mean clock arrival then takes in the
   slices' registers: about 10 ps earlier at FF. The top's ECO reads flat
   timing for that reason and swaps hold cells on the endpoints that miss
-  only flat (74 in run "release 1.1"). The margin left is small: flat hold
-  at FF reads +2.1 ps, against +4.5 ps in the top's own sign-off run.
+  only flat (74 in run "release 1.1", none in run "release 1.2"). The
+  margin left is small: flat hold at FF reads +3.0 ps (inside the slices,
+  as the slice alone), against +5.2 ps in the top's own sign-off run
+  (run "release 1.2").
 - The routed ECO repairs setup only by threshold-voltage swaps: rebuffering
   on a routed database stops with RSZ-0074, because the guides kept after
   detailed routing do not reach every pin. Hold misses get delay cells in a
@@ -246,7 +269,9 @@ fixed (default 8), since the thread count is a stage input.
   the same ports, so the clock cannot come earlier. The slice's 215
   input-port, 251 scan and 237 SRAM cells come from the skew of its own
   tree: its ungated registers and the SRAM clocks taken from them arrive 35
-  to 40 ps after its gated branches at FF.
+  to 40 ps after its gated branches at FF. Run "release 1.2" has the same
+  classes: 1,474 input-port cells at the top, and 215 input-port, 259 scan
+  and 282 SRAM cells in the slice.
 - The top's detailed route takes 1 h 15 to 1 h 30 min at eight threads on the
   build machine, with a second build beside it (runs "release 1.1 candidate"
   and "release 1.1"), most of it in its first two passes (14,961 and 1,735
