@@ -182,7 +182,9 @@ foreach inst [$block getInsts] {
 close $swaps
 puts "eco: [llength [split [string trim [exec cat $build/eco_swaps.txt]] \n]] cells to swap"
 
-# report slack after the swaps
+# report slack after the swaps; the timer's worst-slack record is not renewed
+# by swapMaster on hold paths, so recompute the required times first
+sta::find_requireds
 utl::teeFileAppendBegin $build/reports/eco_timing.txt
 puts "after the ECO"
 report_worst_slack -max -digits 1

@@ -106,6 +106,14 @@ full load (11.3%). The run and its comparison with release 1.1 and with
 run "release 1.2 candidate 2" (69d4607, before the second mend) are in
 `runs/release_1_2.rst`.
 
+Commits after 04a78d4 change the documents, the run records and the
+pictures, and one report of `flow/eco.tcl`: the ECO stage recomputes the
+timer's required times before its closing report, whose worst slack could
+otherwise read a stale record after hold-path swaps (-1,191.0 ps in run
+"release 1.2 candidate 2" on a path that reads +265.3 ps). That file is a
+stage input, so `make` at a later commit redoes the ECO stage of both levels
+and the stages after it from the routed databases, not the routing.
+
 Open: the SRAM timing and power figures are estimates on typical-only
 models, and the points under Known weaknesses.
 
@@ -282,14 +290,6 @@ fixed (default 8), since the thread count is a stage input.
   sign-off run could start, and 3 h 10 min in run "release 1.2" (14,648 and
   1,751 violations in 49 and 69 minutes, the machine shared for its first 50
   minutes).
-- The timing ECO's closing report ("after the ECO" in
-  `reports/eco_timing.txt`) can read a stale worst slack after the stage's
-  hold-path swaps: -1,191.0 ps in run "release 1.2 candidate 2" on a path
-  whose own report reads +265.3 ps (`runs/release_1_2_candidate_2.rst`). The
-  stage's decisions read paths afresh and are unaffected. Calling
-  `sta::find_requireds` before the report mends it on a copy of that
-  database; `flow/eco.tcl` is a stage input of the release 1.2 builds, so the
-  line is not yet in it.
 - Running a target at another `NUM_THREADS` than the build's rebuilds that
   build from global placement, since the thread count is a stage input.
 - `scripts/power_ratio.tcl` and `scripts/flat_timing.tcl` repeat the few lines
