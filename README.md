@@ -195,7 +195,8 @@ report, a review or a failing test, given in its commit message:
 
 You need the `signoff` command (the project's sign-off, which the repository
 does not copy or wrap), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, KLayout, GNU make and Python 3, and the ASAP7 platform of
+Verilog, KLayout, GNU make and Python 3 (and, for the layout pictures only,
+xvfb-run and ImageMagick's `convert`), and the ASAP7 platform of
 OpenROAD-flow-scripts where it is installed (`FLOW_HOME`, default
 `/opt/orfs/flow`). Nothing of the kit is copied into the repository.
 
