@@ -224,3 +224,16 @@ registers; the 526 left out are the lockup latches.
 The slice's hold cells fell from 883 in candidate 2 to 790, 55 more than
 release 1.1's 735; the top's fell from 2,339 to 2,062, 209 fewer than
 release 1.1's 2,271.
+
+Record runs
+===========
+
+``runs/signoff.csv`` is written by ``signoff run --record`` and compared by
+the record check of every later run. After the release passed, ``signoff
+run signoff/lro_slice.toml --record -j 4`` ran on the release's slice
+databases in a second clone at 04a78d4 (14:24 to 15:19, beside the pictures
+and the top's record run) and gave SIGNOFF PASS with the same figures as the
+release run; it wrote the slice's 27 rows (setup +27.8 ps, hold +3.0 ps,
+22.19 mW, 2,896.2 um2 of cells, 144,278 um of wire, 17,630 synthesized
+cells, 14,742 timed endpoints), which replace those of the frozen rebuild
+of release 1.1.

@@ -14,18 +14,18 @@ lro_slice,bench_power_partial_start_ns,20325
 lro_slice,bench_slice_inserts_per_kcycle,500
 lro_slice,bench_workload_window_end_ns,14400
 lro_slice,bench_workload_window_start_ns,10304
-lro_slice,cell_area_um2,2882.2
+lro_slice,cell_area_um2,2896.23
 lro_slice,core_area_um2,9550.48
 lro_slice,die_area_um2,9977.39
 lro_slice,excepted_endpoints,0
 lro_slice,exceptions,2
-lro_slice,hold_slack_ns,0.003102
+lro_slice,hold_slack_ns,0.003026
 lro_slice,period_ns,1
-lro_slice,power_mw,22.166
-lro_slice,setup_slack_ns,0.024514
-lro_slice,synth_cells,17754
-lro_slice,timed_endpoints,14738
-lro_slice,wire_length_um,146582
+lro_slice,power_mw,22.1902
+lro_slice,setup_slack_ns,0.027765
+lro_slice,synth_cells,17630
+lro_slice,timed_endpoints,14742
+lro_slice,wire_length_um,144278
 lro_top,bench_close_latency_cycles,13
 lro_top,bench_full_headers_per_kcycle,595
 lro_top,bench_ingress_headers_per_kcycle,1000
