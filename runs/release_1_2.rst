@@ -155,7 +155,11 @@ borrowed path at 0.0 ps and times the borrowed part on to the next
 element. The next worst endpoints in flat timing at SS are the time base's
 clock-gate enable (``u_time.u_count_gate.u_icg/ENA``, +8.7 ps) and a slice
 queue register (``g_slice[4].u_slice/u_queue/write_index[0]_reg/D``,
-+26.5 ps). In release 1.1 the worst setup path was a flop's, at +9.9 ps.
++26.5 ps). In release 1.1 the worst setup path also ended on a lockup
+latch, ``scan_lockup_1_224``, at +9.9 ps after the ECO had swapped it to
+SLVT. The ECO swaps a lockup latch only where it launches a path within
+its setup margin; here the latches at 0.0 ps are the paths' ends, launched
+from the slices' scan outputs, so it swapped none.
 
 Every own check passed:
 

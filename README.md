@@ -100,7 +100,8 @@ under a host backlog and hardens both levels again. Changed since 1.1
 Against release 1.1: the slice's setup +27.8 ps (from +24.5), hold +3.0 ps
 (+3.1), 790 hold cells (735); the top's hold +5.2 ps (+4.5), 2,062 hold
 cells (2,271), setup 0.0 ps on lockup-latch D pins by borrowed time (the
-worst flop +26.5 ps in flat timing; +9.9 ps on a flop in release 1.1),
+worst flop +26.5 ps in flat timing; +9.9 ps on a lockup latch in release
+1.1),
 193.21 mW (192.87), 202,524 routed cells (201,413), idle power 13.1% of
 full load (11.3%). The run and its comparison with release 1.1 and with
 run "release 1.2 candidate 2" (69d4607, before the second mend) are in
