@@ -240,4 +240,9 @@ and the top's record run) and gave SIGNOFF PASS with the same figures as the
 release run; it wrote the slice's 27 rows (setup +27.8 ps, hold +3.0 ps,
 22.19 mW, 2,896.2 um2 of cells, 144,278 um of wire, 17,630 synthesized
 cells, 14,742 timed endpoints), which replace those of the frozen rebuild
-of release 1.1.
+of release 1.1. ``signoff run signoff/lro_top.toml --record -j 10`` ran on
+the release's top databases in a third clone at 04a78d4 (14:51 to 16:48)
+and gave SIGNOFF PASS with the same figures as the release run; it wrote
+the top's 28 rows (setup 0.0 ps, hold +5.2 ps, 193.21 mW, 8,100.2 um2 of
+cells, 447,272 um of wire, 50,340 timed endpoints), which replace those of
+run "hold record". Both levels' rows are now release 1.2's.

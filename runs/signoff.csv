@@ -41,16 +41,16 @@ lro_top,bench_power_partial_start_ns,20325
 lro_top,bench_slice_inserts_per_kcycle,500
 lro_top,bench_workload_window_end_ns,14400
 lro_top,bench_workload_window_start_ns,10304
-lro_top,cell_area_um2,8137.21
+lro_top,cell_area_um2,8100.17
 lro_top,core_area_um2,141171
 lro_top,die_area_um2,142899
 lro_top,excepted_endpoints,20
 lro_top,exceptions,9
-lro_top,hold_slack_ns,0.005777
+lro_top,hold_slack_ns,0.00524
 lro_top,max_delays_ns,1
 lro_top,period_ns,1
-lro_top,power_mw,192.924
-lro_top,setup_slack_ns,0.007449
+lro_top,power_mw,193.208
+lro_top,setup_slack_ns,0
 lro_top,synth_cells,39280
-lro_top,timed_endpoints,50308
-lro_top,wire_length_um,450965
+lro_top,timed_endpoints,50340
+lro_top,wire_length_um,447272
